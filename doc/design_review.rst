@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. A second
+review of the plan added cases 10 to 12. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. A case marked open is not yet covered by a passing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - H3 matrices that are full rank overall but not on the low PASID bits
+       refuse an insert at 76% for a run of sequential PASIDs from 0x400,
+       while random keys reach 89%. A check at one starting PASID passes
+       such a pair.
+     - serious
+     - The nine columns of PASID bits 8:0 and of requester-ID bits 8:0 are
+       full rank in both matrices. The fill study uses random keys,
+       sequential PASIDs from four starts and sequential requester IDs.
+     - fill study; top bench fill runs
+   * - 2
+     - With all but one stash slot parked, an insert takes the last slot,
+       both buckets are full, and the kick has nowhere to put the victim.
+       The engine hangs or overwrites the victim.
+     - serious
+     - A kick needs a second free stash slot. Without one the entry in
+       flight stays parked, as at the kick limit.
+     - top bench stash run; engine model at stash depth 2
+   * - 3
+     - An entry with bad parity misses, but the probe misses it too, so a
+       delete clears nothing and a re-insert makes a second copy. A bit flip
+       in a victim is copied into the stash and then hits with a wrong
+       translation.
+     - serious
+     - The probe returns every location with a parity flag. Insert
+       overwrites a bad copy in place and delete clears it. A failing victim
+       is never copied, its slot counts as free and its location is logged.
+       Any failing copy of the key makes a lookup a miss with perr.
+     - slice bench parity run; top bench parity run
+   * - 4
+     - A core reset in mid-insert leaves the ring status busy for ever and
+       the fabric manager unaware that the tables were cleared. A ring reset
+       while the engine runs delivers that result as the answer to the next
+       command. A Gray pointer zeroed by one side's reset can be read as a
+       wrong pointer by the other.
+     - serious
+     - A core reset fails the outstanding commands and sets the sticky
+       tables-cleared bit. A ring reset lets the engine finish and drops its
+       result. Results carry the sequence number. Each FIFO side stays closed
+       until both pointers are zero and the other side is out of reset.
+     - top bench reset runs
+   * - 5
+     - After a core reset the ring sees the core ready in about 30 cycles,
+       an insert lands in slice 0 at cycle 80 and the clearing walk
+       overwrites it at cycle 205.
+     - moderate
+     - ``upd_ready`` is low during the walk, and the core counts as in reset
+       until every slice has finished it.
+     - top bench reset run (insert in the first ring cycle after a core
+       reset)
+   * - 6
+     - The kit's macro model ORs writes, so the clearing walk leaves X, and
+       it drives X while the enable is low, so unqualified L3 outputs make
+       ``egN_miss`` unknown after reset.
+     - moderate
+     - One overwrite model of the macro serves every simulation. L3 outputs
+       are qualified by the stage valid.
+     - four-state reset check; gate-level runs from random and all-ones
+       starts
+   * - 7
+     - Feeding each 50 um bump as a single point gives about 3.2% drop over
+       a slice, over the top's share and the whole 3%.
+     - moderate
+     - Each bump is fed as source points under its 16 um pad. The limit is
+       split 0.5% in a slice and 2.5% at the top.
+     - top and slice IR checks (open until routed)
+   * - 8
+     - The plan called the latency 5, but six registers put a header on the
+       output six cycles after it was presented, so spending both spare
+       cycles would give 8.
+     - moderate
+     - The latency is 6 with one spare cycle, counted as the edge that
+       samples ``out_valid`` minus the accepting edge.
+     - latency figure of both benches' workload runs
+   * - 9
+     - The ring can issue a command every 30 ns and a loaded slice takes at
+       least 128 ns an insert, so the command FIFO overflows after about 21
+       commands with nothing to say so.
+     - moderate
+     - A command written to a full FIFO is answered busy.
+     - top bench ring run (busy answers and retries under full traffic)
+   * - 10
+     - Parked entries never leave the stash. After a fill to the first
+       refusal and 1,000 deletes from the ways, every insert is refused at
+       about 40% fill.
+     - serious
+     - The engine runs a drain pass after every delete and before it
+       refuses an insert, moving parked entries into free slots, table
+       first, then stash clear. This adds ``stash_read`` to the update port.
+     - fill study (fill, delete, refill); top bench refill run
+   * - 11
+     - A ring reset clears the write pointer and raises the reset indication
+       on one edge. They cross in separate synchronizers, so the core can see
+       pointer 0 first, find the FIFO non-empty and run a stale command again.
+       Equal synchronizer delays in RTL simulation hide it.
+     - serious
+     - The side in reset raises its indication and closes its port first,
+       and clears its pointers only after the other side has acknowledged
+       that it has closed its own. Its internal reset lasts until then.
+     - FIFO reset model (the unfixed variant fails, the fix passes); top
+       bench ring reset swept over a command's crossing
+   * - 12
+     - A core reset empties both FIFOs but fails only the running command.
+       Queued commands and finished results still in the FIFO never get a
+       result, and a manager that waits for each result hangs.
+     - serious
+     - On a core reset the ring node queues a ``FAILED`` result for every
+       accepted sequence number whose result it has not delivered.
+     - top bench reset run with a full command FIFO
+
+Budgets that were recomputed and found to close: slice area (about 8,700 of
+8,892 um2 at 52%), pin counts at both levels, M7 over the busiest slice
+(about 43% of tracks), the worst channel cut (about 345 of 437 horizontal
+tracks), the stash compare, the L1 to L3 stages, ingress to column 1 row 0,
+the update ports, hold at the macro inputs and the clock across the L. These
+are estimates from Liberty and wire figures; the placed and routed figures
+replace them in the run records as they come.
