@@ -1,0 +1,40 @@
+# Floorplan stage: scan flops in, then the block's outline, macros, pins, taps and power grid
+set design $::env(DESIGN)
+set out_dir build/$design
+source flow/lib/platform.tcl
+source flow/lib/timing.tcl
+source flow/lib/scan.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/checks.tcl
+source flow/$design/setup.tcl
+
+set_thread_count 8
+read_platform SS $block_lefs $block_libs
+read_verilog $out_dir/1_synth.v
+link_design $design
+read_constraints constraints/$design/func.sdc
+# Scan enable is left free here, so that its tree is built and the shift paths are repaired too.
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use_cells
+
+# Synthesis buffers go, and placement buffers again from the layout
+remove_buffers
+
+insert_scan_flops scan_en
+
+source flow/$design/floorplan.tcl
+
+# Taps, endcaps and macros reach the grid before any other cell is placed
+require_supply_pins_on_nets
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# A first placement without pins gives the chains their order and the pins their places
+global_placement -skip_io -density $place_density
+stitch_scan_chains [order_by_location [scan_flops] 2 $scan_band_height] \
+    [ports_matching scan_in*] [ports_matching scan_out*]
+place_pins {*}$pin_layers
+
+require_clean_setup $out_dir/2_floorplan_check_setup.txt
+report_figures $out_dir/2_floorplan_figures.txt
+write_db $out_dir/2_floorplan.odb

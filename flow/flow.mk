@@ -1,0 +1,71 @@
+# Physical flow for idt_slice and idt_top, included by the top-level Makefile.
+# Each stage writes one database under build/NAME/ and reruns when the content of its
+# inputs changes. The .sha stamps hold that content hash.
+
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR := build/platform
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+STAMP := tclsh flow/lib/stamp.tcl
+DESIGN_JSON_idt_slice ?= designs/idt_slice.json
+DESIGN_JSON_idt_top ?= designs/idt_top.json
+
+.PHONY: setup check-platform FLOW_FORCE
+.NOTINTERMEDIATE: build/%/1_synth.sha build/%/2_floorplan.sha build/%/3_gpl.sha build/%/3_place.sha
+FLOW_FORCE:
+
+# Platform copy without the withdrawn fakeram_256x128
+setup: $(PLATFORM_DIR)/ready
+
+$(PLATFORM_DIR)/ready.sha: FLOW_FORCE
+	@mkdir -p $(@D)
+	@find $(KIT_DIR) -type f -printf '%s %T@\n' | sort | sha256sum > $(@D)/kit.sha
+	@$(STAMP) $@ $(@D)/kit.sha flow/lib/platform.tcl flow/check/platform_views.tcl
+
+$(PLATFORM_DIR)/ready: $(PLATFORM_DIR)/ready.sha
+	rsync -a --delete --exclude ready --exclude ready.sha --exclude kit.sha \
+	    --exclude '*fakeram_256x128*' $(KIT_DIR)/ $(PLATFORM_DIR)/
+	tclsh flow/check/platform_views.tcl
+	cp $< $@
+
+check-platform: $(PLATFORM_DIR)/ready
+	tclsh flow/check/platform_views.tcl
+
+# An OpenROAD stage, with its log kept and its last lines shown when it fails
+openroad = DESIGN=$* openroad -exit -no_init $(1) > $(2) 2>&1 || { tail -4 $(2); exit 1; }
+
+# Short names: synth-idt_slice, floorplan-idt_top and so on
+FLOW_STAGES := synth:1_synth.v floorplan:2_floorplan.odb gpl:3_gpl.odb place:3_place.odb
+$(foreach design,idt_slice idt_top,$(foreach stage,$(FLOW_STAGES),\
+  $(eval .PHONY: $(word 1,$(subst :, ,$(stage)))-$(design))\
+  $(eval $(word 1,$(subst :, ,$(stage)))-$(design): build/$(design)/$(word 2,$(subst :, ,$(stage))))))
+
+# Synthesis
+
+build/%/1_synth.sha: $(PLATFORM_DIR)/ready FLOW_FORCE
+	@$(STAMP) $@ -json $(DESIGN_JSON_$*) $(PLATFORM_DIR)/ready flow/synth.tcl $(FLOW_LIB) flow/$*/setup.tcl
+
+build/%/1_synth.v: build/%/1_synth.sha
+	DESIGN=$* DESIGN_JSON=$(DESIGN_JSON_$*) yosys -q -c flow/synth.tcl -l build/$*/1_synth.log
+	@grep -E "Number of cells|Chip area" build/$*/1_synth_stat.txt | tail -2
+
+# Floorplan: scan flops, outline, macros, pins, taps, power grid
+build/%/2_floorplan.sha: build/%/1_synth.v FLOW_FORCE
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/floorplan.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc
+
+build/%/2_floorplan.odb: build/%/2_floorplan.sha
+	$(call openroad,flow/floorplan.tcl,build/$*/2_floorplan.log)
+
+# Global placement, where the CI flow ends
+build/%/3_gpl.sha: build/%/2_floorplan.odb FLOW_FORCE
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/global_place.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc
+
+build/%/3_gpl.odb: build/%/3_gpl.sha
+	$(call openroad,flow/global_place.tcl,build/$*/3_gpl.log)
+
+# Repair and legal placement at SS
+build/%/3_place.sha: build/%/3_gpl.odb FLOW_FORCE
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/place.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc
+
+build/%/3_place.odb: build/%/3_place.sha
+	$(call openroad,flow/place.tcl,build/$*/3_place.log)

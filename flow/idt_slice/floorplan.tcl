@@ -1,0 +1,72 @@
+# idt_slice: ingress enters on the west edge and leaves rewritten on the south edge, the
+# update port is on the north edge, and the eight macros stand at the east end.
+
+# Outline
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+
+# Macro block
+# Two rows of four, one row for each bank. In each row the two macros of a way face each
+# other across that way's pin channel: slot 0 mirrored (FN, pins on its east edge), slot 1
+# upright (N, pins on its west edge). Way 1 is flush with the east edge and way 0 stands
+# back to back with it. The y positions sit on the M4 pitch so that the pins are on track.
+lassign [core_box] core_lx core_ly core_ux core_uy
+set site_width 0.054
+set m4_pitch 0.048
+set macros [instances_of fakeram_256x64]
+set macro_width [microns [[[lindex $macros 0] getMaster] getWidth]]
+set macro_height [microns [[[lindex $macros 0] getMaster] getHeight]]
+
+set upright_x(1) [snap_down [expr {$core_ux - $macro_width}] $site_width $core_lx]
+set mirrored_x(1) [snap_down [expr {$upright_x(1) - $pin_channel_width - $macro_width}] $site_width $core_lx]
+set upright_x(0) [snap_down [expr {$mirrored_x(1) - $macro_width}] $site_width $core_lx]
+set mirrored_x(0) [snap_down [expr {$upright_x(0) - $pin_channel_width - $macro_width}] $site_width $core_lx]
+set row_y(0) [snap_up $core_ly $m4_pitch]
+set row_y(1) [snap_down [expr {$core_uy - $macro_height}] $m4_pitch]
+
+foreach macro $macros {
+    if {![regexp {u_ram_w(\d)_b(\d)_s(\d)} [$macro getName] -> way bank slot]} {
+        error "macro [$macro getName] has no way, bank and slot in its name"
+    }
+    if {$slot == 0} {
+        place_macro -macro_name [$macro getName] -location [list $mirrored_x($way) $row_y($bank)] -orientation MY
+    } else {
+        place_macro -macro_name [$macro getName] -location [list $upright_x($way) $row_y($bank)] -orientation R0
+    }
+}
+set macro_block_x $mirrored_x(0)
+
+# Pins
+# Egress pins stay west of the macro block, next to the egress registers.
+set_io_pin_constraint -pin_names [ports_matching {clk_core rst_n in_* scan_*}] -region left:*
+set_io_pin_constraint -pin_names [ports_matching out_*] \
+    -region bottom:[format %.3f $core_lx]-[format %.3f [expr {$macro_block_x - $macro_halo}]]
+set_io_pin_constraint -pin_names [ports_matching upd_*] -region top:*
+
+# Taps and keep-outs
+# Rows are cut back by the halo around every macro. Row pieces shorter than a few taps
+# are dropped, because the tap cell would leave them without a tap in reach.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# Power grid
+# M1 and M2 rails on the rows, M5 and M6 straps over everything, and supply pins on M6
+# for the top to reach from M7. The macros' M4 supply bars join the M5 straps.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+define_pdn_grid -name macros -macro -cells fakeram_256x64 -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+pdngen

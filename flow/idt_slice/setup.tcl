@@ -1,0 +1,27 @@
+# idt_slice settings, by stage
+
+# Synthesis
+set synth_clock_ps 1000
+set synth_black_boxes {}
+
+# Floorplan
+set target_utilization 0.52
+# The first outline was 180 um wide. The first placement (2,754 um2 of cells and taps beside
+# 5,618 um2 of macros) gave 49.9%, and this width brings it to 52%.
+set die_width 172.5
+set die_height 95.0
+set core_margin 0.54
+set macro_halo 2.0
+set row_min_width 2.16
+set pin_channel_width 10.8
+set top_routing_layer M6
+set supply_pin_layer M6
+set pin_layers {-hor_layers M4 -ver_layers M5}
+set scan_band_height 8.0
+
+# Placement
+set place_density 0.60
+
+# Views of hardened blocks inside this one
+set block_lefs {}
+set block_libs {}

@@ -1,0 +1,40 @@
+# Placement stage: electrical repair, legal placement and setup repair at SS
+set design $::env(DESIGN)
+set out_dir build/$design
+source flow/lib/platform.tcl
+source flow/lib/timing.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/checks.tcl
+source flow/$design/setup.tcl
+
+set_thread_count 8
+read_platform SS $block_lefs $block_libs
+read_db $out_dir/3_gpl.odb
+read_constraints constraints/$design/func.sdc
+# Scan enable is left free here, so that its tree is built and the shift paths are repaired too.
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+source flow/$design/clock.tcl
+estimate_parasitics -placement
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+check_placement -verbose
+global_connect
+require_clean_setup $out_dir/3_place_check_setup.txt
+require_legal_macros
+require_supply_pins_on_nets
+check_power_grid -net VDD
+check_power_grid -net VSS
+report_figures $out_dir/3_place_figures.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out_dir/3_place_paths.txt
+report_tns > $out_dir/3_place_tns.txt
+write_db $out_dir/3_place.odb
