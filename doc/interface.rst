@@ -257,7 +257,7 @@ Address  Name            Kind  Fields
                                [23:16] next sequence number
 0x1C     ``RESULT``      R     pops the oldest result: [7:0] sequence,
                                [11:8] code, [19:12] kicks, [31] valid
-0x20     ``ERROR``       R/W1C sticky parity error of a victim: [31] set,
+0x20     ``ERROR``       R/W1C first parity-failing slot overwritten: [31] set,
                                [22:20] slice, [19] way, [18:10] bucket,
                                [9] slot. Write 1 to bit 31 to clear.
 =======  ==============  ====  ================================================
@@ -320,7 +320,18 @@ and moves it into a free slot if one exists. It is what lets a slice that has
 parked entries take inserts again after deletes.
 
 With ``INJECT[0]`` set when ``CMD_GO`` is written, that insert's entry is
-written with bit 63 inverted everywhere it is placed.
+written with bit 63 inverted everywhere it is placed. Because a slot that
+fails parity counts as free, a later kick of the same insert can land in the
+bucket that holds the injected entry and overwrite it. The result still reads
+``INSERTED``, the key then misses without ``perr``, and ``ERROR`` holds the
+location.
+
+``ERROR`` keeps the first location at which the engine overwrote a slot that
+failed parity, whether in a kick walk or in the drain pass, until bit 31 is
+written with 1. A stash slot counts as free only when its valid bit is 0, so a
+parked entry that fails parity stays where it is and its lookups keep
+reporting ``perr`` until it is deleted. An insert of a key found in more than
+one place rewrites the first in probe order and clears the others.
 
 Ordering
 ~~~~~~~~

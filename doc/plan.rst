@@ -35,9 +35,9 @@ macro, one word, with no read-modify-write.
 The buckets come from two fixed H3 hashes of the 36-bit key. H3 is linear,
 so full rank of a whole matrix does not spread structured keys. We require
 the nine columns of PASID bits 8:0 to be full rank, and the nine columns of
-requester-ID bits 8:0 too, in both matrices: any 512 consecutive PASIDs under
-one requester ID, or 512 consecutive requester IDs under one PASID, then
-cover all 512 buckets of each way. The matrices, the victim LFSR and the
+requester-ID bits 8:0 too, in both matrices: any aligned run of 512 PASIDs
+under one requester ID, or of 512 requester IDs under one PASID, then covers
+all 512 buckets of each way, and an unaligned run covers them in two halves. The matrices, the victim LFSR and the
 default kick limit are chosen by the reference model (``model/``), and the
 fill study below shows 85% fill without a refused insert.
 
