@@ -8,7 +8,7 @@ module idt_slice_tb;
 
   localparam int LATENCY = 6;
   localparam int SLOT_PERIOD = 32;
-  localparam int WALK_READY_MIN = 254;
+  localparam int WALK_READY_MIN = 255;
   localparam int WALK_READY_MAX = 264;
   localparam int RING = 4096;
   localparam int PIPE = 64;
@@ -128,6 +128,8 @@ module idt_slice_tb;
   int offer_step;
   int macro_offer_step;
   int last_response_step;
+  int next_offer_step;
+  int request_spacing;
   int slot_checks [$];
 
   // Headers in flight
@@ -615,6 +617,15 @@ module idt_slice_tb;
     gap_armed = 0;
   endtask
 
+  // rst_n rises just after edge R-1, so a register set at edge k rose k-R+1 cycles later
+  task automatic check_rise(string name, int cycles_after);
+    if (cycles_after < WALK_READY_MIN)
+      fail($sformatf("%s rose %0d cycles after rst_n, before the 256-cycle clearing walk could finish",
+                     name, cycles_after));
+    if (cycles_after > WALK_READY_MAX)
+      fail($sformatf("%s rose %0d cycles after rst_n, later than 264", name, cycles_after));
+  endtask
+
   task automatic check_reset_phase(int k);
     if (reset_held) begin
       if (in_ready)
@@ -625,22 +636,14 @@ module idt_slice_tb;
       if (in_ready && !in_ready_up) begin
         in_ready_up = 1;
         in_ready_rise = k;
-        if (k - release_edge < WALK_READY_MIN)
-          fail($sformatf("in_ready rose %0d cycles after rst_n rose, before the 256-cycle clearing walk could finish",
-                         k - release_edge));
-        if (k - release_edge > WALK_READY_MAX)
-          fail($sformatf("in_ready rose %0d cycles after rst_n rose, later than 264", k - release_edge));
+        check_rise("in_ready", k - release_edge + 1);
       end
       if (upd_ready && !upd_ready_up) begin
         upd_ready_up = 1;
         upd_ready_rise = k;
-        if (k - release_edge < WALK_READY_MIN)
-          fail($sformatf("upd_ready rose %0d cycles after rst_n rose, before the 256-cycle clearing walk could finish",
-                         k - release_edge));
-        if (k - release_edge > WALK_READY_MAX)
-          fail($sformatf("upd_ready rose %0d cycles after rst_n rose, later than 264", k - release_edge));
+        check_rise("upd_ready", k - release_edge + 1);
       end
-      if ((!in_ready_up || !upd_ready_up) && k - release_edge > WALK_READY_MAX && !late_reported) begin
+      if ((!in_ready_up || !upd_ready_up) && k - release_edge + 1 > WALK_READY_MAX && !late_reported) begin
         late_reported = 1;
         fail("in_ready or upd_ready still low 264 cycles after rst_n rose");
       end
@@ -724,6 +727,7 @@ module idt_slice_tb;
     op_done[s] = 1;
     port_state = PORT_IDLE;
     last_response_step = k;
+    next_offer_step = k + 1 + (request_spacing > 0 ? $urandom_range(request_spacing, 0) : 0);
     if (is_macro_op(op_code[s]))
       macro_offer_step = -1;
     slot_checks.push_back(port_op);
@@ -940,7 +944,7 @@ module idt_slice_tb;
       port_state = PORT_IDLE;
       macro_offer_step = -1;
     end
-    if (port_state == PORT_IDLE && op_queue.size() > 0 && k > last_response_step) begin
+    if (port_state == PORT_IDLE && op_queue.size() > 0 && k > last_response_step && k >= next_offer_step) begin
       port_op = op_queue.pop_front();
       s = port_op % RING;
       upd_valid = 1;
@@ -1244,6 +1248,7 @@ module idt_slice_tb;
     miss_percent = 12;
     ingress_percent = 100;
     cycles(16);
+    $display("FIGURE traffic_start_ns %0.1f", $realtime);
     window_from = edge_now + 1;
     window_to = window_from + 2048;
     window_accepts = 0;
@@ -1278,6 +1283,7 @@ module idt_slice_tb;
         random_command();
       @(posedge clk_core);
     end
+    $display("FIGURE traffic_end_ns %0.1f", $realtime);
     wait_idle();
     drain();
     $display("FIGURE lookup_latency_cycles %0d", max_latency);
@@ -1392,8 +1398,9 @@ module idt_slice_tb;
     end
     wait_idle();
 
-    // Engine commands with every operation
+    // Engine commands with every operation, spaced at random
     ingress_percent = 70;
+    request_spacing = 3;
     for (int n = 0; n < 1200; n++) begin
       if (op_queue.size() < 2)
         random_command();
@@ -1951,6 +1958,7 @@ module idt_slice_tb;
       if (n % 500 == 0) begin
         ingress_percent = $urandom_range(100, 40);
         miss_percent = $urandom_range(40, 0);
+        request_spacing = $urandom_range(4, 0);
       end
       if (op_queue.size() < 2) begin
         if ($urandom_range(2, 0) == 0)
@@ -2012,6 +2020,8 @@ module idt_slice_tb;
     offer_step = 0;
     macro_offer_step = -1;
     last_response_step = -1;
+    next_offer_step = 0;
+    request_spacing = 0;
     exp_head = 0;
     exp_tail = 0;
     checking = 0;
