@@ -34,7 +34,9 @@ Port                 Dir   Width  Clock       Meaning
 ===================  ====  =====  ==========  ====================================
 
 ``egN_miss`` and ``egN_perr`` are meaningful only while ``egN_valid`` is
-high, and are driven low otherwise. The egress has no back-pressure. Slice N
+high, and are driven low otherwise. ``egN_hdr`` holds its last value while
+``egN_valid`` is low, and is unknown after a reset until the first header
+leaves. The egress has no back-pressure. Slice N
 serves ``igN_*`` and ``egN_*``.
 
 Scan chains 2N and 2N+1 run through slice N, chain 16 through the top's
@@ -202,7 +204,11 @@ Slice reset
 
 ``rst_n`` is synchronous and already synchronized to ``clk_core``. While it
 is low and for the clearing walk after it, ``in_ready`` and ``upd_ready`` are
-low, ``out_valid`` and ``upd_rsp_valid`` are low, and nothing is accepted. The
+low, ``out_valid`` and ``upd_rsp_valid`` are low, and nothing is accepted.
+Because the ready outputs come from registers, they fall one cycle after the
+first edge that samples ``rst_n`` low; a handshake at that edge is ignored
+and its header or request dropped. ``upd_rsp_data`` is meaningful only in the
+cycle of ``upd_rsp_valid``. The
 walk writes zero to every word of the eight macros in 256 cycles. The stash
 and remap table are cleared by the reset itself. The walk starts within 3
 cycles after ``rst_n`` rises, and ``in_ready`` and ``upd_ready`` rise within
