@@ -1,0 +1,132 @@
+// Asynchronous FIFO of 16 words with Gray pointers
+// Words sit in write-clock registers, each behind its own clock gate, and are read through a
+// mux on the read pointer. Each side compares its own pointer with the other's synchronized
+// one. The reset handshake closes both ports before either side clears its pointer, so a clear
+// never meets a transfer. The peek port reads the word a given distance behind the head.
+module idt_async_fifo #(
+    parameter WIDTH = 8
+) (
+    input scan_en,
+
+    input write_clock,
+    input write_clear,
+    input write_enable,
+    input [WIDTH-1:0] write_data,
+    output write_full,
+    output write_zero,
+
+    input read_clock,
+    input read_clear,
+    input read_enable,
+    output read_empty,
+    output [4:0] read_count,
+    output [WIDTH-1:0] read_data,
+    input [3:0] peek_offset,
+    output [WIDTH-1:0] peek_data,
+    output read_zero
+);
+
+    function [4:0] binary_to_gray;
+        input [4:0] binary;
+        begin
+            binary_to_gray = binary ^ {1'b0, binary[4:1]};
+        end
+    endfunction
+
+    function [4:0] gray_to_binary;
+        input [4:0] gray;
+        integer bit_index;
+        begin
+            gray_to_binary[4] = gray[4];
+            for (bit_index = 3; bit_index >= 0; bit_index = bit_index - 1)
+                gray_to_binary[bit_index] = gray_to_binary[bit_index + 1] ^ gray[bit_index];
+        end
+    endfunction
+
+    // Pointers
+    reg [4:0] write_binary;
+    reg [4:0] write_gray;
+    reg [4:0] read_binary;
+    reg [4:0] read_gray;
+    wire [4:0] read_gray_sync;
+    wire [4:0] write_gray_sync;
+
+    // Write side
+    wire push = write_enable & ~write_full;
+    wire [4:0] write_binary_next = write_binary + 5'd1;
+
+    idt_sync #(
+        .WIDTH(5)
+    ) u_sync_read_pointer (
+        .clk(write_clock),
+        .async_in(read_gray),
+        .sync_out(read_gray_sync)
+    );
+
+    assign write_full = (write_gray == {~read_gray_sync[4:3], read_gray_sync[2:0]});
+    assign write_zero = (write_gray == 5'd0) & (read_gray_sync == 5'd0);
+
+    always @(posedge write_clock) begin
+        if (write_clear) begin
+            write_binary <= 5'd0;
+            write_gray <= 5'd0;
+        end else if (push) begin
+            write_binary <= write_binary_next;
+            write_gray <= binary_to_gray(write_binary_next);
+        end
+    end
+
+    // Storage
+    wire [WIDTH-1:0] store_data = write_data & {WIDTH{~write_clear}};
+    wire [16*WIDTH-1:0] words;
+
+    genvar word_index;
+    generate
+        for (word_index = 0; word_index < 16; word_index = word_index + 1) begin : g_word
+            wire word_clock;
+            reg [WIDTH-1:0] word;
+
+            idt_clock_gate u_gate (
+                .clk(write_clock),
+                .enable(write_clear | (push & (write_binary[3:0] == word_index))),
+                .scan_en(scan_en),
+                .gated_clk(word_clock)
+            );
+
+            always @(posedge word_clock)
+                word <= store_data;
+
+            assign words[word_index*WIDTH +: WIDTH] = word;
+        end
+    endgenerate
+
+    // Read side
+    wire pop = read_enable & ~read_empty;
+    wire [4:0] read_binary_next = read_binary + 5'd1;
+    wire [3:0] peek_address = read_binary[3:0] + peek_offset;
+
+    idt_sync #(
+        .WIDTH(5)
+    ) u_sync_write_pointer (
+        .clk(read_clock),
+        .async_in(write_gray),
+        .sync_out(write_gray_sync)
+    );
+
+    assign read_empty = (read_gray == write_gray_sync);
+    assign read_count = gray_to_binary(write_gray_sync) - read_binary;
+    assign read_zero = (read_gray == 5'd0) & (write_gray_sync == 5'd0);
+    assign read_data = words[read_binary[3:0]*WIDTH +: WIDTH];
+    assign peek_data = words[peek_address*WIDTH +: WIDTH];
+
+    always @(posedge read_clock) begin
+        if (read_clear) begin
+            read_binary <= 5'd0;
+            read_gray <= 5'd0;
+        end else if (pop) begin
+            read_binary <= read_binary_next;
+            read_gray <= binary_to_gray(read_binary_next);
+        end
+    end
+
+endmodule
