@@ -69,3 +69,26 @@ build/%/3_place.sha: build/%/3_gpl.odb FLOW_FORCE
 
 build/%/3_place.odb: build/%/3_place.sha
 	$(call openroad,flow/place.tcl,build/$*/3_place.log)
+
+# Floorplan and scan targets on a placed database
+.PHONY: ci-flow check-floorplan-idt_slice check-floorplan-idt_top
+check-floorplan-%: build/%/3_place.odb
+	DESIGN=$* CHECK_DB=$< openroad -exit -no_init flow/check/floorplan_targets.tcl \
+	    > build/$*/floorplan_targets.log 2>&1 || { tail -12 build/$*/floorplan_targets.log; exit 1; }
+	@tail -1 build/$*/floorplan_targets.log
+
+# CI: the slice through global placement, whose stages stop on an unconstrained endpoint,
+# an unmatched constraint, an illegal macro or an unconnected supply; then the targets,
+# and the check's own test on damaged copies.
+ci-flow: build/idt_slice/3_gpl.odb
+	tclsh flow/check/platform_views.tcl
+	DESIGN=idt_slice CHECK_DB=$< openroad -exit -no_init flow/check/floorplan_targets.tcl \
+	    > build/idt_slice/floorplan_targets.log 2>&1 || { tail -12 build/idt_slice/floorplan_targets.log; exit 1; }
+	@tail -1 build/idt_slice/floorplan_targets.log
+	tclsh tests/flow/floorplan_targets_test.tcl $<
+
+# Picture of the placed slice
+runs/idt_slice_place.png: build/idt_slice/3_place.odb flow/image.tcl
+	DESIGN=idt_slice IMAGE=build/idt_slice/3_place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/image.tcl > build/idt_slice/image.log 2>&1
+	convert build/idt_slice/3_place.png -colors 64 $@

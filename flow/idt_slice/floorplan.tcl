@@ -39,14 +39,24 @@ foreach macro $macros {
 }
 set macro_block_x $mirrored_x(0)
 
+# Keep-outs
+# Hard placement blockages over each macro and its halo keep global placement out as well.
+set block [ord::get_db_block]
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+foreach macro $macros {
+    set box [$macro getBBox]
+    set keep_out [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
 # Pins
 # Egress pins stay west of the macro block, next to the egress registers.
-set_io_pin_constraint -pin_names [ports_matching {clk_core rst_n in_* scan_*}] -region left:*
-set_io_pin_constraint -pin_names [ports_matching out_*] \
+set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides west]] -region left:*
+set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides south]] \
     -region bottom:[format %.3f $core_lx]-[format %.3f [expr {$macro_block_x - $macro_halo}]]
-set_io_pin_constraint -pin_names [ports_matching upd_*] -region top:*
+set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides north]] -region top:*
 
-# Taps and keep-outs
+# Taps
 # Rows are cut back by the halo around every macro. Row pieces shorter than a few taps
 # are dropped, because the tap cell would leave them without a tap in reach.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

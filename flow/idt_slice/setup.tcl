@@ -17,6 +17,7 @@ set pin_channel_width 10.8
 set top_routing_layer M6
 set supply_pin_layer M6
 set pin_layers {-hor_layers M4 -ver_layers M5}
+set pin_sides {west {clk_core rst_n in_* scan_*} south {out_*} north {upd_*}}
 set scan_band_height 8.0
 
 # Placement
