@@ -145,6 +145,8 @@ module idt_slice_tb;
   bit x_remap_done [PIPE];
   bit x_must_hit [PIPE];
   int accept_mark [HISTORY];
+  logic [127:0] last_out_hdr;
+  bit out_hdr_known;
 
   // Reset tracking
   bit checking;
@@ -598,6 +600,7 @@ module idt_slice_tb;
     first_transfer = -1;
     reset_count++;
     exp_head = exp_tail;
+    out_hdr_known = 0;
     slot_checks.delete();
     if (port_state == PORT_WAIT) begin
       op_cancelled[port_op % RING] = 1;
@@ -842,6 +845,9 @@ module idt_slice_tb;
     if (!out_valid) begin
       if (out_miss || out_perr)
         fail("out_miss or out_perr is high while out_valid is low");
+      // out_hdr is the top's egN_hdr, which holds its last value between headers
+      if (out_hdr_known && out_hdr != last_out_hdr)
+        fail($sformatf("out_hdr changed to %h while out_valid is low, from %h", out_hdr, last_out_hdr));
       if (exp_head != exp_tail) begin
         n = exp_head % PIPE;
         if (k + 1 - x_edge[n] == LATENCY)
@@ -857,6 +863,8 @@ module idt_slice_tb;
       fail("out_valid is high with no header in flight");
       return;
     end
+    last_out_hdr = out_hdr;
+    out_hdr_known = 1;
     n = exp_head % PIPE;
     latency = k + 1 - x_edge[n];
     if (latency > max_latency)
@@ -2024,6 +2032,8 @@ module idt_slice_tb;
     request_spacing = 0;
     exp_head = 0;
     exp_tail = 0;
+    last_out_hdr = '0;
+    out_hdr_known = 0;
     checking = 0;
     reset_held = 0;
     in_ready_up = 0;
