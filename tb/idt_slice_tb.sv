@@ -133,17 +133,17 @@ module idt_slice_tb;
   int slot_checks [$];
 
   // Headers in flight
-  int exp_head;
-  int exp_tail;
-  int x_edge [PIPE];
-  logic [127:0] x_hdr [PIPE];
-  outcome_t x_old [PIPE];
-  outcome_t x_new [PIPE];
-  int x_entry_op [PIPE];
-  logic [15:0] x_word [PIPE][4];
-  int x_remap_op [PIPE];
-  bit x_remap_done [PIPE];
-  bit x_must_hit [PIPE];
+  int flight_head;
+  int flight_tail;
+  int flight_edge [PIPE];
+  logic [127:0] flight_hdr [PIPE];
+  outcome_t flight_old [PIPE];
+  outcome_t flight_new [PIPE];
+  int flight_entry_op [PIPE];
+  logic [15:0] flight_word [PIPE][4];
+  int flight_remap_op [PIPE];
+  bit flight_remap_done [PIPE];
+  bit flight_must_hit [PIPE];
   int accept_mark [HISTORY];
   logic [127:0] last_out_hdr;
   bit out_hdr_known;
@@ -190,14 +190,14 @@ module idt_slice_tb;
   bit must_hit [logic [35:0]];
 
   // Values driven last cycle
-  logic drive_rst_prev;
-  logic drive_valid_prev;
-  logic [127:0] drive_hdr_prev;
-  logic ready_prev;
-  logic drive_upd_valid_prev;
-  logic upd_ready_prev;
+  logic last_rst_n;
+  logic last_in_valid;
+  logic [127:0] last_in_hdr;
+  logic last_in_ready;
+  logic last_upd_valid;
+  logic last_upd_ready;
 
-  // Engine plan, as the bench intends the tables to be
+  // Engine plan
   logic [63:0] plan_table [0:1][0:511][0:1];
   logic [63:0] plan_stash [0:63];
 
@@ -245,8 +245,7 @@ module idt_slice_tb;
     return hdr;
   endfunction
 
-  // A key of requester ID rid whose bucket in the given way is bucket.
-  // PASID bits 8:0 map one to one onto the buckets, so a search of 512 values always ends.
+  // PASID bits 8:0 map one to one onto the buckets, so at most 512 tries are needed
   function automatic logic [35:0] key_in_bucket(int way, logic [8:0] bucket, logic [15:0] rid, logic [10:0] upper);
     logic [35:0] key;
     for (int low = 0; low < 512; low++) begin
@@ -289,7 +288,7 @@ module idt_slice_tb;
     end
   endtask
 
-  // Reference lookups, with the effect of one pending operation applied or not
+  // Reference lookups
 
   function automatic logic [63:0] table_at(int way, int bucket, int slot, int pending);
     int s;
@@ -392,7 +391,8 @@ module idt_slice_tb;
     return rsp;
   endfunction
 
-  // Issue of update operations; fields an operation does not use carry random values
+  // Update requests
+  // Fields that an operation does not use carry random values, to expose decode faults.
 
   function automatic int issue(logic [2:0] code, logic way, logic [8:0] bucket, logic slot, logic [5:0] index,
                                logic [63:0] data, bit check);
@@ -499,7 +499,7 @@ module idt_slice_tb;
     return -1;
   endfunction
 
-  // Place an entry in a free slot of its way 0 or way 1 bucket, in random order
+  // Placement in a free slot
   function automatic bit place(logic [63:0] entry);
     int first;
     int way;
@@ -518,7 +518,7 @@ module idt_slice_tb;
     return 0;
   endfunction
 
-  // Insert as the engine does: probe, park, read both buckets, then place or kick one victim
+  // Engine insert and delete
   function automatic void engine_insert(logic [63:0] entry);
     logic [35:0] key;
     logic [8:0] buckets [2];
@@ -586,7 +586,7 @@ module idt_slice_tb;
         void'(plan_stash_clear(i));
   endfunction
 
-  // Per-cycle checks and drive, at every falling edge
+  // Per-cycle checks and drive
 
   task automatic begin_reset(int k);
     checking = 1;
@@ -599,7 +599,7 @@ module idt_slice_tb;
     first_accept = -1;
     first_transfer = -1;
     reset_count++;
-    exp_head = exp_tail;
+    flight_head = flight_tail;
     out_hdr_known = 0;
     slot_checks.delete();
     if (port_state == PORT_WAIT) begin
@@ -670,8 +670,8 @@ module idt_slice_tb;
 
   task automatic track_stall(int k, logic rst_sampled);
     bit stalled;
-    stalled = rst_sampled && in_ready_up && in_ready_rise < k && drive_valid_prev && !ready_prev;
-    if (rst_sampled && drive_valid_prev) begin
+    stalled = rst_sampled && in_ready_up && in_ready_rise < k && last_in_valid && !last_in_ready;
+    if (rst_sampled && last_in_valid) begin
       if (!valid_run) begin
         valid_run = 1;
         valid_run_start = k;
@@ -746,18 +746,18 @@ module idt_slice_tb;
     int n;
     int pending;
     logic [35:0] key;
-    n = exp_tail % PIPE;
-    exp_tail++;
-    key = key_of(drive_hdr_prev);
+    n = flight_tail % PIPE;
+    flight_tail++;
+    key = key_of(last_in_hdr);
     pending = pending_change();
-    x_edge[n] = k;
-    x_hdr[n] = drive_hdr_prev;
-    x_entry_op[n] = pending;
-    x_old[n] = lookup(key, -1);
-    x_new[n] = pending >= 0 ? lookup(key, pending) : x_old[n];
-    x_remap_done[n] = 0;
-    x_remap_op[n] = -1;
-    x_must_hit[n] = must_hit.exists(key);
+    flight_edge[n] = k;
+    flight_hdr[n] = last_in_hdr;
+    flight_entry_op[n] = pending;
+    flight_old[n] = lookup(key, -1);
+    flight_new[n] = pending >= 0 ? lookup(key, pending) : flight_old[n];
+    flight_remap_done[n] = 0;
+    flight_remap_op[n] = -1;
+    flight_must_hit[n] = must_hit.exists(key);
     if (first_accept < 0)
       first_accept = k;
   endtask
@@ -766,17 +766,17 @@ module idt_slice_tb;
     int n;
     int pending;
     outcome_t result;
-    for (int i = exp_head; i < exp_tail; i++) begin
+    for (int i = flight_head; i < flight_tail; i++) begin
       n = i % PIPE;
-      if (x_edge[n] == k - 3 && !x_remap_done[n]) begin
+      if (flight_edge[n] == k - 3 && !flight_remap_done[n]) begin
         pending = pending_change();
         for (int e = 0; e < 2; e++) begin
-          result = e == 0 ? x_old[n] : x_new[n];
-          x_word[n][e * 2] = remap_word[result.index];
-          x_word[n][e * 2 + 1] = remap_at(int'(result.index), pending);
+          result = e == 0 ? flight_old[n] : flight_new[n];
+          flight_word[n][e * 2] = remap_word[result.index];
+          flight_word[n][e * 2 + 1] = remap_at(int'(result.index), pending);
         end
-        x_remap_op[n] = pending;
-        x_remap_done[n] = 1;
+        flight_remap_op[n] = pending;
+        flight_remap_done[n] = 1;
       end
     end
   endtask
@@ -802,8 +802,8 @@ module idt_slice_tb;
     outcome_t result;
     logic [127:0] expected;
     logic [35:0] key;
-    entry_op = x_entry_op[n];
-    remap_op = x_remap_op[n];
+    entry_op = flight_entry_op[n];
+    remap_op = flight_remap_op[n];
     any = 0;
     entry_seen = 0;
     remap_seen = 0;
@@ -813,25 +813,25 @@ module idt_slice_tb;
           continue;
         if (entry_op >= 0 && entry_op == remap_op && e == 1 && r == 0)
           continue;
-        result = e == 0 ? x_old[n] : x_new[n];
-        expected = rewritten(x_hdr[n], result, x_word[n][e * 2 + r]);
+        result = e == 0 ? flight_old[n] : flight_new[n];
+        expected = rewritten(flight_hdr[n], result, flight_word[n][e * 2 + r]);
         if (out_hdr == expected && out_miss == result.miss && out_perr == result.perr) begin
           any = 1;
           entry_seen[e] = 1;
           remap_seen[r] = 1;
         end
       end
-    key = key_of(x_hdr[n]);
+    key = key_of(flight_hdr[n]);
     if (!any)
       fail($sformatf("header accepted at edge %0d (key %h): out_hdr %h miss %b perr %b, expected %h miss %b perr %b",
-                     x_edge[n], key, out_hdr, out_miss, out_perr,
-                     rewritten(x_hdr[n], x_old[n], x_word[n][0]), x_old[n].miss, x_old[n].perr));
-    if (x_must_hit[n] && out_miss)
-      fail($sformatf("key %h missed at edge %0d while it was live", key, x_edge[n]));
+                     flight_edge[n], key, out_hdr, out_miss, out_perr,
+                     rewritten(flight_hdr[n], flight_old[n], flight_word[n][0]), flight_old[n].miss, flight_old[n].perr));
+    if (flight_must_hit[n] && out_miss)
+      fail($sformatf("key %h missed at edge %0d while it was live", key, flight_edge[n]));
     if (entry_op >= 0 && entry_seen != 2'b11 && entry_seen != 2'b00)
-      observe(entry_op, x_edge[n], entry_seen[1]);
+      observe(entry_op, flight_edge[n], entry_seen[1]);
     if (remap_op >= 0 && remap_seen != 2'b11 && remap_seen != 2'b00)
-      observe(remap_op, x_edge[n] + 3, remap_seen[1]);
+      observe(remap_op, flight_edge[n] + 3, remap_seen[1]);
     lookup_count++;
     if (!out_miss)
       hit_count++;
@@ -848,37 +848,37 @@ module idt_slice_tb;
       // out_hdr is the top's egN_hdr, which holds its last value between headers
       if (out_hdr_known && out_hdr != last_out_hdr)
         fail($sformatf("out_hdr changed to %h while out_valid is low, from %h", out_hdr, last_out_hdr));
-      if (exp_head != exp_tail) begin
-        n = exp_head % PIPE;
-        if (k + 1 - x_edge[n] == LATENCY)
-          fail($sformatf("header accepted at edge %0d is not on out_hdr at edge %0d", x_edge[n], x_edge[n] + LATENCY));
-        if (k + 1 - x_edge[n] > LATENCY + 4) begin
-          fail($sformatf("header accepted at edge %0d never left", x_edge[n]));
-          exp_head++;
+      if (flight_head != flight_tail) begin
+        n = flight_head % PIPE;
+        if (k + 1 - flight_edge[n] == LATENCY)
+          fail($sformatf("header accepted at edge %0d is not on out_hdr at edge %0d", flight_edge[n], flight_edge[n] + LATENCY));
+        if (k + 1 - flight_edge[n] > LATENCY + 4) begin
+          fail($sformatf("header accepted at edge %0d never left", flight_edge[n]));
+          flight_head++;
         end
       end
       return;
     end
-    if (exp_head == exp_tail) begin
+    if (flight_head == flight_tail) begin
       fail("out_valid is high with no header in flight");
       return;
     end
     last_out_hdr = out_hdr;
     out_hdr_known = 1;
-    n = exp_head % PIPE;
-    latency = k + 1 - x_edge[n];
+    n = flight_head % PIPE;
+    latency = k + 1 - flight_edge[n];
     if (latency > max_latency)
       max_latency = latency;
     if (latency != LATENCY)
-      fail($sformatf("header accepted at edge %0d left with latency %0d instead of 6", x_edge[n], latency));
-    if (!x_remap_done[n])
+      fail($sformatf("header accepted at edge %0d left with latency %0d instead of 6", flight_edge[n], latency));
+    if (!flight_remap_done[n])
       fail("header left before its remap read");
     else
       compare_header(n, k);
-    exp_head++;
+    flight_head++;
   endtask
 
-  // A macro access needs an edge W in its window with no header accepted at W-1
+  // A macro access needs an edge W in its window with no header accepted at W-1, because that header holds the macros
   task automatic finish_slot_checks(int k);
     int id;
     int s;
@@ -911,9 +911,9 @@ module idt_slice_tb;
 
   task automatic drive_ingress(bit accepted, logic rst_sampled);
     logic [35:0] key;
-    if (drive_valid_prev && !accepted && rst_sampled) begin
+    if (last_in_valid && !accepted && rst_sampled) begin
       in_valid = 1;
-      in_hdr = drive_hdr_prev;
+      in_hdr = last_in_hdr;
       return;
     end
     if (directed_keys.size() > 0) begin
@@ -1004,9 +1004,9 @@ module idt_slice_tb;
 
     edge_now++;
     k = edge_now;
-    rst_sampled = drive_rst_prev;
-    accepted = checking && rst_sampled && drive_valid_prev && ready_prev;
-    transferred = checking && rst_sampled && drive_upd_valid_prev && upd_ready_prev && port_state == PORT_OFFER;
+    rst_sampled = last_rst_n;
+    accepted = checking && rst_sampled && last_in_valid && last_in_ready;
+    transferred = checking && rst_sampled && last_upd_valid && last_upd_ready && port_state == PORT_OFFER;
 
     // Reset
     if (!rst_sampled && !reset_held)
@@ -1051,15 +1051,15 @@ module idt_slice_tb;
       drive_update(k);
     end
 
-    drive_rst_prev = rst_n;
-    drive_valid_prev = in_valid;
-    drive_hdr_prev = in_hdr;
-    ready_prev = in_ready;
-    drive_upd_valid_prev = upd_valid;
-    upd_ready_prev = upd_ready;
+    last_rst_n = rst_n;
+    last_in_valid = in_valid;
+    last_in_hdr = in_hdr;
+    last_in_ready = in_ready;
+    last_upd_valid = upd_valid;
+    last_upd_ready = upd_ready;
   endtask
 
-  // Sequencing helpers, run at rising edges
+  // Sequencing at rising edges
 
   task automatic cycles(int count);
     repeat (count) @(posedge clk_core);
@@ -1083,7 +1083,7 @@ module idt_slice_tb;
   task automatic drain();
     ingress_percent = 0;
     directed_keys.delete();
-    while (exp_head != exp_tail || in_valid)
+    while (flight_head != flight_tail || in_valid)
       @(posedge clk_core);
     cycles(LATENCY + 4);
   endtask
@@ -1094,7 +1094,7 @@ module idt_slice_tb;
       @(posedge clk_core);
   endtask
 
-  // Reset from a random start, then learn the stash depth from which slots hold data
+  // The stash depth is a parameter, so we learn it from the slots that keep data
   task automatic start_run(int prelude, int length);
     int ids [64];
     int depth;
@@ -1134,7 +1134,7 @@ module idt_slice_tb;
       void'(op_remap_write(i, $urandom_range(65535, 1)));
   endtask
 
-  // Keys of several requester IDs, half in runs of sequential PASIDs and half random
+  // Keys over several requester IDs
   task automatic populate(int count, int rids);
     logic [15:0] rid [8];
     logic [19:0] base [8];
@@ -1162,7 +1162,7 @@ module idt_slice_tb;
     return key;
   endfunction
 
-  // One probe, read or write, as the engine would issue them under load
+  // Random macro access
   function automatic void random_macro_op();
     logic [35:0] key;
     logic [8:0] bucket;
@@ -1197,7 +1197,7 @@ module idt_slice_tb;
     endcase
   endfunction
 
-  // One engine command of a realistic mix
+  // Random engine command
   function automatic void random_command();
     logic [63:0] noise;
     noise = random64();
@@ -1315,7 +1315,7 @@ module idt_slice_tb;
     miss_percent = 30;
     idle_noise = 1;
 
-    // Every macro at both ends of its address range, written then read back
+    // Both ends of every macro
     for (int way = 0; way < 2; way++)
       foreach (edge_buckets[b])
         for (int slot = 0; slot < 2; slot++) begin
@@ -1336,7 +1336,7 @@ module idt_slice_tb;
     end
     wait_idle();
 
-    // Probe flags: good, bad and invalid copies in the ways and the stash
+    // Probe flags
     key = random_key();
     other = random_key();
     absent = random_key();
@@ -1373,7 +1373,7 @@ module idt_slice_tb;
     wait_idle();
     cycles(64);
 
-    // Stash indices at and above the depth change nothing and return zero
+    // Stash indices beyond the depth
     for (int index = stash_depth; index < 64; index += (index < 34 ? 1 : 7)) begin
       key = random_key();
       void'(op_stash_write(index, entry_of(key, 20'hFEED0, 6'd1)));
@@ -1385,7 +1385,7 @@ module idt_slice_tb;
     end
     wait_idle();
 
-    // Code 7 changes nothing and returns zero
+    // Code 7
     for (int n = 0; n < 8; n++) begin
       id = op_none();
       void'(op_read(op_way[id % RING], op_bucket[id % RING]));
@@ -1393,7 +1393,7 @@ module idt_slice_tb;
     end
     wait_idle();
 
-    // A write is in place when its response arrives
+    // Reads after writes
     for (int n = 0; n < 16; n++) begin
       noise = random64();
       key = pool[$urandom_range(pool.size() - 1, 0)];
@@ -1406,7 +1406,7 @@ module idt_slice_tb;
     end
     wait_idle();
 
-    // Engine commands with every operation, spaced at random
+    // Spaced engine commands
     ingress_percent = 70;
     request_spacing = 3;
     for (int n = 0; n < 1200; n++) begin
@@ -1465,7 +1465,7 @@ module idt_slice_tb;
     id = plan_stash_clear(0);
     report_window(id, "stash_clear of the last copy", 1);
 
-    // The same changes against bursty ingress and several keys
+    // Bursty ingress, several keys
     pool.push_back(random_key());
     ingress_percent = 75;
     for (int n = 0; n < 40; n++) begin
@@ -1514,7 +1514,7 @@ module idt_slice_tb;
       parked = round % stash_depth;
       spare = (round + 1) % stash_depth;
 
-      // The key and a filler in way 0, the way 1 bucket empty
+      // Key and filler in way 0
       drain();
       void'(plan_write(0, home, 0, entry));
       void'(plan_write(0, home, 1, filler_entry));
@@ -1528,7 +1528,7 @@ module idt_slice_tb;
       ingress_percent = round < 6 ? 100 : 75;
       cycles(8);
 
-      // Way 0 to way 1 through the stash, and back
+      // Way 0 to way 1 and back
       void'(plan_stash_write(parked, entry));
       void'(plan_write(1, away, 1, entry));
       void'(plan_write(0, home, 0, '0));
@@ -1538,7 +1538,7 @@ module idt_slice_tb;
       void'(plan_write(1, away, 1, '0));
       void'(plan_stash_clear(parked));
 
-      // Parked, drained into way 1, then moved home again
+      // Parked, drained, moved home
       void'(plan_stash_write(spare, entry));
       void'(plan_write(0, home, 0, '0));
       void'(plan_write(1, away, 0, entry));
@@ -1549,7 +1549,7 @@ module idt_slice_tb;
       void'(plan_stash_clear(spare));
       wait_idle();
 
-      // A kick: the incoming key takes the slot and the key moves to way 1
+      // Kick by an incoming key
       pool.push_back(incoming);
       pool.push_back(filler);
       id = plan_stash_write(parked, incoming_entry);
@@ -1595,21 +1595,21 @@ module idt_slice_tb;
       bad[n][63] = ~bad[n][63];
     end
 
-    // One copy, good then bad, in every way slot and in the stash
+    // Single copies
     void'(plan_write(0, buckets[0][0], 0, good[0]));
     void'(plan_write(0, buckets[1][0], 1, bad[1]));
     void'(plan_write(1, buckets[2][1], 0, bad[2]));
     void'(plan_write(1, buckets[3][1], 1, bad[3]));
     void'(plan_stash_write(0, bad[4]));
     void'(plan_stash_write(high, bad[5]));
-    // A good copy and a bad copy elsewhere
+    // Good and bad copies
     void'(plan_write(0, buckets[6][0], 1, good[6]));
     void'(plan_write(1, buckets[6][1], 0, bad[6]));
     void'(plan_write(1, buckets[7][1], 1, good[7]));
     void'(plan_stash_write(1, bad[7]));
     void'(plan_stash_write(2, good[8]));
     void'(plan_write(0, buckets[8][0], 0, bad[8]));
-    // A bad entry of another key next to a good one, and a bad entry whose valid bit is clear
+    // Neighbours and invalid entries
     void'(plan_write(0, buckets[9][0], 0, good[9]));
     entry = good[0];
     entry[20] = ~entry[20];
@@ -1628,7 +1628,7 @@ module idt_slice_tb;
     ingress_percent = 100;
     cycles(400);
 
-    // Flip other bits: payload, key and valid
+    // Payload, key and valid flips
     for (int n = 0; n < 10; n++) begin
       entry = good[n];
       case (n % 4)
@@ -1645,7 +1645,7 @@ module idt_slice_tb;
     wait_idle();
     cycles(200);
 
-    // Repair in place, as an insert of a bad key does, and delete
+    // Repair in place, then delete
     for (int n = 0; n < 10; n++) begin
       for (int way = 0; way < 2; way++)
         for (int slot = 0; slot < 2; slot++)
@@ -1687,7 +1687,7 @@ module idt_slice_tb;
     miss_percent = 20;
     idle_noise = 1;
 
-    // Headers every cycle and a macro access always waiting
+    // Saturated ingress and updates
     ingress_percent = 100;
     cycles(20);
     exact_gap = 1;
@@ -1707,7 +1707,7 @@ module idt_slice_tb;
                      stall_count - stalls_before));
     wait_idle();
 
-    // Stash and remap operations never take a slot
+    // Stash and remap only
     stalls_before = stall_count;
     for (int n = 0; n < 200; n++) begin
       case (n % 4)
@@ -1721,7 +1721,7 @@ module idt_slice_tb;
     if (stall_count != stalls_before)
       fail("stash and remap operations lowered in_ready");
 
-    // Idle ingress: macro accesses go without lowering in_ready
+    // Idle ingress
     drain();
     cycles(8);
     idle_ready_check = 1;
@@ -1792,7 +1792,7 @@ module idt_slice_tb;
       rid[r] = 16'h1000 * 16'(r + 1) + 16'($urandom_range(4095, 0));
     upper = 11'($urandom);
 
-    // Every word of the eight macros, the whole stash and the remap table hold data
+    // Everything filled
     for (int n = 0; n < 2048; n++) begin
       keys[n] = {rid[n / 512], upper, n[8:0]};
       way = n / 1024;
@@ -1807,7 +1807,7 @@ module idt_slice_tb;
     for (int n = 0; n < 2048; n += 8)
       pool.push_back(keys[n]);
 
-    // Two cycles in full traffic with a write outstanding; a header and a stash write wait through the walk
+    // Two cycles during a write
     miss_percent = 10;
     ingress_percent = 100;
     cycles(50);
@@ -1820,7 +1820,7 @@ module idt_slice_tb;
     check_reset_entry("reset of 2 cycles during a write");
     cycles(40);
 
-    // Tables, stash and remap table read as zero
+    // Everything reads as zero
     drain();
     for (int n = 0; n < 2048; n++)
       directed_keys.push_back(keys[n]);
@@ -1901,7 +1901,7 @@ module idt_slice_tb;
     end
     wait_idle();
 
-    // Keys that differ in one bit, in the stash and in a way
+    // One-bit key differences
     base = random_key();
     bucket = bucket_of(0, base);
     pool.delete();
@@ -1923,7 +1923,7 @@ module idt_slice_tb;
     wait_idle();
     cycles(100);
 
-    // Priority between copies that pass parity
+    // Copy priority
     void'(plan_stash_write(stash_depth / 2, entry_of(base, 20'h0F00D, 6'd6)));
     wait_idle();
     cycles(40);
@@ -1940,7 +1940,7 @@ module idt_slice_tb;
     wait_idle();
     cycles(40);
 
-    // Invalid copies are ignored
+    // Invalid copies
     entry = entry_of(base, 20'h11111, 6'd11);
     entry[36] = 0;
     void'(plan_write(0, bucket, 0, entry));
@@ -2030,8 +2030,8 @@ module idt_slice_tb;
     last_response_step = -1;
     next_offer_step = 0;
     request_spacing = 0;
-    exp_head = 0;
-    exp_tail = 0;
+    flight_head = 0;
+    flight_tail = 0;
     last_out_hdr = '0;
     out_hdr_known = 0;
     checking = 0;
@@ -2087,7 +2087,7 @@ module idt_slice_tb;
       remap_word[i] = '0;
     end
 
-    // Power-up drive: ports quiet until the random prelude
+    // Quiet ports until the prelude
     clk_core = 0;
     rst_n = 1;
     in_valid = 0;
@@ -2101,12 +2101,12 @@ module idt_slice_tb;
     upd_data = '0;
     scan_en = 0;
     scan_in = '0;
-    drive_rst_prev = 1;
-    drive_valid_prev = 0;
-    drive_hdr_prev = '0;
-    ready_prev = 0;
-    drive_upd_valid_prev = 0;
-    upd_ready_prev = 0;
+    last_rst_n = 1;
+    last_in_valid = 0;
+    last_in_hdr = '0;
+    last_in_ready = 0;
+    last_upd_valid = 0;
+    last_upd_ready = 0;
   endtask
 
   task automatic run_clock();
