@@ -131,6 +131,11 @@ Port                   Dir   Width  Meaning
 ``scan_out``           out   2
 =====================  ====  =====  ====================================
 
+The ingress holds ``in_valid`` and ``in_hdr`` steady until the header is
+taken. The slice's ``out_*`` follow the same rules as the top's ``egN_*``:
+``out_miss`` and ``out_perr`` are low while ``out_valid`` is low, and
+``out_hdr`` holds its last value.
+
 Every ``upd_*`` signal leaves a register at its sender and is captured by a
 register at its receiver. The requester holds ``upd_valid`` and the request
 fields steady until the transfer. Exactly one request is outstanding at a
@@ -171,6 +176,7 @@ Operation         Bits          Content
 ``read``          63:0          slot 0 entry
                   127:64        slot 1 entry
 ``stash_read``    63:0          the stash entry
+                  127:64        zero
 ``probe``         3:0           match at way 0 slot 0, w0 s1, w1 s0, w1 s1
                   7:4           of those matches, the ones that fail parity
                   11:8          valid bit of each of the four slots
@@ -205,9 +211,9 @@ Slice reset
 ``rst_n`` is synchronous and already synchronized to ``clk_core``. While it
 is low and for the clearing walk after it, ``in_ready`` and ``upd_ready`` are
 low, ``out_valid`` and ``upd_rsp_valid`` are low, and nothing is accepted.
-Because the ready outputs come from registers, they fall one cycle after the
-first edge that samples ``rst_n`` low; a handshake at that edge is ignored
-and its header or request dropped. ``upd_rsp_data`` is meaningful only in the
+Because the ready outputs come from registers, they are low from the cycle
+that follows the first edge sampling ``rst_n`` low. A handshake at that edge
+is ignored and its header or request dropped. ``upd_rsp_data`` is meaningful only in the
 cycle of ``upd_rsp_valid``. The
 walk writes zero to every word of the eight macros in 256 cycles. The stash
 and remap table are cleared by the reset itself. The walk starts within 3
