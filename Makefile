@@ -1,0 +1,49 @@
+# Kangaroo-IDT build: flow stages come from flow/flow.mk
+
+SHELL := /bin/bash
+LEVELS := idt_slice idt_top
+SIGNOFF_CORES ?= 8
+
+.PHONY: all model bench early ci ci-bench ci-early signoff clean-signoff
+
+all: place-idt_slice
+
+include flow/flow.mk
+
+# Protocol models and the fill study, outside CI
+model:
+	bash model/murphi/run.sh
+	tclsh model/fill_study.tcl
+
+# Function checks on RTL
+bench: $(addprefix bench-,$(LEVELS))
+
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.bench
+
+# Constraints and taps before routing
+early: early-idt_slice early-idt_top
+
+early-idt_slice: build/idt_slice/3_place.odb
+	signoff run signoff/idt_slice.toml --early build/idt_slice/3_place.odb -j $(SIGNOFF_CORES)
+
+early-idt_top: build/idt_top/1_synth.v
+	signoff run signoff/idt_top.toml --early build/idt_top/1_synth.v -j $(SIGNOFF_CORES)
+
+# What CI runs on every landing
+ci: bench ci-flow early reset-x scan-shift-idt_slice test-checks
+
+# Own checks: four-state reset and scan shift
+.PHONY: reset-x reset-x-idt_slice reset-x-idt_top scan-shift-idt_slice test-checks
+reset-x: reset-x-idt_slice reset-x-idt_top
+
+reset-x-%:
+	tclsh checks/reset_x/reset_x.tcl $*
+
+scan-shift-idt_slice: build/idt_slice/3_gpl.odb
+	tclsh checks/scan_shift/scan_shift.tcl idt_slice $<
+
+test-checks: build/idt_slice/3_gpl.odb
+	tclsh tests/checks/reset_x_test.tcl idt_slice
+	tclsh tests/checks/reset_x_test.tcl idt_top
+	tclsh tests/checks/scan_shift_test.tcl idt_slice $<
