@@ -190,6 +190,7 @@ module idt_top_tb;
   key_state_t pending [logic [38:0]];
   bit bad_live [logic [38:0]];
   bit new_seen [logic [38:0]];
+  bit unordered [logic [38:0]];
   logic [35:0] live_keys [8][$];
   int live_position [logic [38:0]];
   logic [15:0] remap_word [8][64];
@@ -235,6 +236,7 @@ module idt_top_tb;
     end
     pending.delete(id);
     new_seen.delete(id);
+    unordered.delete(id);
   endfunction
 
   function automatic void set_pending(int slice, logic [35:0] key, key_state_t state);
@@ -246,6 +248,7 @@ module idt_top_tb;
     bad_live.delete();
     pending.delete();
     new_seen.delete();
+    unordered.delete();
     live_position.delete();
     for (int slice = 0; slice < 8; slice++) begin
       live_keys[slice].delete();
@@ -504,7 +507,7 @@ module idt_top_tb;
                      $countones(head.present) > 1 ? $sformatf(" or %0d others", $countones(head.present) - 1) : ""));
       return;
     end
-    if (!pending.exists(id))
+    if (!pending.exists(id) || unordered.exists(id))
       return;
     if (match_new && !match_old)
       new_seen[id] = 1;
@@ -645,6 +648,17 @@ module idt_top_tb;
       end
     end
     fail($sformatf("igN_ready not back %0d cycles after the core reset", limit));
+  endtask
+
+  // The ring side sees the core leave reset a few ring cycles after the ports do
+  task automatic wait_status_core_out();
+    logic [31:0] data;
+    for (int count = 0; count < 20; count++) begin
+      reg_read(REG_STATUS, data);
+      if (!data[0])
+        return;
+    end
+    fail("STATUS[0] still shows the core in reset 20 reads after every igN_ready rose");
   endtask
 
   // Ring driver and checker
@@ -984,6 +998,13 @@ module idt_top_tb;
     end
 
     last_code = 0;
+    if (command.command != CMD_REMAP)
+      for (int index = 0; index < outstanding.size(); index++)
+        if (outstanding[index].slice == command.slice && outstanding[index].key == command.key &&
+            outstanding[index].command != CMD_REMAP &&
+            (outstanding[index].pasid != command.pasid || outstanding[index].remap != command.remap ||
+             outstanding[index].inject != command.inject || outstanding[index].command != command.command))
+          fail($sformatf("bench: two different commands on key %09h in flight", command.key));
     case (command.command)
       CMD_INSERT: begin
         insert(slice, command.key, command.pasid, command.remap, command.inject, code, kicks);
@@ -1196,6 +1217,11 @@ module idt_top_tb;
     result_wanted = 0;
     idle = 0;
     while (stream_list.size() > 0 || sent.size() > 0 || result_wanted) begin
+      // RESULT reads first, so a full result path never stops the engine
+      if (poll_enable && !result_wanted && outstanding.size() > 0 && poll_holdoff == 0) begin
+        result_tag = send_flit(OP_READ, REG_RESULT, 32'h0);
+        result_wanted = 1;
+      end
       if (stream_list.size() > 0 && ring_queue.size() < 4) begin
         command = stream_list.pop_front();
         if (command.command == CMD_INSERT && command.inject != inject_shadow) begin
@@ -1208,10 +1234,6 @@ module idt_top_tb;
         announce(command, tag);
         go_tag.push_back(tag);
         sent.push_back(command);
-      end
-      if (poll_enable && !result_wanted && outstanding.size() > 0 && poll_holdoff == 0 && ring_queue.size() < 4) begin
-        result_tag = send_flit(OP_READ, REG_RESULT, 32'h0);
-        result_wanted = 1;
       end
       @(negedge clk_ring);
       if (poll_holdoff > 0)
@@ -1452,6 +1474,7 @@ module idt_top_tb;
     wait_core_ready(2000);
     wait_ring_up();
     power_up = 0;
+    wait_status_core_out();
     expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     expect_register(REG_STATUS, 32'h00FF_1F0F, 32'h0000_0002, "STATUS after power-up");
     reg_write(REG_STATUS, 32'h2);
@@ -1545,13 +1568,17 @@ module idt_top_tb;
 
   logic [35:0] fill_data [0:FILL_WORDS - 1];
 
+  // Inserts and deletes from a case file. The first phase runs to the first refusal and a
+  // few refusals after it. After the deletes, inserts run until the slice holds the target again.
   task automatic run_fill(input int slice, input string name, input int expected_line, input int expected_entries,
-                          input int expected_line2, input int expected_entries2);
+                          input int expected_after_delete);
     int line;
     int phase;
-    int refused_in_phase;
-    int model_line [2];
-    int model_entries [2];
+    int refused;
+    int model_line;
+    int model_entries;
+    int model_after_delete;
+    int deletes_outside;
     bit skipping;
 
     for (int index = 0; index < FILL_WORDS; index++)
@@ -1566,10 +1593,12 @@ module idt_top_tb;
     refusal_count[slice] = 0;
     refusal_entries[slice][0] = -1;
     refusal_entries[slice][1] = -1;
-    model_line[0] = -1;
-    model_line[1] = -1;
+    model_line = -1;
+    model_entries = -1;
+    model_after_delete = -1;
+    deletes_outside = 0;
     phase = 0;
-    refused_in_phase = 0;
+    refused = 0;
     skipping = 0;
     port_load[slice] = 30;
     hit_percent[slice] = 80;
@@ -1585,12 +1614,15 @@ module idt_top_tb;
       if (operation == '1)
         break;
 
+      // Deletes, each of a key that sits in a way
       if (operation == 36'd2) begin
-        if (skipping || refused_in_phase > 0) begin
+        if (phase == 0) begin
+          phase = 1;
           skipping = 0;
-          refused_in_phase = 0;
-          phase++;
+          $display("%s: deletes start at line %0d, cycle %0d", name, line + 1, core_edge);
         end
+        if (location(slice, key) != 1)
+          deletes_outside++;
         while (outstanding.size() >= 12)
           @(negedge clk_ring);
         delete_key_command(slice, key);
@@ -1599,62 +1631,70 @@ module idt_top_tb;
       if (skipping)
         continue;
 
-      // Later phases count their refusals separately
-      if (phase != fill_phase[slice]) begin
+      if (phase == 1) begin
+        model_after_delete = live_count(slice);
         wait_results(40000);
-        fill_phase[slice] = phase;
+        $display("%s: inserts start again at line %0d, cycle %0d, %0d entries", name, line + 1, core_edge,
+                 live_keys[slice].size());
+        fill_phase[slice] = 1;
         refusal_count[slice] = 0;
+        phase = 2;
       end
       while (outstanding.size() >= 12)
         @(negedge clk_ring);
       insert_key(slice, key, translation);
-      if (last_code == REFUSED) begin
-        if (refused_in_phase == 0 && phase < 2) begin
-          model_line[phase] = line + 1;
-          model_entries[phase] = live_count(slice);
+      if (phase == 0 && last_code == REFUSED) begin
+        if (refused == 0) begin
+          model_line = line + 1;
+          model_entries = live_count(slice);
         end
-        refused_in_phase++;
-        if (refused_in_phase > 4)
+        refused++;
+        if (refused > 4)
           skipping = 1;
       end
+      if (phase == 2 && live_count(slice) >= FILL_TARGET)
+        break;
     end
     wait_results(40000);
 
     // The bench model against the model's own record of this file
-    if (model_line[0] != expected_line || model_entries[0] != expected_entries)
+    if (model_line != expected_line || model_entries != expected_entries)
       fail($sformatf("%s: bench model refused first at line %0d with %0d entries, the case file records line %0d with %0d",
-                     name, model_line[0], model_entries[0], expected_line, expected_entries));
-    if (expected_line2 > 0 && (model_line[1] != expected_line2 || model_entries[1] != expected_entries2))
-      fail($sformatf("%s: bench model refused again at line %0d with %0d entries, the case file records line %0d with %0d",
-                     name, model_line[1], model_entries[1], expected_line2, expected_entries2));
+                     name, model_line, model_entries, expected_line, expected_entries));
+    if (expected_after_delete > 0 && model_after_delete != expected_after_delete)
+      fail($sformatf("%s: bench model holds %0d entries after the deletes, the case file records %0d",
+                     name, model_after_delete, expected_after_delete));
+    if (deletes_outside > 0)
+      fail($sformatf("%s: %0d deleted keys were not in a way", name, deletes_outside));
 
-    $display("%s on slice %0d: first refusal at %0d entries (%0.1f%%), second %0d", name, slice,
-             refusal_entries[slice][0], 100.0 * refusal_entries[slice][0] / 2048, refusal_entries[slice][1]);
+    $display("%s on slice %0d: first refusal at %0d entries (%0.1f%%)", name, slice,
+             refusal_entries[slice][0], 100.0 * refusal_entries[slice][0] / 2048);
     if (refusal_entries[slice][0] < FILL_TARGET)
       fail($sformatf("%s: insert refused at %0d entries, below %0d", name, refusal_entries[slice][0], FILL_TARGET));
-    if (expected_line2 > 0 && refusal_entries[slice][1] < FILL_TARGET)
-      fail($sformatf("%s: after the deletes an insert was refused at %0d entries, below %0d",
-                     name, refusal_entries[slice][1], FILL_TARGET));
+    if (expected_after_delete > 0) begin
+      $display("%s: %0d entries again after the deletes, %0d refusals", name, live_keys[slice].size(),
+               refusal_count[slice]);
+      if (refusal_count[slice] > 0 || live_keys[slice].size() < FILL_TARGET)
+        fail($sformatf("%s: after the deletes the slice reached %0d entries with %0d refusals, not %0d",
+                       name, live_keys[slice].size(), refusal_count[slice], FILL_TARGET));
+    end
     sweep_slice(slice);
     port_load[slice] = 0;
   endtask
 
+  // Random keys and sequential requester IDs; sequential PASIDs from 0x00400 start the refill run
   task automatic test_fill();
     int lowest;
     set_traffic(0, 0);
-    run_fill(0, "fill_random_s1", 1874, 1873, 0, 0);
-    run_fill(1, "fill_pasid_00400", 2073, 2072, 0, 0);
-    run_fill(2, "fill_rid_ff80", 2073, 2072, 0, 0);
-    lowest = refusal_entries[0][0];
-    for (int slice = 1; slice < 3; slice++)
-      if (refusal_entries[slice][0] < lowest)
-        lowest = refusal_entries[slice][0];
+    run_fill(0, "fill_random_s1", 1874, 1873, 0);
+    run_fill(2, "fill_rid_ff80", 2073, 2072, 0);
+    lowest = refusal_entries[0][0] < refusal_entries[2][0] ? refusal_entries[0][0] : refusal_entries[2][0];
     $display("FIGURE fill_pct %.2f", 100.0 * lowest / 2048);
   endtask
 
   task automatic test_refill();
     set_traffic(0, 0);
-    run_fill(3, "fill_refill_random", 1870, 1869, 3893, 1891);
+    run_fill(1, "fill_refill_pasid", 2073, 2072, 1072);
   endtask
 
   // Relocation: the keys a kick moves are looked up on every cycle while it runs
@@ -1839,6 +1879,7 @@ module idt_top_tb;
     other = random_key();
     focus_add(slice, other);
     insert_key(slice, other, 26'($urandom), 0);
+    wait_results(20000);
     insert_key(slice, other, 26'($urandom), 1);
     wait_results(20000);
     wait_core_cycles(200);
@@ -1898,6 +1939,7 @@ module idt_top_tb;
   // Ring: registers, passing flits, error answers, busy answers, sequence wrap
 
   task automatic test_ring();
+    logic [35:0] key;
     logic [7:0] tag;
     logic [63:0] answer;
     logic [31:0] data;
@@ -1959,18 +2001,19 @@ module idt_top_tb;
     wait_results(20000);
 
     // Streamed faster than the engine serves them: busy answers and retries
-    for (int count = 0; count < 48; count++)
-      list.push_back(make_command(count % 2, CMD_INSERT, random_key(), 26'($urandom), 0));
+    prepare_pingpong(0, key);
+    list.push_back(make_command(0, CMD_INSERT, key, 26'($urandom), 0));
+    for (int count = 0; count < 40; count++)
+      list.push_back(make_command(1 + count % 7, CMD_INSERT, random_key(), 26'($urandom), 0));
     stream_commands(list);
     list.delete();
     if (busy_count == 0)
-      fail("48 streamed inserts under full traffic never met a full command FIFO");
+      fail("40 inserts streamed behind a long kick walk never met a full command FIFO");
     wait_results(40000);
 
-    // Remap writes past a sequence wrap, results read only now and then
+    // Remap writes past a sequence wrap
     for (int count = 0; count < 230; count++)
-      list.push_back(make_remap(count % 8, 6'($urandom % 4), 16'($urandom)));
-    poll_enable = 0;
+      list.push_back(make_remap(count % 8, 6'(count / 8), 16'($urandom)));
     stream_commands(list);
     list.delete();
     wait_results(40000);
@@ -1979,6 +2022,7 @@ module idt_top_tb;
       fail($sformatf("STATUS next sequence %0d, bench expects %0d", data[23:16], next_seq));
 
     // Results waiting in the node
+    quiesce_polling();
     for (int count = 0; count < 5; count++)
       run_command(make_remap(count, 6'(count), 16'($urandom)));
     wait_core_cycles(1000);
@@ -2080,6 +2124,7 @@ module idt_top_tb;
     failed_results = 0;
     pulse_core_reset(37, 0.61);
     wait_core_ready(2000);
+    wait_status_core_out();
     wait_results(20000);
     expect_register(REG_STATUS, 32'h0000_0003, 32'h0000_0002, "STATUS after a long core reset");
     reg_write(REG_STATUS, 32'h2);
@@ -2129,8 +2174,10 @@ module idt_top_tb;
     limbo.delete();
     expect_register(REG_STATUS, 32'h00FF_0000, 32'h0, "STATUS next sequence after a ring reset");
 
+    // The insert may still be running, so hit and miss may alternate until the delete is done
     commit_state(slice, key, '{live: 1, bad: 0, remap: translation[25:20], pasid: translation[19:0]});
     set_pending(slice, key, '0);
+    unordered[key_id(slice, key)] = 1;
     command = make_command(slice, CMD_DELETE, key, '0, 0);
     command.exact = 0;
     command.code = DELETED;
@@ -2236,6 +2283,7 @@ module idt_top_tb;
       limbo.delete();
       wait_ring_up();
       wait_core_ready(2000);
+      wait_status_core_out();
       expect_register(REG_STATUS, 32'h00FF_1F0F, 32'h0000_0002, "STATUS after both resets");
       reg_write(REG_STATUS, 32'h2);
       expect_register(REG_KICK_LIMIT, 32'hFF, {24'h0, KICK_LIMIT_DEFAULT}, "KICK_LIMIT after both resets");
@@ -2253,6 +2301,7 @@ module idt_top_tb;
     pulse_ring_reset(4, 0.0);
     wait_ring_up();
     wait_core_ready(2000);
+    wait_status_core_out();
     expect_register(REG_STATUS, 32'h0000_0003, 32'h0000_0002, "STATUS after a ring reset in the walk");
     poll_enable = 1;
     for (int slice = 0; slice < 8; slice++)
@@ -2268,10 +2317,12 @@ module idt_top_tb;
       test_name = "workload";
     core_period = 1.0;
     ring_period = 10.0;
-    timeout_us = 400.0;
+    timeout_us = 200.0;
     seed = 1;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("ring_ns=%f", ring_period));
+    if (test_name == "fill" || test_name == "refill")
+      timeout_us = 1500.0;
     void'($value$plusargs("timeout_us=%f", timeout_us));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
