@@ -151,39 +151,38 @@ module idt_engine #(
     wire [2:0] candidate_pick = lowest_of_four(candidate_free);
     wire [2:0] match_pick = lowest_of_four(match_left[3:0]);
 
-    // Shadow of the stash occupancy and the victim LFSR of each slice
-    wire [255:0] shadow_rows;
-    wire [127:0] lfsr_rows;
-    wire [31:0] shadow = shadow_rows[slice*32 +: 32];
-    wire [15:0] lfsr = lfsr_rows[slice*16 +: 16];
+    // Victim LFSR, one for all slices
+    reg [15:0] lfsr;
+    wire lfsr_step;
     wire [15:0] lfsr_next = lfsr[0] ? ({1'b0, lfsr[15:1]} ^ IDT_LFSR_TAPS) : {1'b0, lfsr[15:1]};
+
+    always @(posedge clk_core) begin
+        if (reset)
+            lfsr <= IDT_LFSR_SEED;
+        else if (lfsr_step)
+            lfsr <= lfsr_next;
+    end
+
+    // Shadow of the stash occupancy of each slice
+    wire [255:0] shadow_rows;
+    wire [31:0] shadow = shadow_rows[slice*32 +: 32];
     wire shadow_write = issue & ((issue_op == OP_STASH_WRITE) | (issue_op == OP_STASH_CLEAR));
     wire shadow_bit = (issue_op == OP_STASH_WRITE) & issue_data[36];
     wire [31:0] shadow_slot = 32'd1 << issue_index[4:0];
     wire [31:0] shadow_next = ((shadow & ~shadow_slot) | (shadow_slot & {32{shadow_bit}})) & DEPTH_MASK;
     wire parked = |shadow;
-    wire lfsr_step;
 
     genvar row;
     generate
         for (row = 0; row < 8; row = row + 1) begin : g_slice_state
             wire shadow_clock;
-            wire lfsr_clock;
             reg [31:0] shadow_row;
-            reg [15:0] lfsr_row;
 
             idt_clock_gate u_gate_shadow (
                 .clk(clk_core),
                 .enable(reset | (shadow_write & (slice == row))),
                 .scan_en(scan_en),
                 .gated_clk(shadow_clock)
-            );
-
-            idt_clock_gate u_gate_lfsr (
-                .clk(clk_core),
-                .enable(reset | (lfsr_step & (slice == row))),
-                .scan_en(scan_en),
-                .gated_clk(lfsr_clock)
             );
 
             always @(posedge shadow_clock) begin
@@ -193,15 +192,7 @@ module idt_engine #(
                     shadow_row <= shadow_next;
             end
 
-            always @(posedge lfsr_clock) begin
-                if (reset)
-                    lfsr_row <= IDT_LFSR_SEED;
-                else
-                    lfsr_row <= lfsr_next;
-            end
-
             assign shadow_rows[row*32 +: 32] = shadow_row;
-            assign lfsr_rows[row*16 +: 16] = lfsr_row;
         end
     endgenerate
 
