@@ -13,8 +13,7 @@ read_platform SS $block_lefs $block_libs
 read_verilog $out_dir/1_synth.v
 link_design $design
 read_constraints constraints/$design/func.sdc
-# Scan enable is left free here, so that its tree is built and the shift paths are repaired too.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_dont_use $dont_use_cells
 
 # Synthesis buffers go, and placement buffers again from the layout
@@ -29,11 +28,27 @@ require_supply_pins_on_nets
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# A first placement without pins gives the chains their order and the pins their places
+# A first placement without pins gives the chains their order and the pins their places.
+# Each clock's flops are spread over that clock's chains.
 global_placement -skip_io -density $place_density
-stitch_scan_chains [order_by_location [scan_flops] 2 $scan_band_height] \
-    [ports_matching scan_in*] [ports_matching scan_out*]
-place_pins {*}$pin_layers
+set flops_by_clock {}
+foreach flop [scan_flops] {
+    dict lappend flops_by_clock [clock_port $flop] $flop
+}
+foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
+    set chains [lsearch -all -inline -index 2 $scan_chains $clock]
+    set flops [expr {[dict exists $flops_by_clock $clock] ? [dict get $flops_by_clock $clock] : {}}]
+    stitch_scan_chains [order_by_location $flops [llength $chains] $scan_band_height] $chains
+    dict unset flops_by_clock $clock
+}
+if {[dict size $flops_by_clock]} {
+    error "scan flops on no chain's clock: [dict keys $flops_by_clock]"
+}
+
+# Pins by the block's own rules where it gives them, else by the pin placer
+if {[info exists pin_layers]} {
+    place_pins {*}$pin_layers
+}
 
 require_clean_setup $out_dir/2_floorplan_check_setup.txt
 report_figures $out_dir/2_floorplan_figures.txt

@@ -11,7 +11,7 @@ DESIGN_JSON_idt_slice ?= designs/idt_slice.json
 DESIGN_JSON_idt_top ?= designs/idt_top.json
 
 .PHONY: setup check-platform FLOW_FORCE
-.NOTINTERMEDIATE: build/%/1_synth.sha build/%/2_floorplan.sha build/%/3_gpl.sha build/%/3_place.sha
+.NOTINTERMEDIATE: build/%/1_synth.sha build/%/2_floorplan.sha build/%/3_gpl.sha build/%/3_place.sha build/%/abstract.sha
 FLOW_FORCE:
 
 # Platform copy without the withdrawn fakeram_256x128
@@ -49,29 +49,33 @@ build/%/1_synth.v: build/%/1_synth.sha
 	DESIGN=$* DESIGN_JSON=$(DESIGN_JSON_$*) yosys -q -c flow/synth.tcl -l build/$*/1_synth.log
 	@grep -E "Number of cells|Chip area" build/$*/1_synth_stat.txt | tail -2
 
+# The top places the slice by its abstract and timing model
+STAGE_VIEWS_idt_top := build/idt_slice/idt_slice.lef build/idt_slice/idt_slice_SS.lib
+build/idt_top/2_floorplan.sha build/idt_top/3_gpl.sha build/idt_top/3_place.sha: build/idt_slice/abstract.ready
+
 # Floorplan: scan flops, outline, macros, pins, taps, power grid
 build/%/2_floorplan.sha: build/%/1_synth.v FLOW_FORCE
-	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/floorplan.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/floorplan.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
 
 build/%/2_floorplan.odb: build/%/2_floorplan.sha
 	$(call openroad,flow/floorplan.tcl,build/$*/2_floorplan.log)
 
 # Global placement, where the CI flow ends
 build/%/3_gpl.sha: build/%/2_floorplan.odb FLOW_FORCE
-	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/global_place.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/global_place.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
 
 build/%/3_gpl.odb: build/%/3_gpl.sha
 	$(call openroad,flow/global_place.tcl,build/$*/3_gpl.log)
 
 # Repair and legal placement at SS
 build/%/3_place.sha: build/%/3_gpl.odb FLOW_FORCE
-	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/place.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/place.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
 
 build/%/3_place.odb: build/%/3_place.sha
 	$(call openroad,flow/place.tcl,build/$*/3_place.log)
 
 # Floorplan and scan targets on a placed database
-.PHONY: ci-flow check-floorplan-idt_slice check-floorplan-idt_top
+.PHONY: ci-flow
 check-floorplan-%: build/%/3_place.odb
 	DESIGN=$* CHECK_DB=$< openroad -exit -no_init flow/check/floorplan_targets.tcl \
 	    > build/$*/floorplan_targets.log 2>&1 || { tail -12 build/$*/floorplan_targets.log; exit 1; }
@@ -92,3 +96,11 @@ runs/idt_slice_place.png: build/idt_slice/3_place.odb flow/image.tcl
 	DESIGN=idt_slice IMAGE=build/idt_slice/3_place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/image.tcl > build/idt_slice/image.log 2>&1
 	convert build/idt_slice/3_place.png -colors 64 $@
+
+# Abstract and SS timing model of the placed slice for the top
+build/%/abstract.sha: build/%/3_place.odb FLOW_FORCE
+	@$(STAMP) $@ $< flow/abstract.tcl $(FLOW_LIB) flow/$*/clock.tcl flow/$*/setup.tcl
+
+build/%/abstract.ready: build/%/abstract.sha
+	$(call openroad,flow/abstract.tcl,build/$*/abstract.log)
+	cp $< $@

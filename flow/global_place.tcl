@@ -11,13 +11,11 @@ set_thread_count 8
 read_platform SS $block_lefs $block_libs
 read_db $out_dir/2_floorplan.odb
 read_constraints constraints/$design/func.sdc
-# Scan enable is left free here, so that its tree is built and the shift paths are repaired too.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 source flow/$design/clock.tcl
 
-buffer_ports
 global_placement -density $place_density -timing_driven
 estimate_parasitics -placement
 

@@ -11,19 +11,20 @@ set_thread_count 8
 read_platform SS $block_lefs $block_libs
 read_db $out_dir/3_gpl.odb
 read_constraints constraints/$design/func.sdc
-# Scan enable is left free here, so that its tree is built and the shift paths are repaired too.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 source flow/$design/clock.tcl
 estimate_parasitics -placement
 
+# Repeaters may now stand in the channels
+remove_fence_blockages
 repair_design
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 estimate_parasitics -placement
 

@@ -26,6 +26,14 @@ set black_box_args [concat {*}[lmap module $synth_black_boxes {list --blackboxed
 read_slang --top $design {*}$include_args {*}$black_box_args {*}[dict get $manifest files]
 hierarchy -check -top $design
 
+# A hardened block is instantiated without parameters, because its views have none
+foreach module $synth_black_boxes {
+    set cells [tee -q -s result.string dump t:$module]
+    foreach {line parameter} [regexp -all -inline -line {^\s*parameter \\(\S+)} $cells] {
+        setparam -unset $parameter t:$module
+    }
+}
+
 # Coarse synthesis, flat, with no generic ABC pass
 synth -top $design -flatten -noabc -run :fine
 synth -top $design -flatten -noabc -run fine:check

@@ -32,6 +32,7 @@ set targets(idt_top) {
     top_routing_layer M7
     supply_pin_layer M9
     scan_chains 18
+    channel_um 12.0
     pin_sides {west {clk_* rst_* ig* scan_*} south {eg*} north {ring_*}}
 }
 set target $targets($design)
@@ -160,6 +161,39 @@ if {$design eq "idt_slice"} {
     }
 }
 
+# Slices: upright, in the slots of the grid, with channels of at most 12 um between them
+if {$design eq "idt_top"} {
+    set boxes {}
+    foreach slice [instances_of idt_slice] {
+        if {[$slice getOrient] ne "R0"} {
+            fault "[$slice getName] is [$slice getOrient], not upright"
+        }
+        set box [$slice getBBox]
+        lappend boxes [list [$slice getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $boxes] != 8} {
+        fault "[llength $boxes] slices, not 8"
+    }
+    foreach first $boxes {
+        lassign $first name lx ly ux uy
+        set east {}
+        set north {}
+        foreach second $boxes {
+            lassign $second other olx oly oux ouy
+            if {$olx >= $ux && $ly < $ouy && $oly < $uy} { lappend east [microns [expr {$olx - $ux}]] }
+            if {$oly >= $uy && $lx < $oux && $olx < $ux} { lappend north [microns [expr {$oly - $uy}]] }
+        }
+        # A gap wider than a slot holds the engine slot, not a channel
+        foreach {side gaps size} [list east $east [microns [expr {$ux - $lx}]] north $north [microns [expr {$uy - $ly}]]] {
+            if {![llength $gaps]} continue
+            set gap [tcl::mathfunc::min {*}$gaps]
+            if {$gap < $size && $gap > [dict get $target channel_um]} {
+                fault "the channel $side of $name is $gap um wide"
+            }
+        }
+    }
+}
+
 # Keep-outs: no row and no cell within the halo of a macro, a hard blockage over each
 # halo, and no row too short for its taps. Cells are judged only once they are legal,
 # because global placement lets them overlap.
@@ -220,6 +254,15 @@ proc is_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
+proc through_buffers_back {net} {
+    set nets [list $net]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [is_buffer [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend nets $net
+    }
+    return $nets
+}
+
 proc through_buffers {net} {
     set nets [list $net]
     for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -235,7 +278,6 @@ proc through_buffers {net} {
     return $nets
 }
 
-set chain_count [dict get $target scan_chains]
 set scan_flops {}
 set enable_nets [through_buffers [[$block findBTerm scan_en] getNet]]
 foreach inst [$block getInsts] {
@@ -246,11 +288,14 @@ foreach inst [$block getInsts] {
     }
 }
 set lengths {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set in_port [$block findBTerm "scan_in\[$chain\]"]
-    set out_port [$block findBTerm "scan_out\[$chain\]"]
+set own_ports {}
+foreach chain $scan_chains {
+    lassign $chain in_name out_name
+    lappend own_ports $in_name $out_name
+    set in_port [$block findBTerm $in_name]
+    set out_port [$block findBTerm $out_name]
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
-        fault "scan port pair $chain is missing"
+        fault "scan ports $in_name and $out_name are missing"
         continue
     }
     set net [$in_port getNet]
@@ -265,12 +310,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             }
         }
         if {[llength $next] != 1} {
-            fault "chain $chain breaks after $length flops at net [$net getName] ([llength $next] scan inputs)"
+            fault "chain $in_name breaks after $length flops at net [$net getName] ([llength $next] scan inputs)"
             break
         }
         set flop [lindex $next 0]
         if {[dict get $scan_flops [$flop getName]]} {
-            fault "chain $chain passes [$flop getName] twice"
+            fault "chain $in_name passes [$flop getName] twice"
             break
         }
         dict set scan_flops [$flop getName] 1
@@ -279,11 +324,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lappend lengths $length
 }
+
+# The other chains run inside hardened blocks, whose scan pins the ports must reach
+set ports [ports_matching {scan_in* scan_out*}]
+if {[llength $ports] != 2 * [dict get $target scan_chains]} {
+    fault "[expr {[llength $ports] / 2}] scan port pairs, not [dict get $target scan_chains]"
+}
+foreach name $ports {
+    if {$name in $own_ports} continue
+    set reaches 0
+    set port_net [[$block findBTerm $name] getNet]
+    foreach net [concat [through_buffers $port_net] [through_buffers_back $port_net]] {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_* [[$iterm getMTerm] getName]]} { set reaches 1 }
+        }
+    }
+    if {!$reaches} { fault "$name reaches no chain" }
+}
 set unchained [dict size [dict filter $scan_flops value 0]]
 if {$unchained} {
     fault "$unchained scan flops are in no chain"
 }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+if {$design eq "idt_slice" && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fault "chain lengths differ: $lengths"
 }
 puts "scan chains $lengths"

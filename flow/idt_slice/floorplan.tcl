@@ -62,6 +62,9 @@ set_io_pin_constraint -pin_names [ports_matching [dict get $pin_sides north]] -r
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
+# Port buffers
+buffer_ports
+
 # Power grid
 # M1 and M2 rails on the rows, M5 and M6 straps over everything, and supply pins on M6
 # for the top to reach from M7. The macros' M4 supply bars join the M5 straps.

@@ -18,10 +18,14 @@ set top_routing_layer M6
 set supply_pin_layer M6
 set pin_layers {-hor_layers M4 -ver_layers M5}
 set pin_sides {west {clk_core rst_n in_* scan_*} south {out_*} north {upd_*}}
+
+# Scan chains: input port, output port and clock
+set scan_chains {{scan_in[0] scan_out[0] clk_core} {scan_in[1] scan_out[1] clk_core}}
 set scan_band_height 8.0
 
 # Placement
 set place_density 0.60
+set max_displacement {500 100}
 
 # Views of hardened blocks inside this one
 set block_lefs {}

@@ -42,3 +42,78 @@ proc core_box {} {
     set core [[ord::get_db_block] getCoreArea]
     return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
 }
+
+# A hard placement blockage that holds a block's own cells in their slot until repair.
+# The property marks it for remove_fence_blockages.
+proc fence_blockage {lx ly ux uy} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create $block [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+        [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]]
+    odb::dbBoolProperty_create $blockage fence 1
+}
+
+proc remove_fence_blockages {} {
+    set removed 0
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[odb::dbBoolProperty_find $blockage fence] ne "NULL"} {
+            odb::dbBlockage_destroy $blockage
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# Pins on one edge of the die (west, south or north) between low and high, in microns. Each
+# pin goes where its net meets a hardened block, if it does, else to the middle of the
+# window, and then pins are pushed apart to two tracks of the layer.
+proc place_edge_pins {side names low high layer_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set pitch [expr {double([$layer getPitch]) / $dbu}]
+    set offset [expr {double([$layer getOffset]) / $dbu}]
+    set step [expr {2 * $pitch}]
+    set die [$block getDieArea]
+    set axis [expr {$side eq "west" ? "y" : "x"}]
+
+    set wanted {}
+    foreach name $names {
+        set position [expr {($low + $high) / 2.0}]
+        foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set box [$iterm getBBox]
+                set position [expr {$axis eq "y" ? ([$box yMin] + [$box yMax]) / 2.0 / $dbu : ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+        set position [expr {min(max($position, $low + $step), $high - $step)}]
+        lappend wanted [list $name [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]]
+    }
+    set wanted [lsort -real -index 1 [lsort -dictionary -index 0 $wanted]]
+
+    # Push apart upwards, then back down from the high end of the window
+    set positions {}
+    set previous -1e9
+    foreach entry $wanted {
+        set previous [expr {max([lindex $entry 1], $previous + $step)}]
+        lappend positions $previous
+    }
+    set next $high
+    for {set index [expr {[llength $positions] - 1}]} {$index >= 0} {incr index -1} {
+        set next [expr {min([lindex $positions $index], $next - $step)}]
+        lset positions $index $next
+    }
+    if {[lindex $positions 0] < $low} {
+        error "[llength $names] pins do not fit on the $side edge between $low and $high um"
+    }
+
+    foreach entry $wanted position $positions {
+        set name [lindex $entry 0]
+        switch $side {
+            west { set location [list 0 $position]; set size {0.256 0.032} }
+            south { set location [list $position 0]; set size {0.032 0.256} }
+            north { set location [list $position [expr {double([$die yMax]) / $dbu}]]; set size {0.032 0.256} }
+        }
+        place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
+    }
+}

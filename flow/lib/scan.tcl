@@ -44,15 +44,20 @@ proc scan_flops {} {
     return [lmap pair [lsort -index 0 $flops] {lindex $pair 1}]
 }
 
-# Chains the flops in the given order, split evenly over the scan_in/scan_out port pairs.
-# A chain inverts at every flop, since SDFH has only QN.
-proc stitch_scan_chains {flops in_ports out_ports} {
+# Chains the flops in the given order, split evenly over the chains, each a pair of
+# scan input and scan output ports. A chain inverts at every flop, since SDFH has only QN.
+# A chain never ends on the first stage of a synchronizer, which the crossing check rejects.
+proc stitch_scan_chains {flops chains} {
     set block [ord::get_db_block]
-    set chain_count [llength $in_ports]
+    set chain_count [llength $chains]
     set length [expr {int(ceil([llength $flops] / double($chain_count)))}]
     for {set chain 0} {$chain < $chain_count} {incr chain} {
+        lassign [lindex $chains $chain] in_port out_port
         set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-        set previous [[$block findBTerm [lindex $in_ports $chain]] getNet]
+        if {[llength $members] > 1 && [string match *first_stage* [[lindex $members end] getName]]} {
+            set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+        }
+        set previous [[$block findBTerm $in_port] getNet]
         foreach flop $members {
             set scan_pin [$flop findITerm SI]
             if {[$scan_pin getNet] ne "NULL"} { $scan_pin disconnect }
@@ -64,13 +69,31 @@ proc stitch_scan_chains {flops in_ports out_ports} {
                 $output connect $previous
             }
         }
-        set out_port [$block findBTerm [lindex $out_ports $chain]]
-        set old_net [$out_port getNet]
-        $out_port disconnect
-        $out_port connect $previous
+        set out_bterm [$block findBTerm $out_port]
+        set old_net [$out_bterm getNet]
+        $out_bterm disconnect
+        $out_bterm connect $previous
         remove_dangling_tie $old_net
     }
     utl::info FLW 102 "Stitched [llength $flops] scan flops into $chain_count chains of up to $length."
+}
+
+# The clock port that reaches a flop, through clock buffers, inverters and gates
+proc clock_port {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set input NULL
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input $iterm }
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return ""
 }
 
 # The RTL ties scan outputs low, and the tie cell is left with nothing to drive

@@ -15,6 +15,14 @@ proc read_constraints {file} {
     }
 }
 
+# Scan enable is left free in the flow, so that its tree is built and the shift paths get
+# repaired too. Its own paths count only in shift, at a tenth of the rate, so setup repair
+# in the functional mode leaves them alone.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 # Fails on any unconstrained endpoint, unclocked register, loop or other check_setup finding
 proc require_clean_setup {report_file} {
     check_setup -verbose > $report_file

@@ -1,0 +1,29 @@
+# idt_top settings, by stage
+
+# Synthesis
+set synth_clock_ps 1000
+set synth_black_boxes {idt_slice}
+
+# Views of the slices, from the placed slice until it is routed
+set block_lefs {build/idt_slice/idt_slice.lef}
+set block_libs {build/idt_slice/idt_slice_SS.lib}
+
+# Floorplan
+set channel_width 12.0
+set core_margin 0.54
+set slot_grid 0.192
+set macro_halo 1.08
+set row_min_width 2.16
+set top_routing_layer M7
+set supply_pin_layer M9
+set pin_sides {west {clk_* rst_* ig* scan_*} south {eg*} north {ring_*}}
+
+# The top's own scan chains: 0 to 15 run through the slices, 16 holds the clk_core flops and
+# 17 the clk_ring flops.
+set scan_chains {{scan_in[16] scan_out[16] clk_core} {scan_in[17] scan_out[17] clk_ring}}
+set scan_band_height 8.0
+
+# Placement
+set place_density 0.60
+# Repair can drop a buffer over the middle of a slice, 180 rows from the nearest channel.
+set max_displacement {2000 250}
