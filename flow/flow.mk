@@ -1,6 +1,4 @@
-# Physical flow for idt_slice and idt_top, included by the top-level Makefile.
-# Each stage writes one database under build/NAME/ and reruns when the content of its
-# inputs changes. The .sha stamps hold that content hash.
+# Physical flow for idt_slice and idt_top, included by the top-level Makefile
 
 FLOW_HOME ?= /opt/orfs/flow
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -10,6 +8,8 @@ STAMP := tclsh flow/lib/stamp.tcl
 DESIGN_JSON_idt_slice ?= designs/idt_slice.json
 DESIGN_JSON_idt_top ?= designs/idt_top.json
 
+# A stage reruns when the content of its inputs changes, not their dates. Its .sha stamp is
+# remade on every run but rewritten only when the hash of those inputs changes.
 .PHONY: setup check-platform FLOW_FORCE
 .NOTINTERMEDIATE: build/%/1_synth.sha build/%/2_floorplan.sha build/%/3_gpl.sha build/%/3_place.sha build/%/abstract.sha
 FLOW_FORCE:
@@ -41,7 +41,6 @@ $(foreach design,idt_slice idt_top,$(foreach stage,$(FLOW_STAGES),\
   $(eval $(word 1,$(subst :, ,$(stage)))-$(design): build/$(design)/$(word 2,$(subst :, ,$(stage))))))
 
 # Synthesis
-
 build/%/1_synth.sha: $(PLATFORM_DIR)/ready FLOW_FORCE
 	@$(STAMP) $@ -json $(DESIGN_JSON_$*) $(PLATFORM_DIR)/ready flow/synth.tcl $(FLOW_LIB) flow/$*/setup.tcl
 

@@ -19,6 +19,7 @@ source flow/$design/clock.tcl
 global_placement -density $place_density -timing_driven
 estimate_parasitics -placement
 
+# Checks and reports
 global_connect
 require_clean_setup $out_dir/3_gpl_check_setup.txt
 require_legal_macros

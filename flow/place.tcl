@@ -17,17 +17,19 @@ source $platform_dir/setRC.tcl
 source flow/$design/clock.tcl
 estimate_parasitics -placement
 
-# Repeaters may now stand in the channels
+# Electrical repair, with repeaters now free to stand in the channels
 remove_fence_blockages
 repair_design
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 
+# Setup repair
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 estimate_parasitics -placement
 
+# Checks and reports
 check_placement -verbose
 global_connect
 require_clean_setup $out_dir/3_place_check_setup.txt

@@ -13,6 +13,10 @@ set die_height 95.0
 set core_margin 0.54
 set macro_halo 2.0
 set row_min_width 2.16
+# A pin channel holds its way's read registers and bank select on about a quarter of its
+# rows, which leaves room for five hold buffers on every macro input. We mean to clock the
+# macros about 60 ps early instead: the address path into them has about 150 ps to spare
+# at placement and the read path out of them about 570 ps.
 set pin_channel_width 10.8
 set top_routing_layer M6
 set supply_pin_layer M6
