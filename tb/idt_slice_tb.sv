@@ -1082,8 +1082,7 @@ module idt_slice_tb;
 
   task automatic drain();
     ingress_percent = 0;
-    directed_keys.delete();
-    while (flight_head != flight_tail || in_valid)
+    while (directed_keys.size() > 0 || flight_head != flight_tail || in_valid)
       @(posedge clk_core);
     cycles(LATENCY + 4);
   endtask
@@ -1771,6 +1770,51 @@ module idt_slice_tb;
              release_edge, in_ready_rise, upd_ready_rise);
   endtask
 
+  // Nonzero remap words and a full stash, so that a missed clear shows
+  task automatic fill_remap_and_stash();
+    load_remap();
+    for (int i = 0; i < stash_depth; i++)
+      void'(plan_stash_write(i, entry_of(random_key(), 20'($urandom), 6'($urandom))));
+  endtask
+
+  // Stash and remap table after a reset
+  // No operation reads the remap table, so we show each word through a hit on an entry with that index.
+  task automatic check_cleared(string what);
+    logic [35:0] keys [64];
+    logic [63:0] noise;
+    int percent;
+    int lookups_before;
+    percent = ingress_percent;
+    ingress_percent = 0;
+    for (int i = 0; i < stash_depth; i++)
+      void'(op_stash_read(i, 1));
+    noise = random64();
+    for (int i = 0; i < 64; i++) begin
+      keys[i] = {noise[15:0], noise[26:16], 3'b000, i[5:0]};
+      if (!place(entry_of(keys[i], noise[46:27] ^ 20'(i), i[5:0])))
+        fail($sformatf("%s: no free slot for the entry with remap index %0d", what, i));
+    end
+    wait_idle();
+
+    // Every index looked up
+    for (int i = 0; i < 64; i++)
+      if (remap_word[i] != '0)
+        fail($sformatf("%s: remap word %0d was written before its cleared value was seen", what, i));
+    lookups_before = lookup_count;
+    for (int i = 0; i < 64; i++) begin
+      must_hit[keys[i]] = 1;
+      directed_keys.push_back(keys[i]);
+    end
+    drain();
+    if (lookup_count - lookups_before < 64)
+      fail($sformatf("%s: %0d of the 64 remap lookups were checked", what, lookup_count - lookups_before));
+    for (int i = 0; i < 64; i++) begin
+      must_hit.delete(keys[i]);
+      pool.push_back(keys[i]);
+    end
+    ingress_percent = percent;
+  endtask
+
   task automatic busy_cycles(int count, int percent);
     ingress_percent = percent;
     for (int n = 0; n < count; n++) begin
@@ -1816,6 +1860,7 @@ module idt_slice_tb;
       @(posedge clk_core);
     pulse_reset(2);
     forget_plan();
+    void'(op_stash_read(0, 1));
     void'(plan_stash_write(0, entry_of(keys[0], 20'hABCDE, 6'd0)));
     check_reset_entry("reset of 2 cycles during a write");
     cycles(40);
@@ -1824,36 +1869,35 @@ module idt_slice_tb;
     drain();
     for (int n = 0; n < 2048; n++)
       directed_keys.push_back(keys[n]);
-    while (directed_keys.size() > 0)
-      @(posedge clk_core);
-    for (int i = 0; i < stash_depth; i++)
-      void'(op_stash_read(i, 1));
+    drain();
     for (int n = 0; n < 64; n++)
       void'(op_read(n % 2, 9'(n * 8 + n / 8)));
-    for (int i = 0; i < 64; i++)
-      void'(plan_write(1, bucket_of(1, keys[i]), 0, entry_of(keys[i], 20'(i), 6'(i))));
-    wait_idle();
-    for (int i = 0; i < 64; i++)
-      directed_keys.push_back(keys[i]);
-    drain();
+    check_cleared("reset of 2 cycles during a write");
 
     // Nine cycles during a stash write
     for (int n = 0; n < 2048; n += 16)
       pool.push_back(keys[n]);
     busy_cycles(300, 70);
-    while (port_state != PORT_WAIT || op_code[port_op % RING] != OP_STASH_WRITE) begin
-      if (op_queue.size() < 2)
-        random_command();
+    wait_idle();
+    fill_remap_and_stash();
+    void'(plan_stash_write(stash_depth / 2, entry_of(keys[7], 20'h9, 6'd9)));
+    while (op_queue.size() > 0 || port_state != PORT_WAIT)
       @(posedge clk_core);
-    end
     ingress_percent = 100;
     pulse_reset(9);
     forget_plan();
     void'(op_probe(keys[1]));
     check_reset_entry("reset of 9 cycles during a stash write");
+    check_cleared("reset of 9 cycles during a stash write");
 
     // Again in the middle of the clearing walk
     busy_cycles(300, 80);
+    wait_idle();
+    fill_remap_and_stash();
+    for (int n = 0; n < 3; n++)
+      random_macro_op();
+    while (op_queue.size() > 0)
+      @(posedge clk_core);
     ingress_percent = 100;
     pulse_reset(2);
     forget_plan();
@@ -1862,6 +1906,7 @@ module idt_slice_tb;
     forget_plan();
     void'(op_write(1, 9'd511, 1, entry_of(keys[2047], 20'h7, 6'd3)));
     check_reset_entry("reset of 3 cycles during the clearing walk");
+    check_cleared("reset of 3 cycles during the clearing walk");
     busy_cycles(300, 90);
     wait_idle();
   endtask
@@ -1974,7 +2019,12 @@ module idt_slice_tb;
         else
           random_command();
       end
+      // A remap or stash write still offered at the reset would land after it and hide that word
       if (n == 4500) begin
+        op_queue.delete();
+        random_macro_op();
+        while (op_queue.size() > 0)
+          @(posedge clk_core);
         pulse_reset($urandom_range(6, 2));
         op_queue.delete();
         for (int way = 0; way < 2; way++)
@@ -1985,6 +2035,7 @@ module idt_slice_tb;
           plan_stash[i] = '0;
         pool.delete();
         wait_ready();
+        check_cleared("reset in mid-traffic");
         load_remap();
         populate(200, 8);
       end
