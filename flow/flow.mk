@@ -49,7 +49,7 @@ build/%/1_synth.v: build/%/1_synth.sha
 	@grep -E "Number of cells|Chip area" build/$*/1_synth_stat.txt | tail -2
 
 # The top places the slice by its abstract and timing model
-STAGE_VIEWS_idt_top := build/idt_slice/idt_slice.lef build/idt_slice/idt_slice_SS.lib
+STAGE_VIEWS_idt_top := build/idt_slice/views/idt_slice.lef build/idt_slice/views/idt_slice_SS.lib
 build/idt_top/2_floorplan.sha build/idt_top/3_gpl.sha build/idt_top/3_place.sha: build/idt_slice/abstract.ready
 
 # Floorplan: scan flops, outline, macros, pins, taps, power grid
@@ -96,10 +96,13 @@ runs/idt_slice_place.png: build/idt_slice/3_place.odb flow/image.tcl
 	    openroad -exit -no_init flow/image.tcl > build/idt_slice/image.log 2>&1
 	convert build/idt_slice/3_place.png -colors 64 $@
 
-# Abstract and SS timing model of the placed slice for the top
+# Abstract and timing models of the placed slice for the top, one session a corner
 build/%/abstract.sha: build/%/3_place.odb FLOW_FORCE
 	@$(STAMP) $@ $< flow/abstract.tcl $(FLOW_LIB) flow/$*/clock.tcl flow/$*/setup.tcl
 
 build/%/abstract.ready: build/%/abstract.sha
-	$(call openroad,flow/abstract.tcl,build/$*/abstract.log)
+	mkdir -p build/$*/views
+	CORNER=SS $(call openroad,flow/abstract.tcl,build/$*/abstract_SS.log)
+	CORNER=TT $(call openroad,flow/abstract.tcl,build/$*/abstract_TT.log)
+	CORNER=FF $(call openroad,flow/abstract.tcl,build/$*/abstract_FF.log)
 	cp $< $@

@@ -5,8 +5,8 @@ set synth_clock_ps 1000
 set synth_black_boxes {idt_slice}
 
 # Views of the slices, from the placed slice until it is routed
-set block_lefs {build/idt_slice/idt_slice.lef}
-set block_libs {build/idt_slice/idt_slice_SS.lib}
+set block_lefs {build/idt_slice/views/idt_slice.lef}
+set block_libs {build/idt_slice/views/idt_slice_SS.lib}
 
 # Floorplan
 set channel_width 12.0
