@@ -6,7 +6,7 @@ package idt_top_model;
 
   localparam int SLICES = 8;
   localparam int ENTRIES = 2048;
-  localparam int STASH_DEPTH = 24;
+  localparam int STASH_MAX = 32;
   localparam logic [15:0] LFSR_SEED = 16'h6B3D;
   localparam logic [15:0] LFSR_TAPS = 16'hB400;
   localparam logic [7:0] KICK_LIMIT_DEFAULT = 8'd128;
@@ -25,7 +25,10 @@ package idt_top_model;
   logic [8:0] column [2][36];
 
   logic [63:0] table_word [SLICES][ENTRIES];
-  logic [63:0] stash_word [SLICES][STASH_DEPTH];
+  logic [63:0] stash_word [SLICES][STASH_MAX];
+
+  // The plan's default depth; a run can name another with +stash_depth
+  int stash_depth = 24;
   // One victim LFSR, shared by every slice
   logic [15:0] lfsr;
   int table_count [SLICES];
@@ -89,7 +92,7 @@ package idt_top_model;
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int index = 0; index < ENTRIES; index++)
         table_word[slice][index] = '0;
-      for (int index = 0; index < STASH_DEPTH; index++)
+      for (int index = 0; index < STASH_MAX; index++)
         stash_word[slice][index] = '0;
       table_count[slice] = 0;
       stash_count[slice] = 0;
@@ -111,7 +114,7 @@ package idt_top_model;
   endfunction
 
   function automatic int free_stash(int slice);
-    for (int index = 0; index < STASH_DEPTH; index++)
+    for (int index = 0; index < stash_depth; index++)
       if (!stash_word[slice][index][36])
         return index;
     return -1;
@@ -151,7 +154,7 @@ package idt_top_model;
 
   // Each parked entry tried once against both buckets, never kicking
   function automatic void drain(int slice);
-    for (int index = 0; index < STASH_DEPTH; index++) begin
+    for (int index = 0; index < stash_depth; index++) begin
       logic [63:0] entry;
       int candidate [4];
       int target;
@@ -198,7 +201,7 @@ package idt_top_model;
         write_table(slice, candidate[number], matched == 0 ? entry : 64'b0);
         matched++;
       end
-    for (int index = 0; index < STASH_DEPTH; index++)
+    for (int index = 0; index < stash_depth; index++)
       if (entry_matches(stash_word[slice][index], key)) begin
         write_stash(slice, index, matched == 0 ? entry : 64'b0);
         matched++;
@@ -286,7 +289,7 @@ package idt_top_model;
         write_table(slice, candidate[number], '0);
         matched++;
       end
-    for (int index = 0; index < STASH_DEPTH; index++)
+    for (int index = 0; index < stash_depth; index++)
       if (entry_matches(stash_word[slice][index], key)) begin
         write_stash(slice, index, '0);
         matched++;
@@ -302,7 +305,7 @@ package idt_top_model;
       for (int slot = 0; slot < 2; slot++)
         if (entry_matches(table_word[slice][table_index(way, hash(way, key), slot)], key))
           return 1;
-    for (int index = 0; index < STASH_DEPTH; index++)
+    for (int index = 0; index < stash_depth; index++)
       if (entry_matches(stash_word[slice][index], key))
         return 2;
     return 0;

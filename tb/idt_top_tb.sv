@@ -160,6 +160,9 @@ module idt_top_tb;
   logic [7:0] next_seq = 0;
   logic inject_shadow = 0;
   logic [3:0] last_code = 0;
+  logic [3:0] last_result = 0;
+  logic [63:0] last_go_answer = '0;
+  int ring_stop_delay = 0;
 
   // Errors and the verdict
 
@@ -450,6 +453,8 @@ module idt_top_tb;
   int core_rise_edge = 0;
   bit core_pin_low = 1;
   int ready_rise_edge [8];
+  logic [127:0] last_header [8];
+  bit header_known [8];
   logic [31:0] accept_history [8];
   logic [31:0] valid_history [8];
   bit measure_quiet = 0;
@@ -527,10 +532,18 @@ module idt_top_tb;
 
       // Egress
       if (armed && !(power_up && port_state[port] != PORT_RUN)) begin
-        if (eg_valid[port])
+        if (eg_valid[port]) begin
           check_output(port);
-        else if (eg_miss[port] || eg_perr[port])
-          fail($sformatf("eg%0d_miss or eg%0d_perr high without eg%0d_valid", port, port, port));
+          if (port_state[port] == PORT_RUN) begin
+            last_header[port] = eg_hdr[port];
+            header_known[port] = 1;
+          end
+        end else begin
+          if (eg_miss[port] || eg_perr[port])
+            fail($sformatf("eg%0d_miss or eg%0d_perr high without eg%0d_valid", port, port, port));
+          if (header_known[port] && port_state[port] == PORT_RUN && eg_hdr[port] != last_header[port])
+            fail($sformatf("eg%0d_hdr changed to %032h while eg%0d_valid was low", port, eg_hdr[port], port));
+        end
         if (port_queue[port].size() > 0 && int'(port_queue[port][0].edge_number) + LATENCY + 4 < core_edge) begin
           if (!port_queue[port][0].droppable)
             fail($sformatf("port %0d: header accepted at edge %0d never left", port, port_queue[port][0].edge_number));
@@ -615,6 +628,7 @@ module idt_top_tb;
         port_queue[port][index].unchecked = 1;
       end
       port_state[port] = PORT_ENTER;
+      header_known[port] = 0;
       focus_keys[port].delete();
     end
     core_fall_edge = core_edge;
@@ -721,6 +735,8 @@ module idt_top_tb;
              REG_STATUS, REG_ERROR} && answer[59:56] != OP_WRITE_DONE)
       fail($sformatf("write %016h answered with opcode %0d", flit, answer[59:56]));
     answers_checked++;
+    if (flit[59:56] == OP_WRITE && flit[47:40] == REG_CMD_GO)
+      last_go_answer = answer;
     if (answer_wait[tag]) begin
       answer_flit[tag] = answer;
       answer_seen[tag] = 1;
@@ -749,6 +765,8 @@ module idt_top_tb;
         else if (expected_valid) begin
           ring_state = RING_DOWN;
           ring_dropped = 1;
+          ring_queue.delete();
+          ring_stop_delay = ring_edge - ring_fall_edge;
         end
         if (ring_state == RING_ENTER && ring_edge - ring_fall_edge > 10 && ring_out_valid)
           fail("ring node still forwarding 10 cycles into a ring reset");
@@ -775,7 +793,7 @@ module idt_top_tb;
     check_ring_output();
     sent_valid[1] = sent_valid[0];
     sent_flit[1] = sent_flit[0];
-    if (ring_state == RING_UP && ring_queue.size() > 0) begin
+    if ((ring_state == RING_UP || ring_state == RING_ENTER) && ring_queue.size() > 0) begin
       valid = 1;
       flit = ring_queue.pop_front();
     end else if (ring_state != RING_UP || ($urandom % 100) < filler_percent) begin
@@ -1089,6 +1107,7 @@ module idt_top_tb;
     seq = word[7:0];
     code = word[11:8];
     kicks = word[19:12];
+    last_result = code;
     results_seen++;
     if (outstanding.size() == 0) begin
       fail($sformatf("RESULT %08h with no command outstanding", word));
@@ -1657,11 +1676,11 @@ module idt_top_tb;
     end
     wait_results(40000);
 
-    // The bench model against the model's own record of this file
-    if (model_line != expected_line || model_entries != expected_entries)
+    // The bench model against the model's own record of this file, made at a stash depth of 24
+    if (stash_depth == 24 && (model_line != expected_line || model_entries != expected_entries))
       fail($sformatf("%s: bench model refused first at line %0d with %0d entries, the case file records line %0d with %0d",
                      name, model_line, model_entries, expected_line, expected_entries));
-    if (expected_after_delete > 0 && model_after_delete != expected_after_delete)
+    if (stash_depth == 24 && expected_after_delete > 0 && model_after_delete != expected_after_delete)
       fail($sformatf("%s: bench model holds %0d entries after the deletes, the case file records %0d",
                      name, model_after_delete, expected_after_delete));
     if (deletes_outside > 0)
@@ -1787,7 +1806,7 @@ module idt_top_tb;
     bucket0 = 9'($urandom);
     bucket1 = 9'($urandom);
     set_kick_limit(0);
-    for (int count = 0; count < 4 + STASH_DEPTH - 1; count++) begin
+    for (int count = 0; count < 4 + stash_depth - 1; count++) begin
       key = pair_key(bucket0, bucket1);
       coset.push_back(key);
       focus_add(slice, key);
@@ -2036,6 +2055,21 @@ module idt_top_tb;
 
   // Resets
 
+  // Full bucket pair with ten entries parked behind it
+  task automatic prepare_parked(input int slice);
+    logic [8:0] bucket0;
+    logic [8:0] bucket1;
+    bucket0 = 9'($urandom);
+    bucket1 = 9'($urandom);
+    for (int count = 0; count < 4; count++)
+      insert_key(slice, pair_key(bucket0, bucket1), 26'($urandom));
+    set_kick_limit(0);
+    for (int count = 0; count < 10; count++)
+      insert_key(slice, pair_key(bucket0, bucket1), 26'($urandom));
+    set_kick_limit(KICK_LIMIT_DEFAULT);
+    blocker_key = pair_key(bucket0, bucket1);
+  endtask
+
   // Bucket pair filled so that the next key ping-pongs to the kick limit
   task automatic prepare_pingpong(input int slice, output logic [35:0] newcomer);
     logic [8:0] bucket0;
@@ -2141,15 +2175,21 @@ module idt_top_tb;
     check_no_results("after two core resets");
   endtask
 
-  // Ring reset swept over a command's write and crossing. Whether the insert ran is
-  // not known, so the key may hit or miss until the next command, a delete, answers.
-  task automatic sweep_step(input int step);
+  // Ring reset swept over a command's write and crossing. With the engine busy on a drain pass
+  // the insert can only be queued when the reset comes, so it must never run. With the engine idle
+  // it may have run, and the next command, a delete, says whether it did.
+  logic [35:0] blocker_key;
+
+  task automatic sweep_step(input int step, input bit blocked);
     logic [35:0] key;
     logic [25:0] translation;
+    logic [63:0] first_flit;
     logic [63:0] go_flit;
-    logic [7:0] tag;
+    bit go_queued;
     logic [3:0] code;
     int kicks;
+    real offset;
+    real arrival;
     command_t command;
     logic [3:0] answer_op;
     int slice;
@@ -2159,31 +2199,55 @@ module idt_top_tb;
     translation = 26'($urandom);
     focus_keys[slice].delete();
     focus_add(slice, key);
-    quiesce_polling();
     wait_results(20000);
+    quiesce_polling();
 
-    insert(slice, key, translation[19:0], translation[25:20], 0, code, kicks);
-    set_pending(slice, key, '{live: 1, bad: 0, remap: translation[25:20], pasid: translation[19:0]});
+    // Delete of an absent key on a slice with parked entries: a long drain that changes nothing
+    if (blocked) begin
+      delete_key(5, blocker_key, code);
+      void'(push_flit(OP_WRITE, REG_CMD_KEY, blocker_key[31:0]));
+      void'(push_flit(OP_WRITE, REG_CMD_ARG, {28'h0, blocker_key[35:32]}));
+      void'(push_flit(OP_WRITE, REG_CMD_GO, {25'b0, 3'd5, 4'(CMD_DELETE)}));
+    end else begin
+      insert(slice, key, translation[19:0], translation[25:20], 0, code, kicks);
+      set_pending(slice, key, '{live: 1, bad: 0, remap: translation[25:20], pasid: translation[19:0]});
+    end
+    first_flit = push_flit(OP_READ, REG_ID, 32'h0);
+    for (int count = 0; count < 5; count++)
+      void'(push_flit(OP_READ, REG_ID, 32'h0));
     void'(push_flit(OP_WRITE, REG_CMD_KEY, key[31:0]));
     void'(push_flit(OP_WRITE, REG_CMD_ARG, {2'b0, translation[25:20], translation[19:0], key[35:32]}));
     go_flit = push_flit(OP_WRITE, REG_CMD_GO, {25'b0, 3'(slice), 4'(CMD_INSERT)});
-    while (!(sent_valid[0] && sent_flit[0] == go_flit))
+    while (!(sent_valid[0] && sent_flit[0] == first_flit))
       @(negedge clk_ring);
-    pulse_ring_reset(4 + (step % 3) * 3, 0.3 + step * 2.9);
+
+    // CMD_GO reaches the node 8.5 ring cycles after this point, and the node stops taking flits
+    // a few cycles after its pin falls
+    arrival = 8.5 * ring_period;
+    offset = blocked ? arrival - 75.0 + step * 6.1 : arrival - 56.0 + step * 2.7;
+    pulse_ring_reset(4 + (step % 3) * 3, offset);
     wait_ring_up();
+    go_queued = last_go_answer[55:48] == go_flit[55:48] && last_go_answer[59:56] == OP_WRITE_DONE;
     limbo.delete();
     expect_register(REG_STATUS, 32'h00FF_0000, 32'h0, "STATUS next sequence after a ring reset");
 
-    // The insert may still be running, so hit and miss may alternate until the delete is done
-    commit_state(slice, key, '{live: 1, bad: 0, remap: translation[25:20], pasid: translation[19:0]});
-    set_pending(slice, key, '0);
-    unordered[key_id(slice, key)] = 1;
     command = make_command(slice, CMD_DELETE, key, '0, 0);
-    command.exact = 0;
-    command.code = DELETED;
-    command.alt_code = NOT_FOUND;
+    if (!blocked) begin
+      // The insert may still be running, so hit and miss may alternate until the delete is done
+      commit_state(slice, key, '{live: 1, bad: 0, remap: translation[25:20], pasid: translation[19:0]});
+      set_pending(slice, key, '0);
+      unordered[key_id(slice, key)] = 1;
+      command.exact = 0;
+      command.code = DELETED;
+      command.alt_code = NOT_FOUND;
+    end
     issue(command, answer_op);
     wait_results(20000);
+    $display("ring reset %0.1f ns %s CMD_GO reached the node, %0d cycles, engine %s: CMD_GO %s, the insert %s",
+             offset > arrival ? offset - arrival : arrival - offset, offset > arrival ? "after" : "before",
+             4 + (step % 3) * 3, blocked ? "busy" : "idle",
+             go_queued ? "queued" : "not queued",
+             last_result == DELETED ? "ran" : "never ran");
     wait_core_cycles(300);
     check_no_results("after a ring reset in a command's crossing");
   endtask
@@ -2211,6 +2275,7 @@ module idt_top_tb;
     forbid_stall = 1;
     pulse_ring_reset(4, 3.3);
     wait_ring_up();
+    $display("ring node stopped forwarding at the flit checked %0d cycles after rst_ring_n fell", ring_stop_delay);
     expect_register(REG_KICK_LIMIT, 32'hFF, {24'h0, KICK_LIMIT_DEFAULT}, "KICK_LIMIT after a ring reset");
     expect_register(REG_INJECT, 32'h1, 32'h0, "INJECT after a ring reset");
     expect_register(REG_STATUS, 32'h00FF_1F0F, 32'h0, "STATUS after a ring reset");
@@ -2221,11 +2286,15 @@ module idt_top_tb;
     forbid_stall = 0;
     poll_enable = 1;
 
-    // Ring reset swept across a command's crossing
+    // Ring reset swept across a command's crossing, behind a long drain and with the engine idle
+    prepare_parked(5);
+    port_load[5] = 100;
     port_load[7] = 100;
     focus_percent[7] = 60;
-    for (int step = 0; step < 14; step++)
-      sweep_step(step);
+    for (int step = 0; step < 10; step++)
+      sweep_step(step, 1);
+    for (int step = 0; step < 8; step++)
+      sweep_step(step, 0);
 
     // Ring reset while an insert walks its kicks, with more commands queued behind it
     prepare_pingpong(6, key);
@@ -2325,6 +2394,7 @@ module idt_top_tb;
       timeout_us = 1500.0;
     void'($value$plusargs("timeout_us=%f", timeout_us));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stash_depth=%d", stash_depth));
     void'($urandom(seed));
 
     clk_core = 0;
@@ -2364,6 +2434,8 @@ module idt_top_tb;
       stall_count[port] = 0;
       accept_count[port] = 0;
       ready_rise_edge[port] = 0;
+      header_known[port] = 0;
+      last_header[port] = '0;
       refusal_count[port] = 0;
       fill_phase[port] = 0;
       refusal_entries[port][0] = -1;
@@ -2372,7 +2444,8 @@ module idt_top_tb;
     clear_scoreboard();
     reset_all();
     load_hashes();
-    $display("test %s, clk_core %0.3f ns, clk_ring %0.3f ns, seed %0d", test_name, core_period, ring_period, seed);
+    $display("test %s, clk_core %0.3f ns, clk_ring %0.3f ns, seed %0d, stash depth %0d", test_name, core_period,
+             ring_period, seed, stash_depth);
 
     fork
       forever #(core_period / 2) clk_core = ~clk_core;
