@@ -146,7 +146,7 @@ package idt_top_model;
     write_table(slice, index, entry);
   endfunction
 
-  function automatic void probe_slots(int slice, logic [35:0] key, output int candidate [4]);
+  function automatic void probe_slots(logic [35:0] key, output int candidate [4]);
     for (int way = 0; way < 2; way++)
       for (int slot = 0; slot < 2; slot++)
         candidate[way * 2 + slot] = table_index(way, hash(way, key), slot);
@@ -161,7 +161,7 @@ package idt_top_model;
       entry = stash_word[slice][index];
       if (!entry[36] || entry_bad(entry))
         continue;
-      probe_slots(slice, entry[35:0], candidate);
+      probe_slots(entry[35:0], candidate);
       target = first_free(slice, candidate);
       if (target >= 0) begin
         moved.push_back(entry[35:0]);
@@ -194,7 +194,7 @@ package idt_top_model;
     entry[63] ^= bad;
 
     // Present key: first copy rewritten, any other cleared
-    probe_slots(slice, key, candidate);
+    probe_slots(key, candidate);
     matched = 0;
     for (int number = 0; number < 4; number++)
       if (entry_matches(table_word[slice][candidate[number]], key)) begin
@@ -282,7 +282,7 @@ package idt_top_model;
 
     moved.delete();
     lost.delete();
-    probe_slots(slice, key, candidate);
+    probe_slots(key, candidate);
     matched = 0;
     for (int number = 0; number < 4; number++)
       if (entry_matches(table_word[slice][candidate[number]], key)) begin

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Self-checking bench of idt_top: lookups on the eight ports, fabric manager on the register ring
+// Self-checking bench of idt_top, acting as the switch ports and as the fabric manager on the ring
 
 module idt_top_tb;
   import idt_top_model::*;
@@ -170,7 +170,7 @@ module idt_top_tb;
     if (error_count >= 25)
       return;
     error_count++;
-    $display("ERROR %0t ns: %s", $realtime, message);
+    $display("ERROR at %0.1f ns: %s", $realtime, message);
     if (error_count >= 25) begin
       $display("too many errors, stopping");
       $display("BENCH FAIL");
@@ -452,7 +452,6 @@ module idt_top_tb;
   int core_fall_edge = 0;
   int core_rise_edge = 0;
   bit core_pin_low = 1;
-  int ready_rise_edge [8];
   logic [127:0] last_header [8];
   bit header_known [8];
   logic [31:0] accept_history [8];
@@ -568,7 +567,6 @@ module idt_top_tb;
                 fail($sformatf("ig%0d_ready rose %0d cycles after rst_core_n, before a 256-cycle walk could end",
                                port, core_edge - core_rise_edge));
               port_state[port] = PORT_RUN;
-              ready_rise_edge[port] = core_edge;
               if (!ig_valid[port] && !power_up)
                 fail($sformatf("bench: no header waiting on port %0d when ig%0d_ready rose", port, port));
             end
@@ -911,7 +909,6 @@ module idt_top_tb;
   bit request_error_allowed;
   command_t stream_list [$];
   logic [63:0] reply_flit;
-  logic [3:0] reply_op;
   int reply_count;
 
   task automatic manager_call(input int kind);
@@ -1589,8 +1586,32 @@ module idt_top_tb;
 
   // Inserts and deletes from a case file. The first phase runs to the first refusal and a
   // few refusals after it. After the deletes, inserts run until the slice holds the target again.
-  task automatic run_fill(input int slice, input string name, input int expected_line, input int expected_entries,
-                          input int expected_after_delete);
+  // The model's record of each case file (fill_expected.txt): first refusal line, entries there, and
+  // entries after the deletes, for the stash depths that the files have been written for
+  function automatic void case_record(input string name, output int line, output int entries, output int after_delete);
+    line = -1;
+    entries = -1;
+    after_delete = -1;
+    if (stash_depth == 24)
+      case (name)
+        "fill_random_s1": begin line = 1874; entries = 1873; end
+        "fill_rid_ff80": begin line = 2073; entries = 2072; end
+        "fill_refill_pasid": begin line = 2073; entries = 2072; after_delete = 1072; end
+        default: ;
+      endcase
+    else if (stash_depth == 30)
+      case (name)
+        "fill_random_s1": begin line = 1889; entries = 1888; end
+        "fill_rid_ff80": begin line = 2079; entries = 2078; end
+        "fill_refill_pasid": begin line = 2079; entries = 2078; after_delete = 1078; end
+        default: ;
+      endcase
+  endfunction
+
+  task automatic run_fill(input int slice, input string name);
+    int expected_line;
+    int expected_entries;
+    int expected_after_delete;
     int line;
     int phase;
     int refused;
@@ -1608,6 +1629,7 @@ module idt_top_tb;
       return;
     end
 
+    case_record(name, expected_line, expected_entries, expected_after_delete);
     fill_phase[slice] = 0;
     refusal_count[slice] = 0;
     refusal_entries[slice][0] = -1;
@@ -1676,11 +1698,13 @@ module idt_top_tb;
     end
     wait_results(40000);
 
-    // The bench model against the model's own record of this file, made at a stash depth of 24
-    if (stash_depth == 24 && (model_line != expected_line || model_entries != expected_entries))
+    // The bench model against the model's own record of this file
+    if (expected_line < 0)
+      $display("%s: no record of this file at a stash depth of %0d", name, stash_depth);
+    else if (model_line != expected_line || model_entries != expected_entries)
       fail($sformatf("%s: bench model refused first at line %0d with %0d entries, the case file records line %0d with %0d",
                      name, model_line, model_entries, expected_line, expected_entries));
-    if (stash_depth == 24 && expected_after_delete > 0 && model_after_delete != expected_after_delete)
+    if (expected_after_delete > 0 && model_after_delete != expected_after_delete)
       fail($sformatf("%s: bench model holds %0d entries after the deletes, the case file records %0d",
                      name, model_after_delete, expected_after_delete));
     if (deletes_outside > 0)
@@ -1690,7 +1714,7 @@ module idt_top_tb;
              refusal_entries[slice][0], 100.0 * refusal_entries[slice][0] / 2048);
     if (refusal_entries[slice][0] < FILL_TARGET)
       fail($sformatf("%s: insert refused at %0d entries, below %0d", name, refusal_entries[slice][0], FILL_TARGET));
-    if (expected_after_delete > 0) begin
+    if (model_after_delete >= 0) begin
       $display("%s: %0d entries again after the deletes, %0d refusals", name, live_keys[slice].size(),
                refusal_count[slice]);
       if (refusal_count[slice] > 0 || live_keys[slice].size() < FILL_TARGET)
@@ -1705,22 +1729,21 @@ module idt_top_tb;
   task automatic test_fill();
     int lowest;
     set_traffic(0, 0);
-    run_fill(0, "fill_random_s1", 1874, 1873, 0);
-    run_fill(2, "fill_rid_ff80", 2073, 2072, 0);
+    run_fill(0, "fill_random_s1");
+    run_fill(2, "fill_rid_ff80");
     lowest = refusal_entries[0][0] < refusal_entries[2][0] ? refusal_entries[0][0] : refusal_entries[2][0];
     $display("FIGURE fill_pct %.2f", 100.0 * lowest / 2048);
   endtask
 
   task automatic test_refill();
     set_traffic(0, 0);
-    run_fill(1, "fill_refill_pasid", 2073, 2072, 1072);
+    run_fill(1, "fill_refill_pasid");
   endtask
 
   // Relocation: the keys a kick moves are looked up on every cycle while it runs
 
   task automatic build_chain(input int slice, output logic [35:0] newcomer);
     logic [8:0] bucket [6];
-    logic [35:0] key;
     for (int index = 0; index < 6; index++)
       bucket[index] = 9'($urandom);
 
@@ -1871,7 +1894,6 @@ module idt_top_tb;
     logic [35:0] other;
     logic [35:0] spoiled [2];
     logic [25:0] translation;
-    logic [31:0] data;
     int slice;
     slice = 7;
 
@@ -1959,12 +1981,10 @@ module idt_top_tb;
 
   task automatic test_ring();
     logic [35:0] key;
-    logic [7:0] tag;
     logic [63:0] answer;
     logic [31:0] data;
     logic [7:0] seq_before;
     command_t list [$];
-    logic [3:0] answer_op;
 
     set_traffic(100, 60);
     filler_percent = 30;
@@ -2254,8 +2274,6 @@ module idt_top_tb;
 
   task automatic test_reset_ring();
     logic [35:0] key;
-    logic [31:0] data;
-    logic [3:0] answer_op;
     command_t list [$];
 
     set_traffic(100, 70);
@@ -2326,7 +2344,6 @@ module idt_top_tb;
   endtask
 
   task automatic test_reset_both();
-    logic [35:0] key;
     command_t list [$];
 
     set_traffic(100, 70);
@@ -2433,7 +2450,6 @@ module idt_top_tb;
       updating_best[port] = 32;
       stall_count[port] = 0;
       accept_count[port] = 0;
-      ready_rise_edge[port] = 0;
       header_known[port] = 0;
       last_header[port] = '0;
       refusal_count[port] = 0;
