@@ -70,21 +70,21 @@ Kick limit and insert time
 
 The default kick limit is 128 (``IDT_KICK_LIMIT_DEFAULT``, the reset value
 of ``KICK_LIMIT``). We chose it from random keys, the hardest pattern, over
-100 seeds at the smallest and the planned stash depth:
+100 seeds at the smallest and the chosen stash depth:
 
 =====  =====  =======  ======  =======
 Stash  Limit  Minimum  Median  Maximum
 =====  =====  =======  ======  =======
 16     64     1,744    1,824   1,875
-24     64     1,783    1,847   1,891
+30     64     1,797    1,861   1,903
 16     128    1,771    1,843   1,885
-24     128    1,799    1,861   1,908
+30     128    1,814    1,873   1,915
 =====  =====  =======  ======  =======
 
 The figures are entries at the first refusal (``tclsh model/fill_study.tcl
 spread``, seeds 101 to 200). A limit of 64 leaves three entries of margin at
-a stash of 16, and the kick table below shows 16 falling short even at a
-stash of 24. A limit of 128 keeps 30 entries of margin at every depth the
+a stash of 16, and the kick table below shows a limit of 8 falling short
+even at a stash of 30. A limit of 128 keeps 30 entries of margin at every depth the
 architects accept, and doubles only the rare worst case.
 
 Every insert starts with a probe and a ``stash_write``. Each kick is then a
@@ -104,9 +104,9 @@ parked at the limit                   4L + 3           2L + 2
 worst case, with a full drain first   4D + 4L + 5      2D + 2L + 3
 ====================================  ===============  ======================
 
-At L = 128 and D = 24 the worst insert is 613 operations, 307 of them on
+At L = 128 and D = 30 the worst insert is 637 operations, 319 of them on
 the macros. With lookups on every cycle a macro operation waits at most 32
-cycles for its slot, so the macro operations take at most 9.8 us. A refused
+cycles for its slot, so the macro operations take at most 10.2 us. A refused
 insert costs one probe and a drain of D entries that moves nothing
 (1 + 2D operations).
 
@@ -115,13 +115,14 @@ Fill results
 
 ``tclsh model/fill_study.tcl`` runs every group below and exits non-zero if
 any run that must reach 1,741 entries does not. The whole study takes
-141 s in one process. The groups (``main``, ``depth``, ``kick``,
+161 s in one process. The groups (``main``, ``depth``, ``kick``,
 ``spread``, ``bad``) can be named on the command line to run them side by
 side. Every run except the spread checks, after every update operation,
 that each entry being moved is still found by a lookup. At the end of each
 phase every live key must hit with its own translation.
 
-Stash depth 24 and kick limit 128 unless a column says otherwise. Kick
+Stash depth 30 (the slice's ``STASH_DEPTH``) and kick limit 128 unless a
+column says otherwise. Kick
 figures cover the inserts up to 1,741 entries. Parked counts the inserts
 that ended ``PARKED`` up to that point, and Stash is the stash occupancy
 there. At the first refusal the stash is full by definition.
@@ -129,29 +130,29 @@ there. At the first refusal the stash is full by definition.
 ==========================  =======  =====  ==========  =========  =========  ======  =====
 Run                         Entries  Fill   Mean kicks  p99 kicks  Max kicks  Parked  Stash
 ==========================  =======  =====  ==========  =========  =========  ======  =====
-Random keys, seed 1         1,873    91.5%  0.89        24         86         0       0
-Random keys, seed 2         1,892    92.4%  0.62        14         41         0       0
-Random keys, seed 3         1,860    90.8%  0.89        20         128        1       1
-Random keys, seed 4         1,849    90.3%  0.98        24         74         0       0
-PASIDs from 0x00000         2,072    101%   0           0          0          0       0
-PASIDs from 0x00400         2,072    101%   0           0          0          0       0
-PASIDs from 0x12345         2,067    101%   0           0          0          0       0
-PASIDs from 0x7FF00         2,072    101%   0           0          0          0       0
-Requester IDs from 0x0000   2,072    101%   0           0          0          0       0
-Requester IDs from 0x0123   2,069    101%   0           0          0          0       0
-Requester IDs from 0x8000   2,072    101%   0           0          0          0       0
-Requester IDs from 0xFF80   2,072    101%   0           0          0          0       0
-Random keys, seed 5         1,869    91.3%  0.75        15         115        0       0
-... after 1,000 deletes     1,891    92.3%  1.20        21         53         0       2
-PASIDs from 0x00400         2,072    101%   0           0          0          0       0
-... after 1,000 deletes     1,898    92.7%  1.21        12         128        4       5
+Random keys, seed 1         1,888    92.2%  0.89        24         86         0       0
+Random keys, seed 2         1,901    92.8%  0.62        14         41         0       0
+Random keys, seed 3         1,870    91.3%  0.89        20         128        1       1
+Random keys, seed 4         1,861    90.9%  0.98        24         74         0       0
+PASIDs from 0x00000         2,078    101%   0           0          0          0       0
+PASIDs from 0x00400         2,078    101%   0           0          0          0       0
+PASIDs from 0x12345         2,078    101%   0           0          0          0       0
+PASIDs from 0x7FF00         2,078    101%   0           0          0          0       0
+Requester IDs from 0x0000   2,078    101%   0           0          0          0       0
+Requester IDs from 0x0123   2,076    101%   0           0          0          0       0
+Requester IDs from 0x8000   2,078    101%   0           0          0          0       0
+Requester IDs from 0xFF80   2,078    101%   0           0          0          0       0
+Random keys, seed 5         1,880    91.8%  0.75        15         115        0       0
+... after 1,000 deletes     1,862    90.9%  1.53        24         50         0       2
+PASIDs from 0x00400         2,078    101%   0           0          0          0       0
+... after 1,000 deletes     1,941    94.8%  0.54        11         29         0       3
 ==========================  =======  =====  ==========  =========  =========  ======  =====
 
 (``tclsh model/fill_study.tcl main``.) Sequential PASIDs run under
 requester ID 0x0300 and sequential requester IDs under PASID 0x00001, and
 both wrap within their field (0xFF80 runs through 0xFFFF to 0x0000). Fill
 is counted against the 2,048 table slots, so a full table and a full stash
-show 2,072 entries (101%). Sequential keys need no kick up to 1,741 entries,
+show 2,078 entries (101%). Sequential keys need no kick up to 1,741 entries,
 and only the last few hundred inserts before a full table kick. A run of 512
 values that starts on a multiple of 512 maps one to one onto the buckets of
 each way, and the pair check keeps two values from sharing both buckets. A
@@ -162,7 +163,7 @@ consecutive values still fill the table.
 The last four rows are the refill pattern. The slice is filled to its first
 refusal, 1,000 table-resident keys chosen at random are deleted, and the
 refused key and then new keys are inserted until the next refusal. The
-refill reaches 1,891 and 1,898 live entries. Without the drain pass the
+refill reaches 1,862 and 1,941 live entries. Without the drain pass the
 parked entries would never leave the full stash, so every insert after the
 deletes would be refused.
 
@@ -176,17 +177,17 @@ Stash  Seed 1  Seed 2  Seed 3  Seed 4
 30     1,888   1,901   1,870   1,861
 =====  ======  ======  ======  ======
 
-Kick limit, with random keys and a stash of 24
+Kick limit, with random keys and a stash of 30
 (``tclsh model/fill_study.tcl kick``):
 
 =====  ======  ======  ======  ======  =================
 Limit  Seed 1  Seed 2  Seed 3  Seed 4  Worst insert (ops)
 =====  ======  ======  ======  ======  =================
-8      1,676   1,702   1,708   1,684   37
-16     1,781   1,792   1,781   1,737   69
-32     1,832   1,858   1,821   1,787   133
-64     1,862   1,870   1,845   1,820   261
-128    1,873   1,892   1,860   1,849   517
+8      1,719   1,727   1,722   1,704   37
+16     1,803   1,804   1,793   1,767   69
+32     1,858   1,870   1,842   1,807   133
+64     1,873   1,885   1,856   1,834   261
+128    1,888   1,901   1,870   1,861   517
 =====  ======  ======  ======  ======  =================
 
 The worst insert column is 4L + 5 and leaves out the drain.
@@ -198,8 +199,8 @@ The ``bad`` group clears the PASID bits 10:0 from row 8 of ``h0``, giving
 ``36'h8F8188000``. The matrix keeps rank 9 over all 36 columns but has rank 8
 on PASID bits 8:0. Sequential PASIDs then never change the bank bit of
 way 0, so 2,048 of them reach only 256 buckets (512 slots) of way 0. From
-0x00400 under requester ID 0x0300 the first insert is refused at 1,560
-entries (76%): 512 in way 0, 1,024 in way 1 and 24 in the stash. The study
+0x00400 under requester ID 0x0300 the first insert is refused at 1,566
+entries (76%): 512 in way 0, 1,024 in way 1 and 30 in the stash. The study
 fails if this pair ever reaches 1,741, because the rule would then no longer
 be shown to matter. Random keys do not expose the fault.
 
@@ -219,6 +220,9 @@ follows. The RTL must do the same.
   the first in the order way 0 slot 0, way 0 slot 1, way 1 slot 0, way 1
   slot 1, stash slot 0 upward, and clears the others. A delete clears
   them all.
+- An insert that finds the stash full runs the drain pass and then probes
+  its key again, because the drain may have moved a parked entry into one
+  of the new entry's candidate slots.
 - The drain pass leaves a parked entry that fails parity where it is, so
   its lookups keep reporting perr until the key is deleted or rewritten.
 - An insert with injected parity can lose its own entry. The entry is

@@ -158,8 +158,8 @@ Code   Operation        Effect                                              Macr
 7      (none)           no effect, response with zero data                  no
 =====  ===============  ==================================================  ===========
 
-A ``write`` changes exactly one entry and never reads the old one. A
-``stash_write`` or ``stash_clear`` to a slot at or above the stash depth, and
+A ``write`` changes exactly one entry and never reads the old one. The
+stash depth of the slice is 30 (slots 0 to 29). A ``stash_write`` or ``stash_clear`` to a slot at or above the stash depth, and
 a ``stash_read`` there, has no effect and returns zero.
 
 The response strobe comes after the operation has taken effect: a ``write``
@@ -273,6 +273,12 @@ Address  Name            Kind  Fields
                                [22:20] slice, [19] way, [18:10] bucket,
                                [9] slot. Write 1 to bit 31 to clear.
 =======  ==============  ====  ================================================
+
+A write to ``ID`` or ``RESULT`` is answered write done and has no effect,
+and a read of ``CMD_GO`` returns 0. ``STATUS[12:8]`` counts up to 31 and
+stays there while more results are owed. ``KICK_LIMIT`` and ``INJECT`` are
+sampled when ``CMD_GO`` is written. Write-done, busy and error answers carry
+data 0, except the answer to ``CMD_GO``.
 
 A command takes at most three register writes: ``CMD_KEY``, ``CMD_ARG`` and
 ``CMD_GO``. For a remap write, ``CMD_KEY[15:0]`` is the remap word and
@@ -388,6 +394,9 @@ returns an acknowledgement through a synchronizer. Only then does the side
 in reset clear its pointers. Each side reopens once both pointers are zero
 and the other side is out of reset. No FIFO word is ever read twice or after
 it was discarded.
+
+The ingress stops accepting headers, and the ring stops forwarding flits,
+within 6 edges of their own clock after the pin reset is first sampled low.
 
 Core reset alone (``rst_core_n``):
 

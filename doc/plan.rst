@@ -42,8 +42,9 @@ default kick limit are chosen by the reference model (``model/``), and the
 fill study below shows 85% fill without a refused insert.
 
 The stash is a small flop table of entries in flight or parked. Its depth is
-the parameter ``STASH_DEPTH`` (16 to 30, default 24). It is the only part of
-the slice whose size can move, and throughput does not depend on it.
+the parameter ``STASH_DEPTH``, which the architecture allows from 16 to 30.
+It is the only part of the slice whose size can move, and throughput does
+not depend on it. We set it to 30 (see Size below).
 
 The remap table is 64 words of 16 bits in flops, written by the fabric
 manager through ``remap_write``. An entry's remap index picks the requester
@@ -291,6 +292,33 @@ the top, because the drops of the levels add. Each macro counts 3 mW at one
 access per cycle. A slice's macros alone are 24 mW on 5,618 um2, so the macro
 block runs near 3 W/mm2 and the top's straps are densest over the macro
 columns.
+
+Size
+----
+
+The first estimate was about 24,000 placed cells for each slice and 14,000
+for the top's own logic. Trial synthesis and placement came out smaller,
+because the stash compare and the flop tables map more tightly than
+estimated and the top needs one response register set rather than eight.
+The stash depth was the one free parameter, so it was set to its bound of
+30, which brings the slice nearest the estimate and also gives the most fill
+margin. The planned sizes are corrected to the figures below, which the
+run records keep current.
+
+====================  ==========  ============  ===========================
+Level                 Estimate    Synthesized   Placed (without taps)
+====================  ==========  ============  ===========================
+slice, stash 24       24,000      not kept      15,447
+slice, stash 30       24,000      16,744        17,281
+top, own logic        14,000      12,533        about 19,500
+====================  ==========  ============  ===========================
+
+Synthesized counts are the flow's netlist (``build/NAME/1_synth_stat.txt``)
+with the macros, and placed counts are after buffering and repair, without
+taps. The top's placed count includes the repeaters in its channels.
+
+The whole design is therefore about 8 x 17,300 + 19,500, or 158,000 placed
+cells with the 64 macros, against the 206,000 first planned.
 
 Verification
 ------------

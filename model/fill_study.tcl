@@ -31,39 +31,40 @@ idt::load_params
 set default_limit $idt::kick_limit_default
 
 # Runs: name, group, pattern, seed or start, refill, stash depth, kick limit, case file
+set depth_default 30
 set runs {}
 foreach seed {1 2 3 4} {
-    lappend runs [list random_s$seed main random $seed 0 24 $default_limit [expr {$seed == 1 ? "fill_random_s1" : ""}]]
+    lappend runs [list random_s$seed main random $seed 0 $depth_default $default_limit [expr {$seed == 1 ? "fill_random_s1" : ""}]]
 }
 foreach start {0x00000 0x00400 0x12345 0x7FF00} {
     set label [format %05x $start]
-    lappend runs [list pasid_$label main pasid $start 0 24 $default_limit fill_pasid_$label]
+    lappend runs [list pasid_$label main pasid $start 0 $depth_default $default_limit fill_pasid_$label]
 }
 foreach start {0x0000 0x0123 0x8000 0xFF80} {
     set label [format %04x $start]
     set case [expr {$start in {0x0000 0xFF80} ? "fill_rid_$label" : ""}]
-    lappend runs [list rid_$label main rid $start 0 24 $default_limit $case]
+    lappend runs [list rid_$label main rid $start 0 $depth_default $default_limit $case]
 }
-lappend runs [list refill_random main random 5 1 24 $default_limit fill_refill_random]
-lappend runs [list refill_pasid main pasid 0x00400 1 24 $default_limit fill_refill_pasid]
-foreach depth {16 30} {
+lappend runs [list refill_random main random 5 1 $depth_default $default_limit fill_refill_random]
+lappend runs [list refill_pasid main pasid 0x00400 1 $depth_default $default_limit fill_refill_pasid]
+foreach depth {16 24} {
     foreach seed {1 2 3 4} {
         lappend runs [list random_s${seed}_d$depth depth random $seed 0 $depth $default_limit ""]
     }
 }
 foreach limit {8 16 32 64} {
     foreach seed {1 2 3 4} {
-        lappend runs [list random_s${seed}_k$limit kick random $seed 0 24 $limit ""]
+        lappend runs [list random_s${seed}_k$limit kick random $seed 0 $depth_default $limit ""]
     }
 }
 foreach limit [list 64 $default_limit] {
-    foreach depth {16 24} {
+    foreach depth {16 30} {
         for {set seed 101} {$seed <= 200} {incr seed} {
             lappend runs [list random_s${seed}_d${depth}_k$limit spread random $seed 0 $depth $limit ""]
         }
     }
 }
-lappend runs [list bad_pasid_00400 bad pasid 0x00400 0 24 $default_limit ""]
+lappend runs [list bad_pasid_00400 bad pasid 0x00400 0 $depth_default $default_limit ""]
 
 # Key sources
 

@@ -268,7 +268,7 @@ proc ::idt::slice_create {name args} {
     upvar #0 ::idt::slice_$name slice
     array unset slice
 
-    set slice(depth) 24
+    set slice(depth) 30
     set slice(kick_limit) $kick_limit_default
     set slice(check) 0
     set slice(trace) 0
@@ -557,6 +557,9 @@ proc ::idt::insert {name key pasid remap {bad_parity 0}} {
         if {$home < 0} {
             return [finish $name REFUSED 0 $start_ops $start_macro_ops]
         }
+
+        # The drain may have filled the new entry's buckets, so look again
+        lassign [port_probe $name $key] slots matches
     }
     port_stash_write $name $home $entry
     lappend slice(watch) $key

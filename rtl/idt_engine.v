@@ -5,7 +5,7 @@
 // clears every copy of its key. Both can run the drain pass, which moves parked entries into
 // free table slots.
 module idt_engine #(
-    parameter STASH_DEPTH = 24
+    parameter STASH_DEPTH = 30
 ) (
     input clk_core,
     input reset,

@@ -4,7 +4,7 @@
 // and sent from L5. Probe, read and write take the macros in a cycle with no header, and we make
 // such a cycle by dropping in_ready at most once in 32. After reset a walk writes zero to every macro word.
 module idt_slice #(
-    parameter STASH_DEPTH = 24
+    parameter STASH_DEPTH = 30
 ) (
     input clk_core,
     input rst_n,

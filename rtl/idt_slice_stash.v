@@ -4,7 +4,7 @@
 // good match in slot order is picked by a balanced tree of two-way selects, so the depth
 // grows with the log of the stash depth and not with the entry count.
 module idt_slice_stash #(
-    parameter STASH_DEPTH = 24
+    parameter STASH_DEPTH = 30
 ) (
     input clk_core,
     input scan_en,

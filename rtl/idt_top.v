@@ -79,7 +79,8 @@ module idt_top (
     output [17:0] scan_out
 );
 
-    localparam STASH_DEPTH = 24;
+    // The engine's view of the stash must match the slice's own default depth
+    localparam STASH_DEPTH = 30;
 
     // Pin resets
     wire core_pin_reset;
@@ -322,9 +323,7 @@ module idt_top (
 
     // Slices
 
-    idt_slice #(
-        .STASH_DEPTH(STASH_DEPTH)
-    ) u_slice0 (
+    idt_slice u_slice0 (
         .clk_core(clk_core),
         .rst_n(~slice_reset),
         .in_valid(ig0_valid),
@@ -349,9 +348,7 @@ module idt_top (
         .scan_out(scan_out[1:0])
     );
 
-    idt_slice #(
-        .STASH_DEPTH(STASH_DEPTH)
-    ) u_slice1 (
+    idt_slice u_slice1 (
         .clk_core(clk_core),
         .rst_n(~slice_reset),
         .in_valid(ig1_valid),
@@ -376,9 +373,7 @@ module idt_top (
         .scan_out(scan_out[3:2])
     );
 
-    idt_slice #(
-        .STASH_DEPTH(STASH_DEPTH)
-    ) u_slice2 (
+    idt_slice u_slice2 (
         .clk_core(clk_core),
         .rst_n(~slice_reset),
         .in_valid(ig2_valid),
@@ -403,9 +398,7 @@ module idt_top (
         .scan_out(scan_out[5:4])
     );
 
-    idt_slice #(
-        .STASH_DEPTH(STASH_DEPTH)
-    ) u_slice3 (
+    idt_slice u_slice3 (
         .clk_core(clk_core),
         .rst_n(~slice_reset),
         .in_valid(ig3_valid),
@@ -430,9 +423,7 @@ module idt_top (
         .scan_out(scan_out[7:6])
     );
 
-    idt_slice #(
-        .STASH_DEPTH(STASH_DEPTH)
-    ) u_slice4 (
+    idt_slice u_slice4 (
         .clk_core(clk_core),
         .rst_n(~slice_reset),
         .in_valid(ig4_valid),
@@ -457,9 +448,7 @@ module idt_top (
         .scan_out(scan_out[9:8])
     );
 
-    idt_slice #(
-        .STASH_DEPTH(STASH_DEPTH)
-    ) u_slice5 (
+    idt_slice u_slice5 (
         .clk_core(clk_core),
         .rst_n(~slice_reset),
         .in_valid(ig5_valid),
@@ -484,9 +473,7 @@ module idt_top (
         .scan_out(scan_out[11:10])
     );
 
-    idt_slice #(
-        .STASH_DEPTH(STASH_DEPTH)
-    ) u_slice6 (
+    idt_slice u_slice6 (
         .clk_core(clk_core),
         .rst_n(~slice_reset),
         .in_valid(ig6_valid),
@@ -511,9 +498,7 @@ module idt_top (
         .scan_out(scan_out[13:12])
     );
 
-    idt_slice #(
-        .STASH_DEPTH(STASH_DEPTH)
-    ) u_slice7 (
+    idt_slice u_slice7 (
         .clk_core(clk_core),
         .rst_n(~slice_reset),
         .in_valid(ig7_valid),

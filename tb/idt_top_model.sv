@@ -27,8 +27,8 @@ package idt_top_model;
   logic [63:0] table_word [SLICES][ENTRIES];
   logic [63:0] stash_word [SLICES][STASH_MAX];
 
-  // The plan's default depth; a run can name another with +stash_depth
-  int stash_depth = 24;
+  // The slice's stash depth; a run can name another with +stash_depth
+  int stash_depth = 30;
   // One victim LFSR, shared by every slice
   logic [15:0] lfsr;
   int table_count [SLICES];
