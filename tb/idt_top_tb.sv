@@ -163,6 +163,7 @@ module idt_top_tb;
   logic [3:0] last_result = 0;
   logic [63:0] last_go_answer = '0;
   int ring_stop_delay = 0;
+  int ready_drop_delay = 0;
 
   // Errors and the verdict
 
@@ -555,10 +556,12 @@ module idt_top_tb;
       if (armed)
         case (port_state[port])
           PORT_ENTER:
-            if (!ig_ready[port])
+            if (!ig_ready[port]) begin
               port_state[port] = PORT_DOWN;
-            else if (core_edge - core_fall_edge > 16) begin
-              fail($sformatf("ig%0d_ready still high 16 cycles into a core reset", port));
+              ready_drop_delay = core_edge - core_fall_edge;
+            end
+            else if (core_edge - core_fall_edge >= 7) begin
+              fail($sformatf("ig%0d_ready still high 6 edges after rst_core_n was first sampled low", port));
               port_state[port] = PORT_DOWN;
             end
           PORT_DOWN:
@@ -726,12 +729,17 @@ module idt_top_tb;
     else if (!(flit[47:40] inside {REG_ID, REG_CMD_KEY, REG_CMD_ARG, REG_CMD_GO, REG_KICK_LIMIT, REG_INJECT,
                                    REG_STATUS, REG_RESULT, REG_ERROR}) && answer[59:56] != OP_ERROR)
       fail($sformatf("request %016h to an unmapped address answered %0d, not error", flit, answer[59:56]));
-    else if (flit[59:56] == OP_READ && flit[47:40] != REG_CMD_GO && flit[47:40] inside {REG_ID, REG_CMD_KEY,
-             REG_CMD_ARG, REG_KICK_LIMIT, REG_INJECT, REG_STATUS, REG_RESULT, REG_ERROR} && answer[59:56] != OP_READ_DATA)
+    else if (flit[59:56] == OP_READ && flit[47:40] inside {REG_ID, REG_CMD_KEY, REG_CMD_ARG, REG_CMD_GO,
+             REG_KICK_LIMIT, REG_INJECT, REG_STATUS, REG_RESULT, REG_ERROR} && answer[59:56] != OP_READ_DATA)
       fail($sformatf("read %016h answered with opcode %0d", flit, answer[59:56]));
-    else if (flit[59:56] == OP_WRITE && flit[47:40] inside {REG_CMD_KEY, REG_CMD_ARG, REG_KICK_LIMIT, REG_INJECT,
-             REG_STATUS, REG_ERROR} && answer[59:56] != OP_WRITE_DONE)
+    else if (flit[59:56] == OP_READ && flit[47:40] == REG_CMD_GO && answer[31:0] != 32'h0)
+      fail($sformatf("read of CMD_GO returned %08h", answer[31:0]));
+    else if (flit[59:56] == OP_WRITE && flit[47:40] inside {REG_ID, REG_CMD_KEY, REG_CMD_ARG, REG_KICK_LIMIT,
+             REG_INJECT, REG_STATUS, REG_RESULT, REG_ERROR} && answer[59:56] != OP_WRITE_DONE)
       fail($sformatf("write %016h answered with opcode %0d", flit, answer[59:56]));
+    else if (answer[59:56] != OP_READ_DATA && !(flit[59:56] == OP_WRITE && flit[47:40] == REG_CMD_GO) &&
+             answer[31:0] != 32'h0)
+      fail($sformatf("answer %016h to request %016h carries data", answer, flit));
     answers_checked++;
     if (flit[59:56] == OP_WRITE && flit[47:40] == REG_CMD_GO)
       last_go_answer = answer;
@@ -766,8 +774,8 @@ module idt_top_tb;
           ring_queue.delete();
           ring_stop_delay = ring_edge - ring_fall_edge;
         end
-        if (ring_state == RING_ENTER && ring_edge - ring_fall_edge > 10 && ring_out_valid)
-          fail("ring node still forwarding 10 cycles into a ring reset");
+        if (ring_state == RING_ENTER && ring_edge - ring_fall_edge >= 8 && ring_out_valid)
+          fail("ring node still forwarding 6 edges after rst_ring_n was first sampled low");
       end
       RING_DOWN: begin
         if (ring_out_valid) begin
@@ -2066,6 +2074,11 @@ module idt_top_tb;
       run_command(make_remap(count, 6'(count), 16'($urandom)));
     wait_core_cycles(1000);
     expect_register(REG_STATUS, 32'h0000_1F08, 32'h0000_0508, "STATUS with five results waiting");
+    reg_write(REG_RESULT, 32'hFFFF_FFFF);
+    reg_write(REG_ID, 32'h0);
+    expect_register(REG_STATUS, 32'h0000_1F08, 32'h0000_0508, "STATUS after a write to RESULT");
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    expect_register(REG_CMD_GO, 32'hFFFF_FFFF, 32'h0, "CMD_GO read");
     wait_results(20000);
     check_no_results("after the results were read");
     wait_core_cycles(200);
@@ -2135,6 +2148,7 @@ module idt_top_tb;
       fail($sformatf("bench: only %0d commands outstanding before the core reset", outstanding.size()));
     wait_core_cycles(300);
     pulse_core_reset(4, 0.37);
+    $display("reset_core: igN_ready low %0d cycles after rst_core_n fell", ready_drop_delay);
     poll_enable = 1;
 
     // The ring keeps working while the core is in reset
