@@ -6,9 +6,9 @@ set synth_black_boxes {}
 
 # Floorplan
 set target_utilization 0.52
-# The first outline was 180 um wide. The first placement (2,754 um2 of cells and taps beside
-# 5,618 um2 of macros) gave 49.9%, and this width brings it to 52%.
-set die_width 172.5
+# The first outline was 180 um wide. With a stash of 30 the placement holds about 3,070 um2
+# of cells and taps beside 5,618 um2 of macros, and this width brings it to 52%.
+set die_width 179.5
 set die_height 95.0
 set core_margin 0.54
 set macro_halo 2.0
