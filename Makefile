@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 LEVELS := idt_slice idt_top
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 
 .PHONY: all model bench early ci ci-bench ci-early signoff clean-signoff
 
@@ -24,8 +24,8 @@ bench-%:
 # Constraints and taps before routing
 early: early-idt_slice early-idt_top
 
-early-idt_slice: build/idt_slice/3_place.odb
-	signoff run signoff/idt_slice.toml --early build/idt_slice/3_place.odb -j $(SIGNOFF_CORES)
+early-idt_slice: build/idt_slice/3_gpl.odb
+	signoff run signoff/idt_slice.toml --early build/idt_slice/3_gpl.odb -j $(SIGNOFF_CORES)
 
 early-idt_top: build/idt_top/1_synth.v
 	signoff run signoff/idt_top.toml --early build/idt_top/1_synth.v -j $(SIGNOFF_CORES)
