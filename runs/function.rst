@@ -1,0 +1,46 @@
+Function runs
+=============
+
+``signoff run signoff/NAME.toml --only ...`` on the RTL, at 4 to 8 cores.
+The benches, coverage and mutants were run; gate-level simulation,
+equivalence and everything after placement were not.
+
+=========  ========  ==============================  ============================================
+Level      Commit    Check                           Result
+=========  ========  ==============================  ============================================
+idt_slice  fbef9d0   lock, design, bench             pass; 1.0 and 0.96875 lookups a clock,
+                                                     latency 6, nine runs in 0.5 s of simulation
+idt_slice  8a29bd0   coverage, mutants               pass; 2 control survivors (below)
+idt_slice  954659d   coverage, mutants               pass; lines and branches 100%, mutants 30 of
+                                                     30 and 20 of 20
+idt_top    5749947   bench                           pass; fill 91.46% at a stash of 24
+idt_top    5749947   coverage, mutants               pass; lines 99.0%, branches 97.6%, mutants
+                                                     27 of 30 and 19 of 20 (survivors below)
+idt_top    160e90e   bench                           pass; fill 92.19% at a stash of 30, runs
+                                                     33 s of simulation
+=========  ========  ==============================  ============================================
+
+Slice survivors. Two mutants left remap words 55 and 46 uncleared by a reset
+(``u_remap.clear`` stuck at 0 for one word). The reset run wrote an entry for
+every remap index after the reset, but emptied its lookup queue before the
+headers went out, so no remap word was ever read after a reset. The bench now
+waits for those lookups and checks every remap word and stash slot after
+every reset; a damaged copy of the RTL with one word's clear removed fails
+the ``reset`` and ``random`` runs, and the rerun has no survivors.
+
+Top survivors, still open:
+
+- ``u_slice3.u_stash.slot[20].entry[34]`` inverted (a stored key bit of one
+  stash slot of one slice). The top bench parks entries in slot 20 of slice
+  3 rarely, so no lookup reads it back there.
+- ``u_slice7.u_remap.write`` stuck at 0 for word 56: the top bench writes
+  remap words but does not look up every index on every slice.
+- ``upd_ready`` of slices 5 and 7: ``~transfer`` stuck at 1, and
+  ``walk_active | respond`` stuck at 1. With the engine issuing one request
+  and waiting for its response, a ready that stays high after a transfer is
+  not seen at the top's ports. The slice bench catches both at the slice
+  level.
+
+The first two need a better top test. The last two look unobservable at
+the top's ports while the engine keeps one request outstanding, but that is
+reasoned, not proved.
