@@ -18,44 +18,83 @@
     "rtl/idt_ring_node.v",
     "rtl/idt_top.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "idt_top_tb",
-    "files": ["tb/idt_top_model.sv", "tb/idt_top_tb.sv"],
-    "inc": ["rtl"],
+    "files": [
+      "tb/idt_top_model.sv",
+      "tb/idt_top_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases/hash_vectors.hex",
       "tests/cases/fill_random_s1.hex",
-      "tests/cases/fill_pasid_00400.hex",
       "tests/cases/fill_rid_ff80.hex",
-      "tests/cases/fill_refill_random.hex"
+      "tests/cases/fill_refill_pasid.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=fill",
-      "+test=refill",
+      "+test=fill +ring_ns=2.5",
+      "+test=refill +ring_ns=2.5",
       "+test=relocation",
       "+test=stash",
       "+test=parity",
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/idt_model.tcl",
-  "macros": ["fakeram_256x64", "idt_slice"],
+  "macros": [
+    "fakeram_256x64",
+    "idt_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/idt_top/func.sdc", "constraints/idt_top/shift.sdc"]},
-  "goal": {"figure": "bench_fill_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/idt_top/func.sdc",
+      "constraints/idt_top/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fill_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
