@@ -395,6 +395,14 @@ in reset clear its pointers. Each side reopens once both pointers are zero
 and the other side is out of reset. No FIFO word is ever read twice or after
 it was discarded.
 
+Three rules close the corners that the protocol model found. A side raises
+its reset indication only once it sees the other side's acknowledgement low,
+so a stale acknowledgement from an earlier reset is never taken as an answer.
+A side in reset clears its pointers only after it has seen the
+acknowledgement low and then high. A command that is running in the engine
+when the core's FIFO ports close has its result dropped, even if the ports
+have reopened by the time it finishes.
+
 The ingress stops accepting headers, and the ring stops forwarding flits,
 within 6 edges of their own clock after the pin reset is first sampled low.
 
