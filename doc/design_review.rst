@@ -25,7 +25,8 @@ it. A case marked open is not yet covered by a passing test.
      - The nine columns of PASID bits 8:0 and of requester-ID bits 8:0 are
        full rank in both matrices. The fill study uses random keys,
        sequential PASIDs from four starts and sequential requester IDs.
-     - fill study; top bench fill runs
+     - fill study; top bench ``fill`` (random keys, sequential requester
+       IDs) and ``refill`` (sequential PASIDs from 0x00400)
    * - 2
      - With all but one stash slot parked, an insert takes the last slot,
        both buckets are full, and the kick has nowhere to put the victim.
@@ -33,7 +34,7 @@ it. A case marked open is not yet covered by a passing test.
      - serious
      - A kick needs a second free stash slot. Without one the entry in
        flight stays parked, as at the kick limit.
-     - top bench stash run; engine model at stash depth 2
+     - top bench ``stash``; engine protocol model at stash depth 2
    * - 3
      - An entry with bad parity misses, but the probe misses it too, so a
        delete clears nothing and a re-insert makes a second copy. A bit flip
@@ -44,7 +45,7 @@ it. A case marked open is not yet covered by a passing test.
        overwrites a bad copy in place and delete clears it. A failing victim
        is never copied, its slot counts as free and its location is logged.
        Any failing copy of the key makes a lookup a miss with perr.
-     - slice bench parity run; top bench parity run
+     - slice bench ``parity``; top bench ``parity``
    * - 4
      - A core reset in mid-insert leaves the ring status busy for ever and
        the fabric manager unaware that the tables were cleared. A ring reset
@@ -56,7 +57,7 @@ it. A case marked open is not yet covered by a passing test.
        tables-cleared bit. A ring reset lets the engine finish and drops its
        result. Results carry the sequence number. Each FIFO side stays closed
        until both pointers are zero and the other side is out of reset.
-     - top bench reset runs
+     - top bench ``reset_core``, ``reset_ring`` and ``reset_both``
    * - 5
      - After a core reset the ring sees the core ready in about 30 cycles,
        an insert lands in slice 0 at cycle 80 and the clearing walk
@@ -64,8 +65,8 @@ it. A case marked open is not yet covered by a passing test.
      - moderate
      - ``upd_ready`` is low during the walk, and the core counts as in reset
        until every slice has finished it.
-     - top bench reset run (insert in the first ring cycle after a core
-       reset)
+     - top bench ``reset_core`` (an insert in the first ring cycle after
+       a core reset)
    * - 6
      - The kit's macro model ORs writes, so the clearing walk leaves X, and
        it drives X while the enable is low, so unqualified L3 outputs make
@@ -73,15 +74,15 @@ it. A case marked open is not yet covered by a passing test.
      - moderate
      - One overwrite model of the macro serves every simulation. L3 outputs
        are qualified by the stage valid.
-     - four-state reset check; gate-level runs from random and all-ones
-       starts
+     - four-state reset check (``checks/reset_x``); gate-level runs from
+       random and all-ones starts are open until the final netlist
    * - 7
      - Feeding each 50 um bump as a single point gives about 3.2% drop over
        a slice, over the top's share and the whole 3%.
      - moderate
      - Each bump is fed as source points under its 16 um pad. The limit is
        split 0.5% in a slice and 2.5% at the top.
-     - top and slice IR checks (open until routed)
+     - open: the IR checks need the routed levels
    * - 8
      - The plan called the latency 5, but six registers put a header on the
        output six cycles after it was presented, so spending both spare
@@ -89,14 +90,15 @@ it. A case marked open is not yet covered by a passing test.
      - moderate
      - The latency is 6 with one spare cycle, counted as the edge that
        samples ``out_valid`` minus the accepting edge.
-     - latency figure of both benches' workload runs
+     - latency figure of both benches' ``workload`` runs (6)
    * - 9
      - The ring can issue a command every 30 ns and a loaded slice takes at
        least 128 ns an insert, so the command FIFO overflows after about 21
        commands with nothing to say so.
      - moderate
      - A command written to a full FIFO is answered busy.
-     - top bench ring run (busy answers and retries under full traffic)
+     - top bench ``ring`` (about 400 busy answers with retries under full
+       lookup traffic)
    * - 10
      - Parked entries never leave the stash. After a fill to the first
        refusal and 1,000 deletes from the ways, every insert is refused at
@@ -105,7 +107,7 @@ it. A case marked open is not yet covered by a passing test.
      - The engine runs a drain pass after every delete and before it
        refuses an insert, moving parked entries into free slots, table
        first, then stash clear. This adds ``stash_read`` to the update port.
-     - fill study (fill, delete, refill); top bench refill run
+     - fill study (fill, delete, refill); top bench ``refill``
    * - 11
      - A ring reset clears the write pointer and raises the reset indication
        on one edge. They cross in separate synchronizers, so the core can see
@@ -115,8 +117,10 @@ it. A case marked open is not yet covered by a passing test.
      - The side in reset raises its indication and closes its port first,
        and clears its pointers only after the other side has acknowledged
        that it has closed its own. Its internal reset lasts until then.
-     - FIFO reset model (the unfixed variant fails, the fix passes); top
-       bench ring reset swept over a command's crossing
+     - FIFO reset protocol model (the unfixed variant fails, the fix
+       passes); top bench ``reset_ring`` sweeps 18 resets across a command's
+       crossing, which RTL simulation alone cannot fail because its
+       synchronizer delays are equal
    * - 12
      - A core reset empties both FIFOs but fails only the running command.
        Queued commands and finished results still in the FIFO never get a
@@ -124,7 +128,8 @@ it. A case marked open is not yet covered by a passing test.
      - serious
      - On a core reset the ring node queues a ``FAILED`` result for every
        accepted sequence number whose result it has not delivered.
-     - top bench reset run with a full command FIFO
+     - top bench ``reset_core`` (15 ``FAILED`` results, one for each owed
+       sequence number)
 
 Budgets that were recomputed and found to close: slice area (about 8,700 of
 8,892 um2 at 52%), pin counts at both levels, M7 over the busiest slice
