@@ -1452,6 +1452,33 @@ module idt_top_tb;
     expect_register(REG_STATUS, 32'h0000_1F08, 32'h0, {when, ", STATUS results waiting"});
   endtask
 
+  // A remap write that never lands leaves zero, so every word written here is nonzero
+  function automatic logic [15:0] remap_value();
+    logic [15:0] word;
+    word = 16'($urandom);
+    return word == 16'h0 ? 16'hFFFF : word;
+  endfunction
+
+  task automatic write_remap_words(input int slice);
+    command_t list [$];
+    for (int index = 0; index < 64; index++)
+      list.push_back(make_remap(slice, 6'(index), remap_value()));
+    stream_commands(list);
+    wait_results(40000);
+  endtask
+
+  // A sweep of the slice reads every remap word only if live keys use them all
+  function automatic void expect_every_remap(int slice);
+    bit used [64];
+    for (int index = 0; index < 64; index++)
+      used[index] = 0;
+    for (int position = 0; position < live_keys[slice].size(); position++)
+      used[state_of(slice, live_keys[slice][position]).remap] = 1;
+    for (int index = 0; index < 64; index++)
+      if (!used[index] || remap_word[slice][index] == 16'h0)
+        fail($sformatf("bench: slice %0d remap word %0d is zero or used by no live key", slice, index));
+  endfunction
+
   // Every live key of a slice looked up once on its port
   task automatic sweep_slice(input int slice);
     int saved_load;
@@ -1652,6 +1679,7 @@ module idt_top_tb;
     port_load[slice] = 30;
     hit_percent[slice] = 80;
     poll_enable = 1;
+    write_remap_words(slice);
 
     for (line = 0; 3 * line + 2 < FILL_WORDS; line++) begin
       logic [35:0] operation;
@@ -1729,6 +1757,7 @@ module idt_top_tb;
         fail($sformatf("%s: after the deletes the slice reached %0d entries with %0d refusals, not %0d",
                        name, live_keys[slice].size(), refusal_count[slice], FILL_TARGET));
     end
+    expect_every_remap(slice);
     sweep_slice(slice);
     port_load[slice] = 0;
   endtask
@@ -1892,6 +1921,94 @@ module idt_top_tb;
     delete_key_command(slice, focus_keys[slice][0]);
     wait_results(40000);
     sweep_slice(slice);
+
+    fill_every_slot();
+  endtask
+
+  // Every stash slot of every slice, and every remap word of slices 3 to 7, read back on the
+  // egress ports. The fill runs read the remap words of slices 0 to 2.
+
+  // The pair's four keys must all find room, or the last parked key is refused with its remap index
+  function automatic logic [8:0] empty_bucket(int slice, int way);
+    logic [8:0] bucket;
+    do
+      bucket = 9'($urandom);
+    while (table_word[slice][table_index(way, bucket, 0)][36] || table_word[slice][table_index(way, bucket, 1)][36]);
+    return bucket;
+  endfunction
+
+  task automatic fill_every_slot();
+    command_t list [$];
+    int unused [8][$];
+    int parked [8];
+    bit used [64];
+    logic [8:0] bucket0;
+    logic [8:0] bucket1;
+    int index;
+
+    set_traffic(10, 60);
+    for (int slice = 0; slice < 8; slice++)
+      focus_keys[slice].delete();
+
+    // Remap words of slices 3 to 7
+    for (int count = 0; count < 5 * 64; count++)
+      list.push_back(make_remap(3 + count % 5, 6'(count / 5), remap_value()));
+    stream_commands(list);
+    list.delete();
+
+    // Remap indices that no live key uses yet. Keys parked below take the first of them,
+    // and random keys take the rest now, because an insert needs a free stash slot.
+    for (int slice = 0; slice < 8; slice++) begin
+      parked[slice] = stash_count[slice] < stash_depth ? 4 + stash_depth - stash_count[slice] : 0;
+      if (slice < 3)
+        continue;
+      for (index = 0; index < 64; index++)
+        used[index] = 0;
+      for (int position = 0; position < live_keys[slice].size(); position++)
+        used[state_of(slice, live_keys[slice][position]).remap] = 1;
+      for (index = 0; index < 64; index++)
+        if (!used[index])
+          unused[slice].push_back(index);
+      while (unused[slice].size() > parked[slice])
+        list.push_back(make_command(slice, CMD_INSERT, random_key(), {6'(unused[slice].pop_back()), 20'($urandom)}, 0));
+    end
+    stream_commands(list);
+    list.delete();
+    wait_results(40000);
+
+    // One full bucket pair per slice, then parked entries until the stash is full
+    set_kick_limit(0);
+    for (int slice = 0; slice < 8; slice++) begin
+      bucket0 = empty_bucket(slice, 0);
+      bucket1 = empty_bucket(slice, 1);
+      for (int count = 0; count < parked[slice]; count++) begin
+        index = unused[slice].size() > 0 ? unused[slice].pop_front() : $urandom % 64;
+        list.push_back(make_command(slice, CMD_INSERT, pair_key(bucket0, bucket1), {6'(index), 20'($urandom)}, 0));
+      end
+    end
+    stream_commands(list);
+    list.delete();
+    wait_results(40000);
+    set_kick_limit(KICK_LIMIT_DEFAULT);
+
+    for (int slice = 0; slice < 8; slice++) begin
+      if (slice >= 3)
+        expect_every_remap(slice);
+      if (stash_count[slice] != stash_depth)
+        fail($sformatf("bench: slice %0d holds %0d parked entries, not %0d", slice, stash_count[slice], stash_depth));
+    end
+
+    fork
+      sweep_slice(0);
+      sweep_slice(1);
+      sweep_slice(2);
+      sweep_slice(3);
+      sweep_slice(4);
+      sweep_slice(5);
+      sweep_slice(6);
+      sweep_slice(7);
+    join
+    $display("stash: every slice swept with %0d parked entries, slices 3 to 7 with 64 remap words in use", stash_depth);
   endtask
 
   // Parity: injected bad entries, delete and re-insert, a victim that fails parity
