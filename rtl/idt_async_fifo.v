@@ -26,13 +26,6 @@ module idt_async_fifo #(
     output read_zero
 );
 
-    function [4:0] binary_to_gray;
-        input [4:0] binary;
-        begin
-            binary_to_gray = binary ^ {1'b0, binary[4:1]};
-        end
-    endfunction
-
     function [4:0] gray_to_binary;
         input [4:0] gray;
         integer bit_index;
@@ -54,6 +47,7 @@ module idt_async_fifo #(
     // Write side
     wire push = write_enable & ~write_full;
     wire [4:0] write_binary_next = write_binary + 5'd1;
+    wire [4:0] write_gray_next = write_binary_next ^ {1'b0, write_binary_next[4:1]};
 
     idt_sync #(
         .WIDTH(5)
@@ -72,7 +66,7 @@ module idt_async_fifo #(
             write_gray <= 5'd0;
         end else if (push) begin
             write_binary <= write_binary_next;
-            write_gray <= binary_to_gray(write_binary_next);
+            write_gray <= write_gray_next;
         end
     end
 
@@ -103,6 +97,7 @@ module idt_async_fifo #(
     // Read side
     wire pop = read_enable & ~read_empty;
     wire [4:0] read_binary_next = read_binary + 5'd1;
+    wire [4:0] read_gray_next = read_binary_next ^ {1'b0, read_binary_next[4:1]};
     wire [3:0] peek_address = read_binary[3:0] + peek_offset;
 
     idt_sync #(
@@ -125,7 +120,7 @@ module idt_async_fifo #(
             read_gray <= 5'd0;
         end else if (pop) begin
             read_binary <= read_binary_next;
-            read_gray <= binary_to_gray(read_binary_next);
+            read_gray <= read_gray_next;
         end
     end
 
