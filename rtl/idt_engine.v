@@ -115,15 +115,52 @@ module idt_engine #(
     wire done = waiting & response_valid;
     wire drain_state = (state == DRAIN_PROBE) | (state == DRAIN_PLACE);
 
-    // Hashes of the entry in hand, or of the parked entry during the drain
-    wire [8:0] bucket0;
-    wire [8:0] bucket1;
+    // Buckets of the entry in hand, and of the victim or parked entry
+    // Both hashes are registered and trail their keys by one cycle. The entry's buckets take the
+    // victim's when the victim becomes the entry, and DRAIN_PROBE waits out the cycle after a
+    // stash read.
+    wire [8:0] entry_hash0;
+    wire [8:0] entry_hash1;
+    wire [8:0] victim_hash0;
+    wire [8:0] victim_hash1;
+    reg [8:0] entry_bucket0;
+    reg [8:0] entry_bucket1;
+    reg [8:0] victim_bucket0;
+    reg [8:0] victim_bucket1;
 
-    idt_hash u_hash (
-        .key(drain_state ? victim[35:0] : entry[35:0]),
-        .bucket0(bucket0),
-        .bucket1(bucket1)
+    idt_hash u_entry_hash (
+        .key(entry[35:0]),
+        .bucket0(entry_hash0),
+        .bucket1(entry_hash1)
     );
+
+    idt_hash u_victim_hash (
+        .key(victim[35:0]),
+        .bucket0(victim_hash0),
+        .bucket1(victim_hash1)
+    );
+
+    always @(posedge clk_core) begin
+        if (reset) begin
+            entry_bucket0 <= 9'd0;
+            entry_bucket1 <= 9'd0;
+            victim_bucket0 <= 9'd0;
+            victim_bucket1 <= 9'd0;
+        end else begin
+            if ((state == RELEASE_OLD) & done) begin
+                entry_bucket0 <= victim_bucket0;
+                entry_bucket1 <= victim_bucket1;
+            end else begin
+                entry_bucket0 <= entry_hash0;
+                entry_bucket1 <= entry_hash1;
+            end
+            victim_bucket0 <= victim_hash0;
+            victim_bucket1 <= victim_hash1;
+        end
+    end
+
+    wire [8:0] bucket0 = drain_state ? victim_bucket0 : entry_bucket0;
+    wire [8:0] bucket1 = drain_state ? victim_bucket1 : entry_bucket1;
 
     // Probe and read responses
     wire [3:0] probe_match = response_data[3:0];
@@ -163,14 +200,23 @@ module idt_engine #(
             lfsr <= lfsr_next;
     end
 
-    // Shadow of the stash occupancy of each slice
+    // Shadow of the stash occupancy of each slice, with a copy for the slice in use
     wire [255:0] shadow_rows;
-    wire [31:0] shadow = shadow_rows[slice*32 +: 32];
+    reg [31:0] shadow;
     wire shadow_write = issue & ((issue_op == OP_STASH_WRITE) | (issue_op == OP_STASH_CLEAR));
     wire shadow_bit = (issue_op == OP_STASH_WRITE) & issue_data[36];
     wire [31:0] shadow_slot = 32'd1 << issue_index[4:0];
     wire [31:0] shadow_next = ((shadow & ~shadow_slot) | (shadow_slot & {32{shadow_bit}})) & DEPTH_MASK;
     wire parked = |shadow;
+
+    always @(posedge clk_core) begin
+        if (reset)
+            shadow <= 32'd0;
+        else if (state == LOAD)
+            shadow <= shadow_rows[slice*32 +: 32];
+        else if (shadow_write)
+            shadow <= shadow_next;
+    end
 
     genvar row;
     generate
@@ -196,32 +242,60 @@ module idt_engine #(
         end
     endgenerate
 
-    // Lowest set bit of the free slots, the stash matches or the slots left to drain
-    wire [31:0] search_bits = (state == UPDATE) ? match_left[35:4] :
-                              (state == DRAIN_NEXT) ? drain_left :
-                              ~shadow & DEPTH_MASK;
-    wire search_found;
-    wire [4:0] search_index;
+    // Lowest free stash slot, stash match and slot left to drain
+    // Each result is registered and trails its bits by one cycle. The free slot is read only at
+    // a probe response or in CHOOSE, two or more cycles after the shadow copy last changed, so it
+    // needs no wait. UPDATE and DRAIN_NEXT hold while stale is set.
+    wire free_found;
+    wire [4:0] free_index;
+    wire match_found;
+    wire [4:0] match_index;
+    wire drain_found;
+    wire [4:0] drain_index;
+    reg stale;
 
     idt_engine_lowest #(
         .LEVELS(5)
-    ) u_search (
-        .bits(search_bits),
-        .found(search_found),
-        .index(search_index)
+    ) u_free (
+        .clk_core(clk_core),
+        .reset(reset),
+        .bits(~shadow & DEPTH_MASK),
+        .found(free_found),
+        .index(free_index)
+    );
+
+    idt_engine_lowest #(
+        .LEVELS(5)
+    ) u_match (
+        .clk_core(clk_core),
+        .reset(reset),
+        .bits(match_left[35:4]),
+        .found(match_found),
+        .index(match_index)
+    );
+
+    idt_engine_lowest #(
+        .LEVELS(5)
+    ) u_drain (
+        .clk_core(clk_core),
+        .reset(reset),
+        .bits(drain_left),
+        .found(drain_found),
+        .index(drain_index)
     );
 
     // Kick decision
-    wire kick_possible = ~candidate_pick[2] & (kicks != kick_limit) & search_found;
+    wire kick_possible = ~candidate_pick[2] & (kicks != kick_limit) & free_found;
     assign lfsr_step = (state == CHOOSE) & kick_possible;
 
     // Operation issued in this state
-    wire issuing = (state == PROBE) | ((state == UPDATE) & (|match_left)) | (state == PARK) | (state == READ_VICTIM) |
+    wire match_in_table = match_pick[2];
+    wire copy_ready = ~stale & (match_in_table | match_found);
+    wire issuing = (state == PROBE) | ((state == UPDATE) & copy_ready) | (state == PARK) | (state == READ_VICTIM) |
                    (state == STASH_VICTIM) | (state == OVERWRITE) | (state == RELEASE_OLD) |
                    (state == READ_ALTERNATE) | (state == PLACE) | (state == RELEASE_HOME) |
-                   (state == DRAIN_READ) | (state == DRAIN_PROBE) | (state == DRAIN_PLACE) |
+                   (state == DRAIN_READ) | ((state == DRAIN_PROBE) & ~stale) | (state == DRAIN_PLACE) |
                    (state == DRAIN_RELEASE) | (state == REMAP);
-    wire match_in_table = match_pick[2];
     wire write_entry = (command == COMMAND_INSERT) & first_copy;
     wire target_way = (state == UPDATE) ? match_pick[1] : way;
 
@@ -247,7 +321,7 @@ module idt_engine #(
                     issue_data = entry & {64{write_entry}};
                 end else begin
                     issue_op = write_entry ? OP_STASH_WRITE : OP_STASH_CLEAR;
-                    issue_index = {1'b0, search_index};
+                    issue_index = {1'b0, match_index};
                     issue_data = entry & {64{write_entry}};
                 end
             end
@@ -340,7 +414,7 @@ module idt_engine #(
                             state <= UPDATE;
                         else if (command == COMMAND_DELETE)
                             state <= parked ? DRAIN_NEXT : FINISH;
-                        else if (search_found)
+                        else if (free_found)
                             state <= PARK;
                         else if (~drained)
                             state <= DRAIN_NEXT;
@@ -398,12 +472,14 @@ module idt_engine #(
                         state <= FINISH;
                 end
                 DRAIN_NEXT: begin
-                    if (search_found)
-                        state <= DRAIN_READ;
-                    else if (drain_for_insert)
-                        state <= PROBE;
-                    else
-                        state <= FINISH;
+                    if (~stale) begin
+                        if (drain_found)
+                            state <= DRAIN_READ;
+                        else if (drain_for_insert)
+                            state <= PROBE;
+                        else
+                            state <= FINISH;
+                    end
                 end
                 DRAIN_READ: begin
                     if (done)
@@ -495,7 +571,7 @@ module idt_engine #(
                 kicks <= kicks + 8'd1;
 
             if ((state == PROBE) & done)
-                home <= search_index;
+                home <= free_index;
             else if ((state == RELEASE_OLD) & done)
                 home <= spare;
 
@@ -504,7 +580,7 @@ module idt_engine #(
                 slot <= candidate_pick[0];
                 over_bad <= candidate_valid[candidate_pick[1:0]];
             end else if (lfsr_step) begin
-                spare <= search_index;
+                spare <= free_index;
                 way <= (kicks == 8'd0) ? lfsr[0] : way;
                 slot <= lfsr[1];
             end else if ((state == RELEASE_OLD) & done) begin
@@ -533,7 +609,7 @@ module idt_engine #(
 
     // Copies of a present key
     wire [3:0] match_table_bit = 4'd1 << match_pick[1:0];
-    wire [31:0] match_stash_bit = 32'd1 << search_index;
+    wire [31:0] match_stash_bit = 32'd1 << match_index;
 
     always @(posedge clk_core) begin
         if (reset) begin
@@ -552,6 +628,9 @@ module idt_engine #(
     end
 
     // Drain pass
+    wire update_end = (state == UPDATE) & ~waiting & ~(|match_left);
+    wire drain_take = (state == DRAIN_NEXT) & ~stale & drain_found;
+
     always @(posedge clk_core) begin
         if (reset) begin
             drained <= 1'b0;
@@ -561,19 +640,27 @@ module idt_engine #(
         end else begin
             if (command_pop)
                 drained <= 1'b0;
-            else if ((state == DRAIN_NEXT) & ~search_found)
+            else if ((state == DRAIN_NEXT) & ~stale & ~drain_found)
                 drained <= 1'b1;
 
             if ((state == PROBE) & done) begin
                 drain_for_insert <= (command == COMMAND_INSERT);
                 drain_left <= shadow;
-            end else if ((state == UPDATE) & ~waiting) begin
+            end else if (update_end) begin
                 drain_left <= shadow;
-            end else if ((state == DRAIN_NEXT) & search_found) begin
-                drain_slot <= search_index;
-                drain_left <= drain_left & ~(32'd1 << search_index);
+            end else if (drain_take) begin
+                drain_slot <= drain_index;
+                drain_left <= drain_left & ~(32'd1 << drain_index);
             end
         end
+    end
+
+    // A registered search or hash is stale in the cycle after its bits change
+    always @(posedge clk_core) begin
+        if (reset)
+            stale <= 1'b0;
+        else
+            stale <= (((state == PROBE) | (state == UPDATE) | (state == DRAIN_READ)) & done) | update_end | drain_take;
     end
 
     // Result code and victim parity error

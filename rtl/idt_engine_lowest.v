@@ -1,10 +1,12 @@
-// Index of the lowest set bit, as a balanced tree of two-way selects
+// Index of the lowest set bit, as a balanced tree of two-way selects with registered outputs
 module idt_engine_lowest #(
     parameter LEVELS = 5
 ) (
+    input clk_core,
+    input reset,
     input [(1 << LEVELS) - 1:0] bits,
-    output found,
-    output [LEVELS - 1:0] index
+    output reg found,
+    output reg [LEVELS - 1:0] index
 );
 
     localparam WIDTH = 1 << LEVELS;
@@ -34,7 +36,15 @@ module idt_engine_lowest #(
         end
     endgenerate
 
-    assign found = g_level[LEVELS].node_found[0];
-    assign index = g_level[LEVELS].node_index;
+    // Result register
+    always @(posedge clk_core) begin
+        if (reset) begin
+            found <= 1'b0;
+            index <= {LEVELS{1'b0}};
+        end else begin
+            found <= g_level[LEVELS].node_found[0];
+            index <= g_level[LEVELS].node_index;
+        end
+    end
 
 endmodule
