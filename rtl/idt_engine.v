@@ -533,14 +533,25 @@ module idt_engine #(
     end
 
     // Entry in hand
-    // The parity bit is filled in one cycle after the pop, to keep the crossing path short.
+    // The parity bit is filled in at the probe issue, two cycles after the pop, from four
+    // registered partial parities. This keeps both the crossing path and the parity tree short,
+    // and nothing reads the bit before the probe response.
+    reg [3:0] entry_parity;
+
+    always @(posedge clk_core) begin
+        if (reset)
+            entry_parity <= 4'd0;
+        else
+            entry_parity <= {^entry[62:48], ^entry[47:32], ^entry[31:16], ^entry[15:0]};
+    end
+
     always @(posedge clk_core) begin
         if (reset)
             entry <= 64'd0;
         else if (command_pop)
             entry <= {1'b0, command_argument[29:24], command_argument[23:4], 1'b1, command_argument[3:0], command_key};
-        else if (state == LOAD)
-            entry[63] <= (^entry[62:0]) ^ inject;
+        else if ((state == PROBE) & ~waiting)
+            entry[63] <= (^entry_parity) ^ inject;
         else if ((state == RELEASE_OLD) & done)
             entry <= victim;
     end
