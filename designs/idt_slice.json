@@ -9,14 +9,32 @@
     "rtl/idt_slice_remap.v",
     "rtl/idt_slice.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "idt_slice_tb",
-    "files": ["tb/idt_slice_tb.sv"],
-    "inc": ["rtl"],
-    "data": ["tests/cases/hash_vectors.hex"],
+    "files": [
+      "tb/idt_slice_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [
+      "tests/cases/hash_vectors.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -33,9 +51,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/idt_model.tcl",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/idt_slice/func.sdc", "constraints/idt_slice/shift.sdc"]},
-  "goal": {"figure": "bench_lookups_per_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/idt_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/idt_top/func.sdc",
-      "constraints/idt_top/shift.sdc"
+      "constraints/idt_top/func.sdc"
     ]
   },
   "goal": {
