@@ -37,8 +37,11 @@ ci: bench ci-flow early reset-x scan-shift-idt_slice test-checks
 .PHONY: reset-x reset-x-idt_slice reset-x-idt_top scan-shift-idt_slice test-checks
 reset-x: reset-x-idt_slice reset-x-idt_top
 
-reset-x-%:
-	tclsh checks/reset_x/reset_x.tcl $*
+reset-x-idt_slice:
+	tclsh checks/reset_x/reset_x.tcl idt_slice
+
+reset-x-idt_top:
+	tclsh checks/reset_x/reset_x.tcl idt_top
 
 scan-shift-idt_slice: build/idt_slice/3_gpl.odb
 	tclsh checks/scan_shift/scan_shift.tcl idt_slice $<

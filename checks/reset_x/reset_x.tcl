@@ -24,6 +24,10 @@ close $channel
 
 set sources [dict get $manifest files]
 foreach macro [dict get $manifest macros] {
+    # A hardened block of our own is simulated as its RTL, which the file list holds
+    if {"rtl/$macro.v" in $sources} {
+        continue
+    }
     lappend sources sim/$macro.v
 }
 
