@@ -10,27 +10,41 @@ reset and scan roots. It is built in ASAP7 for 1.0 GHz at the slow corner.
 
 ![placed slice](runs/idt_slice_place.png)
 
+The placed top is in `runs/idt_top_place.png`.
+
 The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `design_review.rst`, the fill study and the protocol models).
 
 ## Status
 
-The design is not signed off. The RTL, both benches, the reference model and
-both levels through placement exist; clock trees, routing, GDS and a full
-`signoff run` have not been done yet. Open items are listed in
-`signoff/pending` and below.
+The design is not signed off. The specification, the reference model and
+fill study, the protocol models, the RTL at full size, both benches, the
+constraints and the flow through placement exist at both levels. The slice
+meets setup at placement; the top does not yet. Clock trees, routing, GDS,
+hand-off views from the routed levels and a whole `signoff run` have not been
+done. Open items are in `signoff/pending`, and the run records in `runs/`
+give the causes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lookups per clock, no updates | >= 1.0 | 1.0 (slice and top) | bench, see runs/ |
-| Lookups per clock with updates | >= 0.96875 | 0.96875 (slice and top) | bench, see runs/ |
-| Lookup latency | <= 7 cycles | 6 | bench, see runs/ |
-| Fill before the first refused insert | >= 85% | see runs/ | top bench `fill` |
-| clk_core setup at SS with OCV (placed) | >= 0 ps | see runs/ | placement |
-| SLVT share | <= 32% | see runs/ | placement |
-| Slice utilization | 52% | see runs/ | placement |
+| Lookups per clock, no updates | >= 1.0 | 1.0 at both levels | slice and top bench `workload`, 43b7fb5 |
+| Lookups per clock while updating | >= 0.96875 | 0.96875 at both levels | as above |
+| Lookup latency | <= 7 cycles | 6 | as above |
+| Fill at the first refused insert | >= 85% | 92.19% (random keys, stash 30) | top bench `fill`, 43b7fb5 |
+| Refill after 1,000 deletes | >= 85% | reached 1,741 with no refusal | top bench `refill`, 43b7fb5 |
+| Slice setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | +1.3 ps, TNS 0 | slice-place-stash30, eda94bb |
+| Top setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | -2,196 ps (missed) | top-place-4, 441beee |
+| SLVT share | <= 32% | 8.7% slice, 12.2% top | slice-place-stash30, top-place-4 |
+| Slice utilization | 52% | 52.0% | slice-place-stash30, eda94bb |
+| Channels between slices | <= 12 um | 12 um (floorplan setting) | top-place-4, 441beee |
+| Hold at FF, clock skew | met | not run | |
 | Static IR drop | 0.5% slice, 2.5% top | not run | |
-| Coverage, mutants | 90%, 26 of 30 and 14 of 20 | see runs/ | signoff --only |
+| Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.0% and 97.6% (stash 24) | function runs, 954659d and 5749947 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top see runs/function.rst | function runs |
+| DRC, LVS | clean | not run | |
+
+Placed sizes: 17,186 cells a slice (stash 30) and 19,064 at the top, against
+the 24,000 and 14,000 first estimated; the plan gives the correction.
 
 ## Tools
 
@@ -48,7 +62,8 @@ signed off.
 | `make setup` | the run-time ASAP7 platform under `build/platform`, without the withdrawn 256x128 macro |
 | `make place-idt_slice`, `make place-idt_top` | synthesis, floorplan and placement of one level |
 | `make bench` | `signoff run --only lock,design,bench,mutants` at both levels |
-| `make model` | the rumur protocol models and the fill study (outside CI) |
+| `make model` | the rumur protocol models and the fill study (outside CI, about 13 minutes) |
+| `make reset-x`, `make scan-shift-idt_slice` | the four-state reset check and the scan shift simulation |
 
 Every stage saves a database under `build/NAME/` and reruns only when the
 content of its inputs changes. `build/` is not committed.
