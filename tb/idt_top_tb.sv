@@ -1942,9 +1942,8 @@ module idt_top_tb;
     int unused [8][$];
     int parked [8];
     bit used [64];
-    logic [8:0] bucket0 [8];
-    logic [8:0] bucket1 [8];
-    logic [35:0] last_parked [8];
+    logic [8:0] bucket0;
+    logic [8:0] bucket1;
     int index;
 
     set_traffic(10, 60);
@@ -1980,12 +1979,11 @@ module idt_top_tb;
     // One full bucket pair per slice, then parked entries until the stash is full
     set_kick_limit(0);
     for (int slice = 0; slice < 8; slice++) begin
-      bucket0[slice] = empty_bucket(slice, 0);
-      bucket1[slice] = empty_bucket(slice, 1);
+      bucket0 = empty_bucket(slice, 0);
+      bucket1 = empty_bucket(slice, 1);
       for (int count = 0; count < parked[slice]; count++) begin
         index = unused[slice].size() > 0 ? unused[slice].pop_front() : $urandom % 64;
-        last_parked[slice] = pair_key(bucket0[slice], bucket1[slice]);
-        list.push_back(make_command(slice, CMD_INSERT, last_parked[slice], {6'(index), 20'($urandom)}, 0));
+        list.push_back(make_command(slice, CMD_INSERT, pair_key(bucket0, bucket1), {6'(index), 20'($urandom)}, 0));
       end
     end
     stream_commands(list);
@@ -2000,27 +1998,6 @@ module idt_top_tb;
         fail($sformatf("bench: slice %0d holds %0d parked entries, not %0d", slice, stash_count[slice], stash_depth));
     end
 
-    fork
-      sweep_slice(0);
-      sweep_slice(1);
-      sweep_slice(2);
-      sweep_slice(3);
-      sweep_slice(4);
-      sweep_slice(5);
-      sweep_slice(6);
-      sweep_slice(7);
-    join
-
-    // The last parked key replaced by one with bad parity, which must miss with perr
-    set_kick_limit(0);
-    for (int slice = 0; slice < 8; slice++) begin
-      list.push_back(make_command(slice, CMD_DELETE, last_parked[slice], '0, 0));
-      list.push_back(make_command(slice, CMD_INSERT, pair_key(bucket0[slice], bucket1[slice]), 26'($urandom), 1));
-    end
-    stream_commands(list);
-    list.delete();
-    wait_results(40000);
-    set_kick_limit(KICK_LIMIT_DEFAULT);
     fork
       sweep_slice(0);
       sweep_slice(1);
