@@ -199,8 +199,9 @@ which only lengthens the core's reset.
 Counterexamples and bench tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each counterexample is the shortest trace rumur found. Each becomes a test
-in the slice or top bench.
+Each counterexample is the shortest trace rumur found, and each is to
+become a test in the slice or top bench. Three of them are not yet in a
+bench, as the last column says.
 
 .. list-table::
    :header-rows: 1
@@ -213,35 +214,35 @@ in the slice or top bench.
    * - E1
      - A parity error in a parked entry. A delete of an absent key runs the drain, which releases the slot. An insert of the parked key rewrites it in place, and the next insert takes the same slot and overwrites it.
      - A parked entry that fails parity keeps its stash slot.
-     - Slice bench: park an entry, inject a parity error in it, delete an absent key, insert the parked key again, then insert a key that needs a stash slot. The parked key still hits with its new translation.
+     - Slice bench: park an entry, inject a parity error in it, delete an absent key, insert the parked key again, then insert a key that needs a stash slot. The parked key still hits with its new translation. Open: not yet in a bench; the top bench's ``parity`` run parks a bad entry but does not run this sequence.
    * - E2
      - Stash compared five edges after the tables. A lookup samples the tables before the entry is written over the victim, and the stash after its old copy is cleared.
      - None needed. The design compares the stash at the macro address edge.
-     - Slice bench: insert with a kick while the key is looked up every cycle. Every lookup accepted after the response to the first stash write hits.
+     - Slice bench: insert with a kick while the key is looked up every cycle. Every lookup accepted after the response to the first stash write hits. In the top bench's ``relocation`` run.
    * - P1
      - Macro slot granted in the low cycle of ``in_ready``. The header accepted at the edge before the drop reads the same macro at the edge of the write.
      - The slot is the cycle after the low cycle, when no header is in L1.
-     - Slice bench: steady headers in the bank being written, with a write waiting. The header before the drop returns the old entry and the next header the new one.
+     - Slice bench: steady headers in the bank being written, with a write waiting. The header before the drop returns the old entry and the next header the new one. In the slice bench's ``ordering`` run.
    * - P2
      - Stash compared in L2. A stash write at edge A+1 of a header of that key is seen by the stash, while the tables show the state before it.
      - The stash is compared in L1.
-     - Slice bench: a ``stash_write`` of key K landing at edge A and at edge A+1 of a header of key K. The first hits, the second misses.
+     - Slice bench: a ``stash_write`` of key K landing at edge A and at edge A+1 of a header of key K. The first hits, the second misses. In the slice bench's ``ordering`` run.
    * - F1
      - No handshake. The ring resets and clears its write pointer with its request. The core sees the pointer move first and executes a discarded or a finished command.
      - The handshake (rules 1 to 5).
-     - Top bench: ring reset in each ``clk_ring`` cycle of a command's FIFO transfer. Every command runs at most once, and a discarded one never.
+     - Top bench: ring reset in each ``clk_ring`` cycle of a command's FIFO transfer. Every command runs at most once, and a discarded one never. In the top bench's ``reset_ring`` sweep.
    * - F2
      - A ring reset while the core takes a command. The engine is still running when both ports reopen, and its result reaches the new ring session as an answer to nothing.
      - Rule 6. The engine drops the result of a command that was running when the port closed.
-     - Top bench: ring reset during an insert with kicks, then a command right after the ring reopens. Its answer carries its own sequence number, and no other result appears.
+     - Top bench: ring reset during an insert with kicks, then a command right after the ring reopens. Its answer carries its own sequence number, and no other result appears. In the top bench's ``reset_ring`` run.
    * - F3
      - A core reset, and a second one as soon as the core leaves the first. The core takes the ring's old acknowledgement for the new request and clears, while the ring, still open, writes a command that the core then executes after discarding it.
      - Rule 3. The acknowledgement must be seen low and then high.
-     - Top bench: a second core reset a few ``clk_core`` cycles after the first ends, with a command written between them. The command is answered ``FAILED`` and never executed.
+     - Top bench: a second core reset a few ``clk_core`` cycles after the first ends, with a command written between them. The command is answered ``FAILED`` and never executed. Open: not yet in the bench.
    * - F4
      - The same two resets one edge apart. The ring's acknowledgement falls and rises again while the core's synchronizer is late, and the core waits for a low it never sees.
      - Rule 1. The request waits until the acknowledgement is seen low.
-     - Top bench: core resets one, two and three ``clk_core`` cycles apart. Both sides reopen and the next command completes.
+     - Top bench: core resets one, two and three ``clk_core`` cycles apart. Both sides reopen and the next command completes. Open: not yet in the bench.
 
 Runs
 ~~~~
