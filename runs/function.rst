@@ -18,6 +18,10 @@ idt_top    5749947   coverage, mutants               pass; lines 99.0%, branches
                                                      27 of 30 and 19 of 20 (survivors below)
 idt_top    160e90e   bench                           pass; fill 92.19% at a stash of 30, runs
                                                      33 s of simulation
+idt_top    850bdfc   mutants (a CI trial run)        fail; 25 of 30 at a stash of 30, with five
+                                                     stash and remap survivors
+idt_top    8208583   bench                           pass; 39.1 s of simulation
+idt_top    8208583   mutants                         pass; survivors 19, 90 and 106 (below)
 =========  ========  ==============================  ============================================
 
 Slice survivors. Two mutants left remap words 55 and 46 uncleared by a reset
@@ -28,7 +32,8 @@ waits for those lookups and checks every remap word and stash slot after
 every reset; a damaged copy of the RTL with one word's clear removed fails
 the ``reset`` and ``random`` runs, and the rerun has no survivors.
 
-Top survivors, still open:
+Top survivors at a stash of 24 (commit 5749947), before the stash run
+was extended:
 
 - ``u_slice3.u_stash.slot[20].entry[34]`` inverted (a stored key bit of one
   stash slot of one slice). The top bench parks entries in slot 20 of slice
@@ -44,3 +49,20 @@ Top survivors, still open:
 The first two need a better top test. The last two look unobservable at
 the top's ports while the engine keeps one request outstanding, but that is
 reasoned, not proved.
+
+At a stash of 30 the first draw left five survivors in stash slots and remap
+words that no top run read back. The ``stash`` run now parks keys until all
+30 stash slots of every slice are full and looks each one up through its
+``egN`` port, and the fill runs and the ``stash`` run write and read back all
+64 remap words of every slice. Damaged copies of the RTL (slice 3's stash
+slot 20 key bit inverted, slice 7's remap word 56 never written) fail the
+``stash`` run. The rerun passes with three survivors:
+
+- 19 and 106, ``upd_ready`` of slices 7 and 5, as above. Both keep
+  ``upd_ready`` low for the whole clearing walk, and the engine never
+  presents a request while its last one is being served, so no port shows a
+  difference. This is reasoned, not proved.
+- 90, ``u_slice3.u_stash.slot_fail[29]`` stuck at 0: a parity-bad entry in
+  the last stash slot of slice 3 would not be flagged. A check that parked a
+  bad entry in the last slot of every slice did not catch a damaged copy, so
+  it was taken out again; the cause is not yet found. Open.
