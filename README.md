@@ -40,7 +40,7 @@ give the causes.
 | Hold at FF, clock skew | met | not run | |
 | Static IR drop | 0.5% slice, 2.5% top | not run | |
 | Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.0% and 97.6% (stash 24) | function runs, 954659d and 5749947 |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top see runs/function.rst | function runs |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top passes with 3 survivors | function runs, 954659d and 8208583 |
 | DRC, LVS | clean | not run | |
 
 Placed sizes: 17,186 cells a slice (stash 30) and 19,064 at the top, against
