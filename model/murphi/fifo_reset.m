@@ -3,13 +3,20 @@
 const
   DEPTH: 2;
 
-  -- Three pin resets with one command outstanding take three minutes. Two
-  -- resets with two commands, which fills the FIFOs, are run separately.
+  -- Three pin resets with one command outstanding take over two minutes.
+  -- Two resets with two commands, which fills the FIFOs, are run separately.
   RESET_LIMIT: 3;
   OUTSTANDING_LIMIT: 1;
 
   -- false gives the protocol without the acknowledgement, which must fail
   HANDSHAKE: true;
+
+  -- Start from every value of the handshake registers and synchronizers,
+  -- with both pins asserted, as at power-up.
+  POWER_UP: false;
+
+  -- A pin held for its minimum of 4 cycles is seen for at least 3 edges.
+  POWER_UP_EDGES: 3;
 
 type
   Side: enum { RING, CORE };
@@ -19,10 +26,12 @@ type
   SyncIndex: 0..3;
   DeferMask: 0..15;
   ResetCount: 0..RESET_LIMIT;
+  PowerUpFlags: 0..63;
+  PowerUpCount: 0..POWER_UP_EDGES;
   OutCount: 0..OUTSTANDING_LIMIT;
 
-  -- handshake of a side in reset
-  ResetStep: enum { ACK_LOW, ACK_HIGH, CLEARED };
+  -- states of idt_reset_handshake
+  HandshakeState: enum { OPEN, REQUEST, HELD, RELEASE };
 
   -- what the entry in a FIFO slot has been through
   History: enum { EMPTY, PENDING, TAKEN, DISCARDED };
@@ -46,10 +55,11 @@ type
   -- and reads the other.
   Node: record
     pin: boolean;
-    inReset: boolean;
-    step: ResetStep;
+    state: HandshakeState;
+    pending: boolean;
+    closedByOther: boolean;
+    req: boolean;
     ack: boolean;
-    open: boolean;
     wptr: Pointer;
     rptr: Pointer;
     sync: array [SyncIndex] of Sync;
@@ -59,6 +69,8 @@ var
   node: array [Side] of Node;
   fifo: array [Side] of array [SlotIndex] of Entry;
   resets: ResetCount;
+  powerUpEdges: array [Side] of PowerUpCount;
+  settling: boolean;
 
   -- ring bookkeeping
   nextTag: Tag;
@@ -76,12 +88,13 @@ begin
   if x = RING then return CORE; else return RING; end;
 end;
 
--- A side in reset closes its port at once but raises its reset request
--- only after it has seen the peer acknowledgement low, so the peer can
--- never hold the acknowledgement high across a low pulse that was missed.
-function requesting(y: Side): boolean;
+-- A side is in its own reset round from the pin until the other side has
+-- seen its request fall, and its logic is held in reset for that time.
+function ownRound(x: Side): boolean;
 begin
-  return node[y].inReset & (!HANDSHAKE | node[y].step != ACK_LOW);
+  return node[x].pin | node[x].pending | node[x].state = REQUEST
+         | node[x].state = HELD
+         | (node[x].state = RELEASE & !node[x].closedByOther & node[x].sync[3].out = 1);
 end;
 
 -- synchronizers carry the peer read pointer, the peer write pointer, the
@@ -93,7 +106,7 @@ begin
   switch i
   case 0: return node[y].rptr;
   case 1: return node[y].wptr;
-  case 2: if requesting(y) then return 1; else return 0; end;
+  case 2: if node[y].req then return 1; else return 0; end;
   else if node[y].ack then return 1; else return 0; end;
   end;
 end;
@@ -157,11 +170,8 @@ begin
   end;
 end;
 
-procedure enterReset(x: Side);
+procedure resetLogic(x: Side);
 begin
-  node[x].inReset := true;
-  node[x].open := false;
-  node[x].step := ACK_LOW;
   if x = RING then
     forgetOutstanding();
     nextTag := 0;
@@ -170,9 +180,6 @@ begin
     undefine busyTag;
     undefine busyLive;
     dropResult := false;
-  end;
-  if !HANDSHAKE then
-    clearPointers(x);
   end;
 end;
 
@@ -246,79 +253,142 @@ begin
   end;
 end;
 
+-- Power-up has settled once both ports are open and every synchronizer
+-- shows what it samples.
+function settled(): boolean;
+begin
+  for x: Side do
+    if node[x].state != OPEN | node[x].pin then return false; end;
+    for i: SyncIndex do
+      if node[x].sync[i].out != source(x, i) then return false; end;
+    end;
+  end;
+  return true;
+end;
+
 procedure clock(x: Side; pinChange: boolean; defer: DeferMask; act: boolean);
 var
-  peerInReset: boolean;
-  peerAck: boolean;
-  peerZero: boolean;
+  otherReq: boolean;
+  otherAck: boolean;
+  pointersZero: boolean;
+  clearing: boolean;
+  stateNext: HandshakeState;
+  pendingNext: boolean;
+  closedNext: boolean;
+  roundNext: boolean;
   sources: array [SyncIndex] of Pointer;
 begin
-  peerInReset := node[x].sync[2].out = 1;
-  peerAck := node[x].sync[3].out = 1;
-  peerZero := peerRead(x) = 0 & peerWrite(x) = 0;
+  otherReq := node[x].sync[2].out = 1;
+  otherAck := node[x].sync[3].out = 1;
+  pointersZero := node[x].wptr = 0 & node[x].rptr = 0
+                  & peerRead(x) = 0 & peerWrite(x) = 0;
   for i: SyncIndex do
     sources[i] := source(x, i);
   end;
 
-  -- reset and port control
-  if node[x].pin & !node[x].inReset then
-    enterReset(x);
+  -- Work through the port, which is open in OPEN. The RTL may still work at
+  -- the edge that first sees the pin, because its logic reset is registered,
+  -- and that is the same as working one edge earlier.
+  if node[x].state = OPEN & !node[x].pin then
+    if x = RING then
+      ringWork(act);
+    else
+      coreWork(act);
+    end;
+  end;
 
-  -- A side in reset waits for the peer acknowledgement to be low and then
-  -- high, so a level left over from an earlier reset is never taken.
-  elsif node[x].inReset then
-    if !HANDSHAKE then
-      if !node[x].pin then node[x].inReset := false; end;
-    elsif node[x].step = ACK_LOW then
-      if !peerAck then node[x].step := ACK_HIGH; end;
-    elsif node[x].step = ACK_HIGH then
-      if peerAck then
-        clearPointers(x);
-        node[x].step := CLEARED;
-      end;
-    elsif !node[x].pin then
-      node[x].inReset := false;
+  -- next state, as in idt_reset_handshake
+  stateNext := node[x].state;
+  pendingNext := false;
+  closedNext := node[x].closedByOther;
+  clearing := false;
+  switch node[x].state
+  case OPEN:
+    if node[x].pin then
+      stateNext := REQUEST;
+      closedNext := false;
+      clearing := !HANDSHAKE;
+    elsif otherReq then
+      stateNext := RELEASE;
+      closedNext := true;
+      clearing := true;
     end;
 
-  elsif node[x].open & peerInReset then
-    node[x].open := false;
+  -- Without the handshake the side clears at the pin and leaves once the
+  -- pin falls.
+  case REQUEST:
+    closedNext := false;
+    if !HANDSHAKE then
+      if !node[x].pin then stateNext := RELEASE; end;
+    else
+      clearing := otherAck;
+      if !node[x].pin & otherAck & pointersZero then
+        stateNext := HELD;
+      end;
+    end;
+
+  -- The slices' clearing walk is left out, so HELD lasts one edge.
+  case HELD:
+    closedNext := false;
+    if node[x].pin then
+      stateNext := REQUEST;
+    else
+      stateNext := RELEASE;
+    end;
+
+  -- A reset that arrives while the other side still acknowledges waits in
+  -- pending, so that the old acknowledgement is never taken for a new one.
+  case RELEASE:
+    if !HANDSHAKE then
+      if node[x].pin then
+        stateNext := REQUEST;
+        closedNext := false;
+        clearing := true;
+      elsif !otherReq & pointersZero then
+        stateNext := OPEN;
+      end;
+    elsif node[x].pin | node[x].pending then
+      if otherAck then
+        pendingNext := true;
+      else
+        stateNext := REQUEST;
+        closedNext := false;
+      end;
+    elsif !otherReq & !otherAck & (!node[x].closedByOther | pointersZero) then
+      stateNext := OPEN;
+    end;
+  end;
+
+  if clearing then
     clearPointers(x);
+  end;
+
+  -- The ring answers what is outstanding with an error when the core closes
+  -- it, and a command that runs in the engine when the core port closes
+  -- finishes, so the tables stay consistent, but its result is dropped.
+  if node[x].state = OPEN & stateNext != OPEN then
     if x = RING then
       forgetOutstanding();
-    end;
-
-    -- The engine finishes its command, so the tables stay consistent, but
-    -- the result belongs to the ring before its reset and is dropped.
-    if x = CORE & busy then
+    elsif busy then
       dropResult := true;
     end;
-
-  elsif !node[x].open then
-    if HANDSHAKE then
-      if !node[x].ack & !peerInReset & !peerAck
-         & node[x].wptr = 0 & node[x].rptr = 0 then
-        node[x].open := true;
-      end;
-    elsif !peerInReset & peerZero & node[x].wptr = 0 & node[x].rptr = 0 then
-      node[x].open := true;
-    end;
-
-  elsif x = RING then
-    ringWork(act);
-  else
-    coreWork(act);
   end;
 
-  -- acknowledgement of the peer reset
-  -- It is raised only by a closed port and falls only once the peer pointers
-  -- read zero, so a peer never takes an old level for a new reset.
-  if HANDSHAKE then
-    if !node[x].open & peerInReset then
-      node[x].ack := true;
-    elsif node[x].ack & !peerInReset & peerZero then
-      node[x].ack := false;
-    end;
+  -- own reset round
+  roundNext := node[x].pin | pendingNext | stateNext = REQUEST | stateNext = HELD
+               | (stateNext = RELEASE & !closedNext & otherAck);
+  if roundNext then
+    resetLogic(x);
   end;
+
+  -- request and acknowledgement registers
+  node[x].req := HANDSHAKE & (stateNext = REQUEST | stateNext = HELD)
+                 | !HANDSHAKE & stateNext = REQUEST;
+  node[x].ack := HANDSHAKE & stateNext != OPEN
+                 & (otherReq | node[x].ack & closedNext);
+  node[x].state := stateNext;
+  node[x].pending := pendingNext;
+  node[x].closedByOther := closedNext;
 
   -- dropped result
   if x = CORE & busy & act & dropResult then
@@ -340,47 +410,95 @@ begin
     end;
   end;
 
+  if settling & settled() then
+    settling := false;
+  end;
+
   -- pin reset, already synchronized in its own domain
+  if powerUpEdges[x] > 0 then
+    powerUpEdges[x] := powerUpEdges[x] - 1;
+  end;
   if pinChange then
     if !node[x].pin then resets := resets + 1; end;
     node[x].pin := !node[x].pin;
   end;
 end;
 
-startstate
+-- At power-up each side starts with any value of its state, pending,
+-- closedByOther, req and ack, and its synchronizers show any value of the
+-- other side's req and ack. Both pins are asserted. The pointers start at
+-- zero, because each side clears them in its own round before it opens.
+function flag(flags: PowerUpFlags; i: 0..5): boolean;
 begin
-  for x: Side do
-    node[x].pin := false;
-    node[x].inReset := false;
-    undefine node[x].step;
-    node[x].ack := false;
-    node[x].open := true;
-    node[x].wptr := 0;
-    node[x].rptr := 0;
-    for s: SlotIndex do
-      undefine fifo[x][s];
-      fifo[x][s].history := EMPTY;
-    end;
+  switch i
+  case 0: return flags % 2 = 1;
+  case 1: return (flags / 2) % 2 = 1;
+  case 2: return (flags / 4) % 2 = 1;
+  case 3: return (flags / 8) % 2 = 1;
+  case 4: return (flags / 16) % 2 = 1;
+  else return (flags / 32) % 2 = 1;
   end;
-  for x: Side do
-    for i: SyncIndex do
-      node[x].sync[i].out := source(x, i);
-      node[x].sync[i].late := false;
+end;
+
+procedure powerUp(x: Side; state: HandshakeState; flags: PowerUpFlags);
+begin
+  node[x].state := state;
+  node[x].pending := flag(flags, 0);
+  node[x].closedByOther := flag(flags, 1);
+  node[x].req := flag(flags, 2);
+  node[x].ack := flag(flags, 3);
+  node[x].sync[2].out := flag(flags, 4) ? 1 : 0;
+  node[x].sync[3].out := flag(flags, 5) ? 1 : 0;
+end;
+
+ruleset ringState: HandshakeState; coreState: HandshakeState;
+        ringFlags: PowerUpFlags; coreFlags: PowerUpFlags do
+  startstate "power-up"
+  begin
+    for x: Side do
+      node[x].pin := POWER_UP;
+      node[x].state := OPEN;
+      node[x].pending := false;
+      node[x].closedByOther := false;
+      node[x].req := false;
+      node[x].ack := false;
+      node[x].wptr := 0;
+      node[x].rptr := 0;
+      for s: SlotIndex do
+        undefine fifo[x][s];
+        fifo[x][s].history := EMPTY;
+      end;
     end;
+    for x: Side do
+      for i: SyncIndex do
+        node[x].sync[i].out := source(x, i);
+        node[x].sync[i].late := false;
+      end;
+    end;
+    if POWER_UP then
+      powerUp(RING, ringState, ringFlags);
+      powerUp(CORE, coreState, coreFlags);
+    end;
+    resets := 0;
+    settling := POWER_UP;
+    for x: Side do
+      powerUpEdges[x] := POWER_UP ? POWER_UP_EDGES : 0;
+    end;
+    nextTag := 0;
+    outCount := 0;
+    undefine outTags;
+    busy := false;
+    undefine busyTag;
+    undefine busyLive;
+    dropResult := false;
   end;
-  resets := 0;
-  nextTag := 0;
-  outCount := 0;
-  undefine outTags;
-  busy := false;
-  undefine busyTag;
-  undefine busyLive;
-  dropResult := false;
 end;
 
 ruleset x: Side; pinChange: boolean; defer: DeferMask; act: boolean do
   rule "clock edge"
-    deferAllowed(x, defer) & (!pinChange | node[x].pin | resets < RESET_LIMIT)
+    deferAllowed(x, defer)
+    & (!pinChange | node[x].pin & powerUpEdges[x] = 0
+       | !node[x].pin & !settling & resets < RESET_LIMIT)
   ==>
   begin
     clock(x, pinChange, defer, act);
@@ -388,12 +506,13 @@ ruleset x: Side; pinChange: boolean; defer: DeferMask; act: boolean do
 end;
 
 liveness "both ports open and quiet"
-  node[RING].open & node[CORE].open & !node[RING].pin & !node[CORE].pin
-  & outCount = 0 & !busy;
+  node[RING].state = OPEN & node[CORE].state = OPEN
+  & !node[RING].pin & !node[CORE].pin & outCount = 0 & !busy;
 
 cover "ring reset with a command in the FIFO"
-  node[RING].inReset & exists s: SlotIndex do fifo[RING][s].history = PENDING end;
-cover "core reset with a command outstanding" node[CORE].inReset & node[RING].open & outCount > 0;
-cover "both in reset" node[RING].inReset & node[CORE].inReset;
+  ownRound(RING) & exists s: SlotIndex do fifo[RING][s].history = PENDING end;
+cover "core reset with a command outstanding"
+  ownRound(CORE) & node[RING].state = OPEN & outCount > 0;
+cover "both in reset" ownRound(RING) & ownRound(CORE);
 cover "pin released before the handshake"
-  node[RING].inReset & !node[RING].pin & node[RING].step != CLEARED;
+  node[RING].state = REQUEST & !node[RING].pin & node[RING].sync[3].out = 0;
