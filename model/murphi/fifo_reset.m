@@ -18,6 +18,10 @@ const
   -- A pin held for its minimum of 4 cycles is seen for at least 3 edges.
   POWER_UP_EDGES: 3;
 
+  -- A side closed by the other lets its held acknowledgement fall when its
+  -- own reset arrives. false gives the handshake before that change.
+  RESET_DROPS_ACK: true;
+
 type
   Side: enum { RING, CORE };
   Pointer: 0..2 * DEPTH - 1;
@@ -350,6 +354,9 @@ begin
     elsif node[x].pin | node[x].pending then
       if otherAck then
         pendingNext := true;
+        if RESET_DROPS_ACK then
+          closedNext := false;
+        end;
       else
         stateNext := REQUEST;
         closedNext := false;

@@ -93,8 +93,9 @@ run pipeline_slot_in_low_cycle pipeline.m fail 'two operations on one macro' SLO
 run fifo_reset fifo_reset.m pass ''
 run fifo_reset_two_commands fifo_reset.m pass '' RESET_LIMIT=2 OUTSTANDING_LIMIT=2
 run fifo_reset_no_handshake fifo_reset.m fail 'executed after being discarded' HANDSHAKE=false
-run fifo_reset_power_up fifo_reset.m fail 'property "both ports open and quiet" violated' \
-  POWER_UP=true RESET_LIMIT=1
+run fifo_reset_power_up fifo_reset.m pass '' POWER_UP=true RESET_LIMIT=2
+run fifo_reset_power_up_held_ack fifo_reset.m fail 'property "both ports open and quiet" violated' \
+  POWER_UP=true RESET_LIMIT=1 RESET_DROPS_ACK=false
 
 if [ $failures -ne 0 ]; then
   echo "$failures model run(s) failed"
