@@ -1,9 +1,9 @@
 // Reset handshake of one side of the clock crossing
 // A side in reset closes its FIFO ports, raises req, and clears its pointers only once the
 // other side has closed its own ports and answered with ack. A side that sees the other's req
-// while open closes, clears its pointers at once and holds ack until it has reopened. Each
-// side reopens when the other is out of reset and its ack is low, and a side that was closed
-// by the other also waits until every pointer it sees is zero.
+// while open closes, clears its pointers at once and holds ack until it has reopened or its own
+// reset arrives. Each side reopens when the other is out of reset and its ack is low, and a
+// side that was closed by the other also waits until every pointer it sees is zero.
 module idt_reset_handshake (
     input clk,
     input pin_reset,
@@ -50,6 +50,9 @@ module idt_reset_handshake (
 
     // A reset that arrives while the other side still acknowledges our last request waits in
     // pending, because a stale ack would let us clear our pointers while the other side is open.
+    // Pending also ends a closure by the other side, so that an ack we hold for it falls. Both
+    // sides can power up in RELEASE, each holding an ack for the other, and would otherwise wait
+    // for ever.
     always @* begin
         state_next = state;
         pending_next = 1'b0;
@@ -80,6 +83,7 @@ module idt_reset_handshake (
                 if (pin_reset | pending) begin
                     if (other_ack) begin
                         pending_next = 1'b1;
+                        closed_by_other_next = 1'b0;
                     end else begin
                         state_next = REQUEST;
                         closed_by_other_next = 1'b0;
