@@ -52,14 +52,23 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Routing of the changed nets
+# Routing after the ECO. A detailed route that keeps the untouched wires does not converge on
+# this block (839 markers in its first pass for 17 changed nets, then DRT-1231 on a scan pin
+# that no repair touched), so every signal wire is taken off and the block is routed again
+# from its guides, which the incremental global route kept for the untouched nets.
 set changed [changed_nets $before]
 utl::info FLW 301 "[llength $changed] nets changed by the ECO."
-foreach net $changed {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
 global_route -end_incremental
 if {[llength $changed]} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    utl::info FLW 302 "Took the wires of $destroyed nets off for routing again."
     detailed_route -output_drc $out_dir/6_eco_drc.rpt -verbose 1
 }
 check_placement -verbose
