@@ -16,6 +16,23 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints constraints/$design/func.sdc
 
+# Net names
+# insert_buffer numbers a buffer and its output net from one counter, so the clock balance and
+# hold buffers share their names with their nets, which no Verilog reader accepts.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+        append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+}
+utl::info FLW 401 "Renamed $renamed nets that shared an instance's name."
+
 # Fill
 filler_placement $fill_cells
 global_connect
