@@ -50,9 +50,17 @@ build/%/1_synth.v: build/%/1_synth.sha
 
 # The top places the routed slice by its abstract and timing models
 STAGE_VIEWS_idt_top := $(foreach corner,SS TT FF,build/idt_slice/final/idt_slice_$(corner).lib) \
-    build/idt_slice/final/idt_slice.lef build/idt_slice/final/idt_slice.gds
+    build/idt_slice/final/idt_slice.lef build/idt_slice/final/idt_slice.gds build/idt_top/idt_slice_routing.lef
 build/idt_top/2_floorplan.sha build/idt_top/3_gpl.sha build/idt_top/3_place.sha build/idt_top/4_cts.sha \
     build/idt_top/5_grt.sha build/idt_top/6_final.sha: build/idt_slice/final.ready
+
+# The top routes over the slices by a copy of the abstract without its M6 obstruction, which
+# the floorplan restores as a routing blockage
+build/idt_top/idt_slice_routing.lef: build/idt_slice/final.ready flow/idt_top/routing_view.tcl
+	@mkdir -p $(@D)
+	tclsh flow/idt_top/routing_view.tcl build/idt_slice/final/idt_slice.lef $@
+build/idt_top/2_floorplan.sha build/idt_top/3_gpl.sha build/idt_top/3_place.sha build/idt_top/4_cts.sha \
+    build/idt_top/5_grt.sha build/idt_top/6_final.sha: build/idt_top/idt_slice_routing.lef
 
 # Floorplan: scan flops, outline, macros, pins, taps, power grid
 build/%/2_floorplan.sha: build/%/1_synth.v FLOW_FORCE

@@ -123,10 +123,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # channel down to the one along the south edge. The ingress of column 1 rows 0 and 1 runs
 # from the west edge through the west channel, east along the channel north of its row and
 # into the channel between the columns, with a repeater at each turn and one halfway. The
-# scan ports of column 0 rows 3 to 5 run down the west channel to the pins at the engine
-# slot, with a repeater where each horizontal channel meets it, and those of column 1 rows 0
-# and 1 run up the channel between the columns and west along the channel below the slot. The ingress of column 1 row
-# 2 crosses the engine slot, where repair buffers it.
+# scan ports of the other slices in column 0 run along the west channel to the pins at the
+# engine slot, with a repeater beside the slice pin and where each horizontal channel meets
+# it, and those of column 1 rows 0 and 1 run up the channel between the columns and west
+# along the channel below the slot. The ingress of column 1 row 2 crosses the engine slot,
+# where repair buffers it.
 set repeater_master BUFx6f_ASAP7_75t_L
 set repeaters 0
 proc channel_below {row} {
@@ -165,18 +166,23 @@ foreach slice $slices {
         }
     }
 
-    # Scan ports down the west channel
+    # Scan ports along the west channel
     lassign $engine_slot engine_column engine_row
     # The scan pins are driven by plain chain flops, so the first repeater stands beside the pin.
     set slot_low $row_y($row)
     set slot_high [expr {$row_y($row) + $slot_height}]
-    if {$column == 0 && $row > $engine_row} {
+    if {$column == 0 && $row != $engine_row} {
         set x [expr {$column_x(0) / 2}]
+        if {$row > $engine_row} {
+            set channels [lreverse [lrange {0 1 2 3 4 5} [expr {$engine_row + 1}] $row]]
+        } else {
+            set channels [lrange {0 1 2 3 4 5} [expr {$row + 1}] $engine_row]
+        }
         foreach direction {INPUT OUTPUT} pattern {scan_in* scan_out*} {
             foreach entry [slice_nets $slice $pattern $direction] {
                 lassign $entry net pin_x pin_y
                 set turns [list [list $x $pin_y $slot_low $slot_high]]
-                for {set channel $row} {$channel > $engine_row} {incr channel -1} {
+                foreach channel $channels {
                     lassign [channel_below $channel] low high
                     lappend turns [list $x [expr {($low + $high) / 2}] $low $high]
                 }
@@ -241,6 +247,72 @@ foreach slice $slices {
 }
 utl::info FLW 110 "$repeaters repeaters placed on the slice buses."
 
+# M7 strap positions
+# Over a slice the top has only M7, and a slice's update and egress pins sit on its north and
+# south edges at 0.096 um, so a strap over a pin column leaves that column no track at all (the
+# first global routes overflowed there). The straps keep to the regular pitch where they can,
+# and elsewhere stand in the gaps between pin groups.
+set strap_pitch 10.8
+set strap_width 1.632
+set pin_clearance 0.35
+proc strap_positions {slices clearance width pitch} {
+    global core_margin
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[lindex $slices 0] getMaster]
+    set height [$master getHeight]
+    set pin_x {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set box [$mterm getBBox]
+        if {[$box yMax] < $height && [$box yMin] > 0} continue
+        lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+    set blocked {}
+    foreach slice $slices {
+        set origin [expr {[[$slice getBBox] xMin] / double($dbu)}]
+        foreach x $pin_x {
+            lappend blocked [list [expr {$origin + $x - $clearance}] [expr {$origin + $x + $clearance}]]
+        }
+    }
+    set blocked [lsort -real -index 0 -unique $blocked]
+    set low [expr {$core_margin + 1.0}]
+    set high [expr {[microns [[$block getDieArea] xMax]] - $core_margin - $width - 1.0}]
+    set positions {}
+    set last [expr {$low - $pitch}]
+    while {1} {
+        set choice ""
+        for {set x [expr {$last + $pitch}]} {$x >= $last + $width + 1.0} {set x [expr {$x - 0.064}]} {
+            if {$x <= $high && [strap_clear $x $width $blocked]} { set choice $x; break }
+        }
+        if {$choice eq ""} {
+            for {set x [expr {$last + $pitch}]} {$x <= $high} {set x [expr {$x + 0.064}]} {
+                if {[strap_clear $x $width $blocked]} { set choice $x; break }
+            }
+        }
+        if {$choice eq ""} break
+        lappend positions [format %.3f $choice]
+        set last $choice
+    }
+    utl::info FLW 111 "[llength $positions] M7 strap pairs, widest gap [max_gap $positions] um."
+    return $positions
+}
+proc strap_clear {x width blocked} {
+    foreach interval $blocked {
+        lassign $interval low high
+        if {$low > $x + $width} { return 1 }
+        if {$high >= $x} { return 0 }
+    }
+    return 1
+}
+proc max_gap {positions} {
+    set widest 0
+    foreach a [lrange $positions 0 end-1] b [lrange $positions 1 end] {
+        set widest [expr {max($widest, $b - $a)}]
+    }
+    return [format %.1f $widest]
+}
+
 # Power grid
 # M1 and M2 rails on the top's rows climb to M7 straps. M7 runs over the slices too, where it
 # joins their M6 supply pins, and carries the M8 and M9 mesh, whose M9 straps are the pins.
@@ -252,7 +324,10 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+foreach x [strap_positions $slices $pin_clearance $strap_width $strap_pitch] {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $strap_pitch \
+        -offset [expr {$x - $core_margin}] -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -262,3 +337,31 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells idt_slice -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 pdngen
+
+# M6 over the slices
+# The routing copy of the slice abstract leaves M6 open, so it is closed here for the router.
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach slice $slices {
+    set box [$slice getBBox]
+    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Scan port buffers
+# The shared stitching names each port buffer by its chain's place in the call, and the top
+# stitches one call a clock, so the second call would reuse the first one's name. Each buffer
+# and its net take their port's name once their call returns.
+rename stitch_scan_chains stitch_scan_chains_by_index
+proc stitch_scan_chains {flops chains {port_buffer ""}} {
+    stitch_scan_chains_by_index $flops $chains $port_buffer
+    set block [ord::get_db_block]
+    set chain 0
+    foreach entry $chains {
+        set suffix [string map {[ _ ] {}} [lindex $entry 1]]
+        set buffer [$block findInst scan_port_buffer_$chain]
+        if {$buffer ne "NULL"} {
+            $buffer rename scan_port_buffer_$suffix
+            [$block findNet scan_port_$chain] rename scan_port_$suffix
+        }
+        incr chain
+    }
+}

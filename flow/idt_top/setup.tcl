@@ -4,8 +4,8 @@
 set synth_clock_ps 1000
 set synth_black_boxes {idt_slice}
 
-# Views of the routed slice
-set block_lefs {build/idt_slice/final/idt_slice.lef}
+# Views of the routed slice, with the abstract's routing copy
+set block_lefs {build/idt_top/idt_slice_routing.lef}
 set block_libs {build/idt_slice/final/idt_slice_CORNER.lib}
 set block_gds {build/idt_slice/final/idt_slice.gds}
 
@@ -23,9 +23,12 @@ set pin_sides {west {clk_* rst_* ig* scan_*} south {eg*} north {ring_*}}
 # 17 the clk_ring flops.
 set scan_chains {{scan_in[16] scan_out[16] clk_core} {scan_in[17] scan_out[17] clk_ring}}
 set scan_band_height 8.0
+set scan_port_buffer BUFx2_ASAP7_75t_L
 
 # Placement
-set place_density 0.60
+# The engine slot is about a quarter full. At 0.60 the placer packed the engine into a band
+# 45 um tall whose vertical tracks overflowed in global route.
+set place_density 0.35
 # Repair can drop a buffer over the middle of a slice, 180 rows from the nearest channel.
 set max_displacement {2000 250}
 
