@@ -27,6 +27,9 @@ slice-cts-3               916b5f7  idt_slice  clock tree   +1.7      0          
 slice-grt-3               916b5f7  idt_slice  global       -2.8      -10          +7.9   0         --    20,732 cells, 51.7% of 190.08 x 95
 slice-route-3             916b5f7  idt_slice  detailed     --        --           --     --        0     20,732 cells, 51.7% of 190.08 x 95
 slice-eco-3               30594aa  idt_slice  ECO          +1.2      0            +1.8   --        --    20,732 cells before the ECO
+slice-eco-3b              f3f7ddf  idt_slice  ECO          +2.1      0            +4.7   --        0     20,740 cells, full reroute from guides
+signoff-idt_slice-2       f3f7ddf  idt_slice  sign-off     --        --           --     --        --    netlist refused (net and cell names)
+signoff-idt_slice-3       1dde931  idt_slice  sign-off     +10.0     0            +1.8   --        0     SIGNOFF PASS, 28 checks
 top-place-1               7d90117  idt_top    placement    -540.5    -194,149     --     --        --    19,474 cells, 57.0% of the L
 top-place-4               441beee  idt_top    placement    -2,196.0  -139,148     --     --        --    19,064 cells, 57.3% of the L
 top-place-5b              6787d24  idt_top    placement    -640.8    -21,831      --     --        --    20,251 cells, 57.3% of the L
@@ -41,7 +44,7 @@ top-grt-2                 b190f14  idt_top    global rte   stopped   --         
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``slice-eco-3`` row gives the extracted timing that the ECO found on the
-routed database, before its repairs. The ECO had not finished routing when
-the table was written (see ``slice_route.rst``).
+routed database, before its repairs, and ``slice-eco-3b`` the same after
+them (see ``slice_route.rst``).
 
 Function runs (``signoff run --only``) are in ``function.rst``.

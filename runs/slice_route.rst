@@ -268,41 +268,74 @@ and the ECO took the margins it is set to::
   [INFO RSZ-0032] Inserted 4 hold buffers.
   [INFO FLW-0301] 17 nets changed by the ECO.
 
-The router still works over the whole die, and on the 17 nets it does not
-converge quickly: its first iteration took 12 minutes and left 839 markers,
-the second 675. At the time of this record it was in its third iteration,
-so the ECO's routed figures, the finishing stage, the views and the second
-whole sign-off run are not in this record. The markers are not yet
-diagnosed. The closing notes saw the same router stop on untouched nets in
-an ECO, and a route of the changed nets alone, with every other net held as
-special wiring, is the next thing to try if it does not end clean.
+With only those 17 nets unrouted, the router still worked over the whole
+die and did not converge: 839 markers after its first iteration, 675 after
+the second, and in the third it stopped on
+``[ERROR DRT-1231] Pin u_remap.word[39].value_reg[15]/SI does not have
+access point``, a scan pin on no changed net. The ECO now takes every
+signal wire off after its repairs and routes the block again from its
+guides, which the incremental global route kept for the untouched nets
+(commit f3f7ddf). That run went from 10,966 markers after the first
+iteration to 2,108, 1,741, 60, 2 and 0 in 61 minutes, and the extracted
+figures moved from +1.2 to +2.1 ps of setup and from +1.8 to +4.7 ps of
+hold, with no slew or capacitance miss.
+
+The first sign-off run on that result failed in every check that reads the
+netlist (``rtl``, ``structure``, ``crossings``, ``equiv``, ``gatesim``,
+``power``) and in ``parasitics``::
+
+  ERROR: Cannot add cell `\clock_balance4346' because a signal with the same
+  name was already created
+
+``insert_buffer`` numbers a buffer and its output net from one counter, so
+the 109 clock balance and hold buffers carry their nets' names, which
+Verilog does not allow. The finishing stage now renames those nets (commit
+1dde931), and only the finishing stage and the views ran again.
 
 Figures
 ~~~~~~~
 
-=================  =========  ==========  ========  ========  ===========
-Figure             placement  clock tree  global    detailed  ECO, before
+=================  =========  ==========  ========  ========  ===========  ========
+Figure             placement  clock tree  global    detailed  ECO          sign-off
                                           route     route     (extracted)
-=================  =========  ==========  ========  ========  ===========
-cells              16,899     20,550      20,732    20,732    20,732
-utilization        48.9%      51.6%       51.7%     51.7%     51.7%
-setup WNS (ps)     +2.0       +1.7        -2.8      --        +1.2
-setup TNS (ps)     0          0           -10       --        0
-hold WNS (ps)      --         +4.0        +7.9      --        +1.8
-overflow           --         --          0         --        --
-router markers     --         --          --        0         --
-=================  =========  ==========  ========  ========  ===========
+=================  =========  ==========  ========  ========  ===========  ========
+cells              16,899     20,550      20,732    20,732    20,740       20,740
+utilization        48.9%      51.6%       51.7%     51.7%     51.7%        --
+setup WNS (ps)     +2.0       +1.7        -2.8      --        +2.1         +10.0
+setup TNS (ps)     0          0           -10       --        0            0
+hold WNS (ps)      --         +4.0        +7.9      --        +4.7         +1.8
+overflow           --         --          0         --        --           --
+router markers     --         --          --        0         0            --
+=================  =========  ==========  ========  ========  ===========  ========
 
-Detailed routing took 61 minutes again, and its first iteration left 11,112
+Detailed routing took 61 minutes, and its first iteration left 11,112
 markers, as in the first pass.
 
 Sign-off
 ~~~~~~~~
 
 ``signoff run signoff/idt_slice.toml -j 6 --record --out
-build/signoff/idt_slice`` is queued to start when ``make views-idt_slice``
-ends, and had not run when this record was written. Until it runs, the
-figures above are the flow's own (placement estimates, global-route
-estimates, and the ECO's extraction before its repairs), the static drop
-over the new grid is not measured, and ``signoff/pending`` keeps the first
-run's four misses with their causes brought up to date.
+build/signoff/idt_slice`` on the build of commit 1dde931 ends in
+``SIGNOFF PASS idt_slice: 28 passed`` (run ``signoff-idt_slice-3``). The
+run before it had failed only on the four pending rows of the first pass,
+which nothing failed under any more, so they were removed. From its
+report::
+
+  setup/func/SS        0.010029 ns   in_valid to l0_key_reg[27]/D
+  output_setup/func/SS 0.026578 ns   out_hdr_reg[7]/QN to out_hdr[7]
+  hold/func/SS         0.009929 ns   in_hdr[113] to l0_pass_reg[77]/D
+  hold/func/FF         0.001818 ns   in_hdr[17] to l0_key_reg[17]/D
+  min_period/func/SS   0.843 ns      u_ram_w0_b0_s0.u_macro/clk
+  port_skew/func/SS    0.016228 ns   (at most 0.05)
+  drop/VDD             0.23714 %     (at most 0.5) at clkbuf_4_8__f_l0_clk
+  drop/VSS             0.20771 %     (at most 0.5) at clkload301
+  total power          52.86 mW      workload, func, TT (46.66 mW in the macros)
+
+Hold is at its worst at FF (+1.8 ps). The static drop is over the slice's
+own M6 supply pins with ideal supplies; the drop from the bumps to those
+pins belongs to the top. DRC ran on 40 of the die's 200 windows, as the
+check draws them, and 17,470 markers in 14 rules that stock blocks break
+too were not judged. ASAP7 has no LVS deck: the GDS's metal and vias were
+traced to the cells' pins, and no device was extracted.
+
+The picture of the routed slice is ``idt_slice_route.png``.
