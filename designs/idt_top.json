@@ -72,7 +72,7 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+32"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1551,6 +1551,10 @@ module idt_top_tb;
     join
     wait_core_ready(2000);
     wait_ring_up();
+
+    // Ports that never opened would hang every later step
+    if (error_count > 0)
+      finish_run();
     power_up = 0;
     wait_status_core_out();
     expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
