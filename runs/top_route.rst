@@ -50,3 +50,52 @@ between rounds, so the next run writes its congestion report after a few
 rounds with ``-allow_congestion``), and give the vertical buses over column
 0 their tracks on M7 before routing, for example as routing guides or by a
 lower M3 and M5 capacity over the slices.
+
+Cause of the overflow
+---------------------
+
+The congestion report of a short run (``-allow_congestion``, three rounds)
+put 9,603 of its 12,415 overflowing gcells over the slices, each with a
+vertical capacity of zero, and the guides of the nets that cross the slices
+ran on M3 there, which the slice obstructs. Over a slice the top has M7
+alone, so M7 itself had no tracks: the router reported 1.45 million M7
+resources on the top, where the die holds about 5 million. Removing the M6
+obstruction from a copy of the slice abstract brought M7 back to 5.06
+million, so the global router closes M7 over a block whose abstract
+obstructs M6 below it. Neither the block obstructions (the notch only) nor
+the special wires (14 strap pairs over slice 7) explained it.
+
+The top now reads a routing copy of the slice abstract without its M6
+obstruction (``flow/idt_top/routing_view.tcl``), and its floorplan closes
+M6 over every slice instance with a routing blockage, which the router takes
+as it is (M6 back at 1.39 million, M7 at 4.45 million after the derate).
+The hand-off abstract in ``build/idt_slice/final`` keeps the obstruction.
+
+With M7 open, a short run still overflowed by 35,021 in a band 45 um tall
+across the middle of the engine slot. The slot is about a quarter full, and
+at a placement density of 0.60 the placer had packed the engine into that
+band, whose vertical tracks it shares with the slices' buses. At 0.35 the
+engine spreads over most of the slot. Three smaller changes went into the
+same run: the M7 straps keep off the columns of the slices' update and
+egress pins where they can (31 pairs instead of 37, the widest gap 33.5 um,
+over the engine slot), the scan ports of the slices below the engine slot
+get planned repeaters in the west channel as the ones above it had, and the
+top's own two chains end on a port buffer.
+
+=====================  ==========  ==========  ===========================
+Run (commit 03ef57d)   WNS (ps)    TNS (ps)    Overflow
+=====================  ==========  ==========  ===========================
+placement              -70.1       -3,594      --
+clock tree, repaired   -56.5       -269        --
+global route, repaired -16.3       -32         0, in 64 s
+=====================  ==========  ==========  ===========================
+
+After two rounds of repair on the global routes (25,734 cells, SLVT 7.9%),
+four inputs miss setup at SS: ``scan_in[7]`` into slice 3 (-16.3 ps),
+``ig1_valid`` into slice 1 (-8.5 ps), ``scan_in[3]`` into slice 1 (-6.7 ps)
+and ``scan_in[15]`` into slice 7 (-0.1 ps), all of them ports that reach a
+slice far from the west edge. Hold at FF is +10.0 ps.
+
+Trial global routes of three rounds on the clock-tree databases of the
+runs leading to it give the steps: 674,328 with M7 closed, 35,021 with M7
+open at a density of 0.60, and 0 at 0.35.
