@@ -2010,6 +2010,7 @@ module idt_top_tb;
     sweep_slice(slice);
 
     fill_every_slot();
+    fill_every_slot_inverted();
   endtask
 
   // Every stash slot of every slice, and every remap word of slices 3 to 7, read back on the
@@ -2096,6 +2097,82 @@ module idt_top_tb;
       sweep_slice(7);
     join
     $display("stash: every slice swept with %0d parked entries, slices 3 to 7 with 64 remap words in use", stash_depth);
+  endtask
+
+  // Every stash slot of every slice again, with the key and translation it held inverted, so
+  // that every stored bit but valid is seen at both levels. The top remap index bit is kept, so
+  // that the parity bit is inverted too. It is not seen here anyway, because every remap word
+  // reads zero after the core reset. The reset empties the stashes, where a delete of each
+  // parked key would run a drain pass over all the others.
+  localparam logic [63:0] INVERTED_BITS = {2'b00, 25'h1FF_FFFF, 1'b0, 36'hF_FFFF_FFFF};
+
+  task automatic fill_every_slot_inverted();
+    logic [63:0] wanted [8][$];
+    logic [8:0] pair [8][$];
+    logic [35:0] key;
+    logic [63:0] entry;
+    command_t list [$];
+    bit known;
+
+    for (int slice = 0; slice < 8; slice++)
+      for (int index = 0; index < stash_depth; index++)
+        wanted[slice].push_back(stash_word[slice][index] ^ INVERTED_BITS);
+    quiesce_polling();
+    pulse_core_reset(4, 0.37);
+    wait_core_ready(2000);
+    wait_status_core_out();
+    reg_write(REG_STATUS, 32'h2);
+    poll_enable = 1;
+
+    // Bucket pairs of the new keys, full before any of them is inserted
+    set_kick_limit(0);
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int index = 0; index < stash_depth; index++) begin
+        key = wanted[slice][index][35:0];
+        known = 0;
+        for (int position = 0; position < pair[slice].size(); position += 2)
+          if (pair[slice][position] == hash(0, key) && pair[slice][position + 1] == hash(1, key))
+            known = 1;
+        if (known)
+          continue;
+        pair[slice].push_back(hash(0, key));
+        pair[slice].push_back(hash(1, key));
+        for (int count = 0; count < 4; count++)
+          list.push_back(make_command(slice, CMD_INSERT, pair_key(hash(0, key), hash(1, key)), 26'($urandom), 0));
+      end
+    end
+    stream_commands(list);
+    list.delete();
+    wait_results(40000);
+
+    // New entries in slot order, each parked in the lowest free slot. A stream holds one command
+    // for each slice, because a busy answer sends a command to the back of the stream.
+    for (int index = 0; index < stash_depth; index++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        entry = wanted[slice][index];
+        list.push_back(make_command(slice, CMD_INSERT, entry[35:0], entry[62:37], 0));
+      end
+      stream_commands(list);
+      list.delete();
+    end
+    wait_results(40000);
+    set_kick_limit(KICK_LIMIT_DEFAULT);
+
+    for (int slice = 0; slice < 8; slice++)
+      for (int index = 0; index < stash_depth; index++)
+        if (stash_word[slice][index][62:0] != wanted[slice][index][62:0])
+          fail($sformatf("bench: stash slot %0d of slice %0d does not hold its inverted entry", index, slice));
+    fork
+      sweep_slice(0);
+      sweep_slice(1);
+      sweep_slice(2);
+      sweep_slice(3);
+      sweep_slice(4);
+      sweep_slice(5);
+      sweep_slice(6);
+      sweep_slice(7);
+    join
+    $display("stash: every slice swept again with every parked entry inverted");
   endtask
 
   // Parity: injected bad entries, delete and re-insert, a victim that fails parity
