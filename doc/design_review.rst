@@ -139,10 +139,12 @@ it. A case marked open is not yet covered by a passing test.
        seeds of the top bench's ``reset_both`` run with random start states,
        seeds 32 and 79).
      - serious
-     - Open. A side whose own pin reset arrives while it holds an
-       acknowledgement for the other side must let it fall, and the protocol
-       model must check that change before the RTL takes it.
-     - open; the committed ``reset_both`` run (seed 5) does not reach it
+     - A side whose own pin reset arrives while it holds an acknowledgement
+       for the other side lets it fall. The reset still waits for the other
+       side's acknowledgement to fall before it raises its request.
+     - FIFO reset protocol model, power-up case (fails without the fix);
+       top bench ``reset_both`` from the random start of seed 32, which the
+       old handshake fails (a one-off sweep passed seeds 1 to 480)
 
 Budgets that were recomputed and found to close: slice area (about 8,700 of
 8,892 um2 at 52%), pin counts at both levels, M7 over the busiest slice

@@ -138,11 +138,14 @@ Crossing FIFOs and resets
 
 ``fifo_reset.m`` holds the command FIFO (``clk_ring`` to ``clk_core``) and
 the result FIFO back, two entries each against 16 in the design, with the
-reset handshake of both sides and the engine as one busy flag. The two
-clocks' edges interleave in any order and at any ratio. Every signal that
-crosses, each Gray pointer as a whole, each reset request and each
-acknowledgement, goes through a synchronizer that shows a change one or two
-edges of the receiving clock later. A Gray pointer can be treated as one
+reset handshake of both sides and the engine as one busy flag. The handshake
+follows ``idt_reset_handshake`` state by state: ``OPEN``, ``REQUEST``,
+``HELD`` and ``RELEASE``, the ``pending`` and ``closed_by_other`` bits, and
+the ``req`` and ``ack`` registers. The two clocks' edges interleave in any
+order and at any ratio. Every signal that crosses, each Gray pointer as a
+whole, each reset request and each acknowledgement, goes through a
+synchronizer that shows a change one or two edges of the receiving clock
+later. A Gray pointer can be treated as one
 signal because every normal step changes one bit, so the receiver sees the
 old value or the new one. The reset clear changes more than one bit at once,
 but the receiver has closed its port before it happens. The pin resets are
@@ -162,21 +165,28 @@ waits for the other side's acknowledgement, clears, and reopens when both
 pointers are zero and the other side is out of reset, failed three times
 (counterexamples F2 to F4 below). The protocol that passes is this.
 
-1. A side whose pin reset is asserted closes its ports at once. It raises
-   its reset request only after it has seen the other side's
-   acknowledgement low. Otherwise the other side could hold the
-   acknowledgement high across a low pulse that was too short to be seen.
-2. A side acknowledges when its ports are closed and it sees the other
-   side's request. It drops the acknowledgement when it sees the request low
-   and both of the other side's pointers at zero.
-3. A side in reset clears its pointers when it sees the acknowledgement
-   rise, after having seen it low. An old acknowledgement is never taken for
-   a new request. Its internal reset stays asserted until then, however
-   short the pin pulse was.
+1. A side whose pin reset is asserted closes its ports at once. From
+   ``OPEN`` it raises its request. From ``RELEASE`` it first waits in
+   ``pending`` until it sees the other side's acknowledgement low.
+   Otherwise the other side could hold the acknowledgement high across a
+   low pulse that was too short to be seen.
+2. A side acknowledges while its ports are closed and it sees the other
+   side's request. In its own round it drops the acknowledgement when it
+   sees the request low. A side that the other closed holds the
+   acknowledgement until it has reopened, so the side in reset reopens
+   after it, or until its own pin reset arrives.
+3. A side in ``REQUEST`` clears its pointers while it sees the
+   acknowledgement high, and moves on once its pin is released, the
+   acknowledgement is still high and every pointer it sees is zero. It
+   entered ``REQUEST`` with the acknowledgement seen low, so an old
+   acknowledgement is never taken for a new request. Its internal reset
+   stays asserted until it sees the acknowledgement fall in ``RELEASE``,
+   however short the pin pulse was.
 4. A side that sees the other's request while open closes, clears its
    pointers and acknowledges.
-5. A side reopens when its own acknowledgement is low, the other side's
-   request and acknowledgement are low, and its own pointers are zero.
+5. A side reopens from ``RELEASE`` when the other side's request and
+   acknowledgement are low and, if the other side closed it, every pointer
+   it sees is zero.
 6. A command that is running in the engine when the core's ports close
    finishes, so the tables stay consistent, and its result is dropped even
    if the ports have reopened by the time it finishes.
@@ -189,12 +199,44 @@ discarded. With that check relaxed, the same variant shows the fault in its
 known form, in which the core sees the write pointer at 0 first, takes the
 FIFO for non-empty and executes a command a second time.
 
+The handshake registers and their synchronizers have no reset, because they
+must see the other side while their own side is in reset. The power-up case
+(``POWER_UP``) starts from every value of each side's state, ``pending``,
+``closed_by_other``, ``req`` and ``ack``, and of what its synchronizers show
+of the other side's ``req`` and ``ack``. Both pins are asserted for at least
+3 edges of their own clock, which is what a pin held for its minimum of 4
+cycles gives after the pin synchronizer. The pointers start at zero,
+because each side clears them in its own round before it opens. This case
+found F5 below, in which both sides sit in ``RELEASE`` for good. The last
+clause of rule 2 is its fix. From the start with both ports open the fix
+moves no state count, because only power-up values reach that branch.
+
+We had to decide the following.
+
+- A side does no FIFO work at the edge where it first sees its pin. The
+  RTL's logic reset is registered, so it may still push or pop there, but
+  that is the same as doing so one edge earlier.
+- The slices' clearing walk is left out, so the core stays in ``HELD`` for
+  one edge.
+- In the power-up case a later pin reset comes only once both ports are
+  open and every synchronizer shows what it samples. With a reset allowed
+  earlier, the model finds races in which a side takes an acknowledgement
+  that was random at power-up, or that the other side raised for a random
+  request, and the core then runs a command that the ring wrote between its
+  two resets and discarded. Each needs the ring to finish a round and start
+  another while the core takes a few edges. In the design the core then
+  still waits out its 256-cycle clearing walk (about 25 ``clk_ring``
+  cycles) in ``HELD``, and we expect that to close them, but it is not
+  checked here or in the bench.
+
 Three resets with two commands outstanding run past five minutes, so the
 model runs three resets with one command, and ``run.sh`` runs two resets
-with two commands, which fills both FIFOs, as a second configuration. Left
-out: FIFO depths above 2, the ring's error and ``FAILED`` answers (the ring
-simply forgets or fails what is outstanding), and the slices' clearing walk,
-which only lengthens the core's reset.
+with two commands, which fills both FIFOs, as a second configuration. The
+power-up case runs with two later resets and one command. With three it
+also passes, in 258 s and 1,288,908 states, too close to the limit for
+``run.sh``. Left out: FIFO depths above 2, the ring's error and ``FAILED``
+answers (the ring simply forgets or fails what is outstanding), the
+clearing walk, and a reset during the power-up round.
 
 Counterexamples and bench tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,6 +289,10 @@ core's clearing walk keeps its ports closed, so the command still comes back
      - The same two resets one edge apart. The ring's acknowledgement falls and rises again while the core's synchronizer is late, and the core waits for a low it never sees.
      - Rule 1. The request waits until the acknowledgement is seen low.
      - Top bench: core resets one, two and three ``clk_core`` cycles apart. Both sides reopen and the next insert completes. In the top bench's ``reset_core`` run.
+   * - F5
+     - Power-up with both sides in ``RELEASE``, each closed by the other and holding its acknowledgement. Each pin reset waits in ``pending`` for the other side's acknowledgement to fall, which it does only when that side reopens.
+     - Rule 2, last clause. A pin reset that waits in ``pending`` ends the closure, so the held acknowledgement falls.
+     - Top bench: the ``reset_both`` run starts from the random register values of seed 32, where both handshakes power up that way (seed 79 does too). Without the fix the ports never open and the run stops at 4 us; with it the run passes, as did seeds 1 to 480 in a one-off sweep.
 
 Runs
 ~~~~
@@ -262,13 +308,17 @@ Run                           Outcome                                         St
 engine                        pass                                            1,273,824   49
 engine, stash lag 4           pass                                            8,858,052   55
 engine, stash lag 5           fails, live key missed                                      0
-pipeline                      pass                                            5,704,542   146
-pipeline, stash in L2         fails, hit differs from the snapshot                        25
+pipeline                      pass                                            5,704,542   153
+pipeline, stash in L2         fails, hit differs from the snapshot                        28
 pipeline, slot in low cycle   fails, two operations on one macro                          0
-fifo_reset                    pass                                            1,053,600   216
-fifo_reset, two commands      pass                                            443,391     81
+fifo_reset                    pass                                            696,833     140
+fifo_reset, two commands      pass                                            325,104     59
 fifo_reset, no handshake      fails, command executed after being discarded               0
+fifo_reset, power-up          pass                                            267,735     56
+fifo_reset, power-up, no fix  fails, both ports open and quiet never reached              25
 ============================  ==============================================  ==========  ========
 
 The lag variants run without parity faults, which do not touch the race
-they test.
+they test. The FIFO model followed the rules above, rather than the states
+of ``idt_reset_handshake``, until the power-up case was added, and then
+reached 1,053,600 states alone and 443,391 with two commands.
