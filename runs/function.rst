@@ -22,6 +22,11 @@ idt_top    850bdfc   mutants (a CI trial run)        fail; 25 of 30 at a stash o
                                                      stash and remap survivors
 idt_top    8208583   bench                           pass; 39.1 s of simulation
 idt_top    8208583   mutants                         pass; survivors 19, 90 and 106 (below)
+idt_top    ae3040c   bench, mutants                  pass; 28 of 30 and 19 of 20, survivors 20,
+                                                     25 and 106 (below)
+idt_top    d9a6808   bench, mutants                  pass; 29 of 30 and 19 of 20, survivors 20
+                                                     and 106; runs 42.0 s on a loaded machine
+idt_slice  d9a6808   bench, mutants                  pass; 30 of 30 and 20 of 20
 =========  ========  ==============================  ============================================
 
 Slice survivors. Two mutants left remap words 55 and 46 uncleared by a reset
@@ -66,3 +71,22 @@ slot 20 key bit inverted, slice 7's remap word 56 never written) fail the
   the last stash slot of slice 3 would not be flagged. A check that parked a
   bad entry in the last slot of every slice did not catch a damaged copy, so
   it was taken out again; the cause is not yet found. Open.
+
+The reset handshake change of ae3040c moved the draw. Survivors 20 and 106
+are the ``upd_ready`` mutants of slices 7 and 5 above, and 90 is no longer
+drawn. The new one was this:
+
+- 25, ``u_slice0.u_stash.slot[25].entry[9]`` stuck at 1. The ``stash`` run
+  parked one key in every slot, and the key that slice 0 parked in slot 25
+  had bit 9 set, so the fault changed nothing. The run now empties every
+  stash with a core reset and parks each entry again with its key,
+  translation and parity bits inverted, in the same slot, and looks every
+  key up a second time. Only the valid bit and the top remap index bit keep
+  their level. Nine stuck bits were forced in a debug build of the bench:
+  slot 25 key bit 9 of slice 0 at 1, and a key bit of slices 2 and 4, a
+  translation bit of slice 7 and the parity bit of slice 6, each at 0 and
+  at 1. The old run missed five of them and the new run fails on all nine.
+  The rerun at d9a6808 catches 25 in the ``stash`` run, which grew from
+  56,215 to 73,712 cycles (2.0 s to 2.7 s).
+
+20 and 106 are left as before, reasoned and not proved unobservable.
