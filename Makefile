@@ -20,7 +20,7 @@ model:
 bench: $(addprefix bench-,$(LEVELS))
 
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.bench
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.bench
 
 # Constraints and taps before routing
 early: early-idt_slice early-idt_top

@@ -41,6 +41,9 @@ top-cts-1                 55a4067  idt_top    clock tree   -72.3     -295       
 top-grt-1                 55a4067  idt_top    global rte   stopped   --           --     720,074   --    overflow after 15 rounds, see top_route.rst
 top-cts-2                 b190f14  idt_top    clock tree   -51.1     -108         --     --        --    north channel, 10% derates
 top-grt-2                 b190f14  idt_top    global rte   stopped   --           --     not shown --    overflow after 33 rounds, see top_route.rst
+top-place-11              03ef57d  idt_top    placement    -70.1     -3,594       --     --        --    M7 open over the slices, density 0.35
+top-cts-3                 03ef57d  idt_top    clock tree   -56.5     -269         --     --        --    see top_route.rst
+top-grt-3                 03ef57d  idt_top    global rte   -16.3     -32          +10.0  0         --    25,734 cells, 56.5% of the L
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``slice-eco-3`` row gives the extracted timing that the ECO found on the

@@ -17,21 +17,17 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`,
 
 ## Status
 
-The design is not signed off. The specification, the reference model and
-fill study, the protocol models, the RTL at full size, both benches, the
-constraints and the flow exist at both levels. Both levels are placed within
-5% of the period: the slice meets setup, and the top misses by 44 ps on the
-egress of its farthest slice at the placement estimate. The slice goes on to
-GDS and hand-off views, and its first whole `signoff run` failed on slack
-(-92 ps, the L0 clock gate's enable, since changed in the RTL), slew and IR
-drop (0.70% against 0.5%). Rebuilt with those fixes on a 190.08 um die
-(commit 916b5f7), it routes to zero router markers at 51.7% with +1.2 ps
-setup and +1.8 ps hold on extracted parasitics, by the flow's own figures
-(runs/slice_route.rst); its ECO routing, views and second sign-off run had not
-finished. The top has
-a clock tree (-72 ps after repair), and its first global route did not
-converge (`runs/top_route.rst`). The RTL is not frozen. Open items are in
-`signoff/pending`, and the run records in `runs/` give the causes.
+The slice is signed off: `signoff run` on the build of commit 1dde931 ends
+in SIGNOFF PASS with +10.0 ps of setup at SS, +1.8 ps of hold at FF and
+0.24% static drop (`runs/slice_route.rst`). The top is not signed off. Its
+global route now ends with no overflow, at -16.3 ps after repair on four
+inputs that reach the slices of column 1 (`runs/top_route.rst`), and it is
+being routed in detail. Open items are in `signoff/pending`, and the run
+records in `runs/` give the causes.
+
+RTL freeze: the RTL in `rtl/` is frozen at commit ae3040c. A later change
+to it cites a report, a review finding or a failing test. CI runs the
+coverage check with the benches and mutants at both levels.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -45,14 +41,16 @@ converge (`runs/top_route.rst`). The RTL is not frozen. Open items are in
 | SLVT share | <= 32% | 8.8% slice, 10.3% top | slice-place-ingress700, top-place-10 |
 | Slice utilization | 52% | 52.0% | slice-place-ingress700, ea7e51f |
 | Channels between slices | <= 12 um | 12 um (floorplan setting) | top-place-10, a0d0ce1 |
-| Slice setup at SS, routed and extracted | >= 0 | -92 ps, TNS -945 ps (L0 gate enable) | signoff-idt_slice-1, 9ea972f |
-| Slice hold at FF, routed | >= 0 | -1.1 ps (one scan input) | signoff-idt_slice-1, 9ea972f |
-| Slice clock skew | within limits | 66 ps skew, 33 ps port skew: passes | signoff-idt_slice-1, 9ea972f |
-| Top setup after the clock tree | >= 0 at sign-off | -72.3 ps, TNS -295 ps | top-cts-1, 55a4067 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.70% VDD, 0.63% VSS (missed); top not run | signoff-idt_slice-1, 9ea972f |
-| Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.0% and 97.6% (stash 24) | function runs, 954659d and 5749947 |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top passes with 3 survivors | function runs, 954659d and 8208583 |
-| DRC, LVS | clean | slice: both pass; top not run | signoff-idt_slice-1, 9ea972f |
+| Slice setup at SS, routed and extracted | >= 0 | +10.0 ps, TNS 0 | signoff-idt_slice-3, 1dde931 |
+| Slice hold at FF, routed | >= 0 | +1.8 ps | signoff-idt_slice-3, 1dde931 |
+| Slice clock skew | port skew <= 50 ps | 16 ps at SS: passes | signoff-idt_slice-3, 1dde931 |
+| Top setup after the clock tree | >= 0 at sign-off | -56.5 ps, TNS -269 ps | top-cts-3, 03ef57d |
+| Top setup after global route and repair | >= 0 at sign-off | -16.3 ps, TNS -32 ps, overflow 0 | top-grt-3, 03ef57d |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.24% VDD, 0.21% VSS; top not run | signoff-idt_slice-3, 1dde931 |
+| Power on the workload | recorded | slice 52.9 mW at TT (46.7 mW in the macros); top not run | signoff-idt_slice-3, 1dde931 |
+| Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.7% and 99.7% (`idt_engine.v` 525 to 526) | `make bench`, 9c9262e |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106, `upd_ready`) | `make bench`, 9c9262e |
+| DRC, LVS | clean | slice: both pass; top not run | signoff-idt_slice-3, 1dde931 |
 
 Placed sizes: 17,217 cells a slice (stash 30) and 19,725 at the top, of
 which 3,734 are repeaters planned in the channels, against the 24,000 and
@@ -73,7 +71,7 @@ signed off.
 | `make ci` | the test command (about 15 minutes on 15 cores): function checks and mutants at both levels, the slice flow through global placement, early constraint checks, the reset and scan checks and their bad-input tests |
 | `make setup` | the run-time ASAP7 platform under `build/platform`, without the withdrawn 256x128 macro |
 | `make place-idt_slice`, `make place-idt_top` | synthesis, floorplan and placement of one level |
-| `make bench` | `signoff run --only lock,design,bench,mutants` at both levels |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
 | `make model` | the rumur protocol models and the fill study (outside CI, about 13 minutes) |
 | `make reset-x`, `make scan-shift-idt_slice`, `make scan-shift-idt_top` | the four-state reset check and the scan shift simulation (the top's through all 18 chains, about 13 minutes) |
 | `make views-idt_slice` | the slice to GDS and its hand-off views in `build/idt_slice/final/` |
