@@ -181,6 +181,9 @@ build/%/final.ready: build/%/final.sha
 	cp constraints/$*/func.sdc build/$*/final/$*.sdc
 	cp $< $@
 
-# Picture of the routed slice, which the finishing stage draws
+# Pictures of the routed levels, which the finishing stage draws
 runs/idt_slice_route.png: build/idt_slice/6_final.odb
 	convert build/idt_slice/6_final.png -colors 64 $@
+
+runs/idt_top_route.png: build/idt_top/6_final.odb
+	convert build/idt_top/6_final.png -colors 64 $@
