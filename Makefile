@@ -70,8 +70,12 @@ signoff: signoff-idt_slice signoff-idt_top signoff-own
 signoff-idt_slice: build/idt_slice/final.ready
 	signoff run signoff/idt_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/idt_slice
 
-signoff-idt_top: build/idt_top/final.ready signoff-idt_slice
+signoff-idt_top: build/idt_top/final.ready signoff/idt_top_power.toml signoff-idt_slice
 	signoff run signoff/idt_top.toml -j $(SIGNOFF_CORES) --out build/signoff/idt_top
+
+# The top's bumps as the IR check's source points, from the floorplan's M9 straps
+signoff/idt_top_power.toml: build/idt_top/2_floorplan.odb flow/idt_top/bumps.tcl
+	openroad -exit -no_init flow/idt_top/bumps.tcl > build/idt_top/bumps.log 2>&1 || { tail -4 build/idt_top/bumps.log; exit 1; }
 
 signoff-own: signoff-idt_top
 	$(MAKE) -k flat-timing ir-split targets reset-x scan-shift-idt_top \

@@ -1,4 +1,4 @@
-include = "signoff/idt_top.limits.toml"
+include = ["signoff/idt_top.limits.toml", "signoff/idt_top_power.toml"]
 design = "designs/idt_top.json"
 patience = 4
 
