@@ -74,8 +74,8 @@ signoff-idt_top: build/idt_top/final.ready signoff/idt_top_power.toml signoff-id
 	signoff run signoff/idt_top.toml -j $(SIGNOFF_CORES) --out build/signoff/idt_top
 
 # The top's bumps as the IR check's source points, from the floorplan's M9 straps
-signoff/idt_top_power.toml: build/idt_top/2_floorplan.odb flow/idt_top/bumps.tcl
-	openroad -exit -no_init flow/idt_top/bumps.tcl > build/idt_top/bumps.log 2>&1 || { tail -4 build/idt_top/bumps.log; exit 1; }
+signoff/idt_top_power.toml: build/idt_top/2_floorplan.odb signoff/idt_top_bumps.tcl
+	openroad -exit -no_init signoff/idt_top_bumps.tcl > build/idt_top/bumps.log 2>&1 || { tail -4 build/idt_top/bumps.log; exit 1; }
 
 signoff-own: signoff-idt_top
 	$(MAKE) -k flat-timing ir-split targets reset-x scan-shift-idt_top \
