@@ -77,6 +77,7 @@ signoff-idt_top: build/idt_top/final.ready signoff/idt_top_power.toml signoff-id
 signoff/idt_top_power.toml: build/idt_top/2_floorplan.odb signoff/idt_top_bumps.tcl
 	openroad -exit -no_init signoff/idt_top_bumps.tcl > build/idt_top/bumps.log 2>&1 || { tail -4 build/idt_top/bumps.log; exit 1; }
 
-signoff-own: signoff-idt_top
+# The own checks read whatever the sign-off runs left, so they run however those end.
+signoff-own: build/idt_slice/final.ready build/idt_top/final.ready
 	$(MAKE) -k flat-timing ir-split targets reset-x scan-shift-idt_top \
 	    SCAN_TOP_DB=build/idt_top/6_final.odb SCAN_SLICE_DB=build/idt_slice/6_final.odb

@@ -44,6 +44,9 @@ top-grt-2                 b190f14  idt_top    global rte   stopped   --         
 top-place-11              03ef57d  idt_top    placement    -70.1     -3,594       --     --        --    M7 open over the slices, density 0.35
 top-cts-3                 03ef57d  idt_top    clock tree   -56.5     -269         --     --        --    see top_route.rst
 top-grt-3                 03ef57d  idt_top    global rte   -16.3     -32          +10.0  0         --    25,734 cells, 56.5% of the L
+top-route-3               03ef57d  idt_top    detailed     --        --           --     --        0     97 minutes
+top-final-3               03ef57d  idt_top    finishing    -48.4     -347         -5.1   --        0     extracted, flow's own figures
+signoff-idt_top-1         03ef57d  idt_top    sign-off     -34.9     --           -8.9   --        43,055 FAIL, see top_route.rst
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``slice-eco-3`` row gives the extracted timing that the ECO found on the

@@ -99,3 +99,32 @@ slice far from the west edge. Hold at FF is +10.0 ps.
 Trial global routes of three rounds on the clock-tree databases of the
 runs leading to it give the steps: 674,328 with M7 closed, 35,021 with M7
 open at a density of 0.60, and 0 at 0.35.
+
+Detailed route, finishing and the first whole sign-off run
+----------------------------------------------------------
+
+The third run (commit 03ef57d) routed to zero router markers in 97 minutes
+(14,729 markers after the first iteration, 3,217 after the second), and the
+finishing stage's extraction gave -48.4 ps of setup at SS (TNS -347 ps) and
+-5.1 ps of hold at FF. ``make -k signoff`` then ran the slice (SIGNOFF
+PASS, 29 checks) and the whole top run ``signoff-idt_top-1`` (52 minutes at
+8 cores), which failed. Eleven of its failed checks failed only on pending
+rows written before the top was routed, which nothing failed under any more,
+and those rows are gone. The real misses, now in ``signoff/pending``::
+
+  slack        setup -34.9 ps SS (u_slice7/out_hdr[92] to eg7_hdr[92]),
+               -24.6 ps (result FIFO pointer sync to a clock gate's ENA),
+               hold -8.9 ps FF (ig6_hdr[13] into slice 6, 50 endpoints)
+  electrical   slew over 0.32 ns on 452 pins (0.616 ns at place10795/A)
+  ir           10.8% on VDD, 10.2% on VSS (limit 2.5%), 438 mW
+  drc          43,055 V6.S.1-2-3 markers in the M2-to-M7 grid via stacks
+  crossings    1,912 crossings without a [[crossing]] entry
+  macros       the slice LEF used lacks the M6 obstruction (routing copy)
+
+Causes seen in the paths: repair removed some of the planned repeaters on the
+inputs into slices 1 and 3, leaving 90 to 120 ps of unbuffered wire at the
+slice pin; the clock gates of the result FIFO words are clocked 226 ps ahead
+of their registers, so their enable loses that much; the M7 straps over the
+slices, kept off the pin columns, are too few for 423 mW of slice power.
+The own checks after sign-off had not ended when this record was written.
+The routed top is in ``idt_top_route.png``.
