@@ -19,11 +19,13 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`,
 
 The slice is signed off: `signoff run` on the build of commit 1dde931 ends
 in SIGNOFF PASS with +10.0 ps of setup at SS, +1.8 ps of hold at FF and
-0.24% static drop (`runs/slice_route.rst`). The top is not signed off. Its
-global route now ends with no overflow, at -16.3 ps after repair on four
-inputs that reach the slices of column 1 (`runs/top_route.rst`), and it is
-being routed in detail. Open items are in `signoff/pending`, and the run
-records in `runs/` give the causes.
+0.24% static drop (`runs/slice_route.rst`), and again in the whole
+`make -k signoff` run. The top is not signed off. It routes to zero router
+markers (commit 03ef57d), and its first whole sign-off run fails on setup
+(-34.9 ps), hold (-8.9 ps), slew, static drop (10.8% against 2.5%), V6
+spacing in the grid, unlisted crossings and the routing copy of the slice
+LEF (`runs/top_route.rst`). Open items are in `signoff/pending`, with their
+causes.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit ae3040c. A later change
 to it cites a report, a review finding or a failing test. CI runs the
@@ -46,11 +48,12 @@ coverage check with the benches and mutants at both levels.
 | Slice clock skew | port skew <= 50 ps | 16 ps at SS: passes | signoff-idt_slice-3, 1dde931 |
 | Top setup after the clock tree | >= 0 at sign-off | -56.5 ps, TNS -269 ps | top-cts-3, 03ef57d |
 | Top setup after global route and repair | >= 0 at sign-off | -16.3 ps, TNS -32 ps, overflow 0 | top-grt-3, 03ef57d |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.24% VDD, 0.21% VSS; top not run | signoff-idt_slice-3, 1dde931 |
-| Power on the workload | recorded | slice 52.9 mW at TT (46.7 mW in the macros); top not run | signoff-idt_slice-3, 1dde931 |
+| Top setup and hold, routed and extracted | >= 0 | setup -34.9 ps at SS, hold -8.9 ps at FF | signoff-idt_top-1, 03ef57d |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.24% VDD, 0.21% VSS; top 10.8% VDD, 10.2% VSS (missed) | signoff-idt_slice-3, 1dde931; signoff-idt_top-1, 03ef57d |
+| Power on the workload | recorded | slice 52.9 mW at TT (46.7 mW in the macros); top 438.3 mW (422.9 mW in the slices) | signoff-idt_slice-3, 1dde931; signoff-idt_top-1, 03ef57d |
 | Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.7% and 99.7% (`idt_engine.v` 525 to 526) | `make bench`, 9c9262e |
 | Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106, `upd_ready`) | `make bench`, 9c9262e |
-| DRC, LVS | clean | slice: both pass; top not run | signoff-idt_slice-3, 1dde931 |
+| DRC, LVS | clean | slice: both pass; top LVS passes, DRC 43,055 V6 spacing markers | signoff-idt_slice-3, 1dde931; signoff-idt_top-1, 03ef57d |
 
 Placed sizes: 17,217 cells a slice (stash 30) and 19,725 at the top, of
 which 3,734 are repeaters planned in the channels, against the 24,000 and
