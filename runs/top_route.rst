@@ -126,5 +126,11 @@ inputs into slices 1 and 3, leaving 90 to 120 ps of unbuffered wire at the
 slice pin; the clock gates of the result FIFO words are clocked 226 ps ahead
 of their registers, so their enable loses that much; the M7 straps over the
 slices, kept off the pin columns, are too few for 423 mW of slice power.
-The own checks after sign-off had not ended when this record was written.
+Own checks after sign-off, run on the same databases: the four-state reset
+check passes at both levels; the targets check passes (SLVT 8.7% in the
+slice, 7.9% at the top, 8.6% over all 191,654 cells; slice utilization
+51.7%; floorplan checks pass); the IR split fails (11.0% on VDD and 10.4% on
+VSS across both levels against 3%). Flat timing and the top's scan shift
+were still running when this record was written, so they have no result
+here.
 The routed top is in ``idt_top_route.png``.
