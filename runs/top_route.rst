@@ -130,7 +130,13 @@ Own checks after sign-off, run on the same databases: the four-state reset
 check passes at both levels; the targets check passes (SLVT 8.7% in the
 slice, 7.9% at the top, 8.6% over all 191,654 cells; slice utilization
 51.7%; floorplan checks pass); the IR split fails (11.0% on VDD and 10.4% on
-VSS across both levels against 3%). Flat timing and the top's scan shift
-were still running when this record was written, so they have no result
-here.
+VSS across both levels against 3%). Flat timing across the hierarchy
+fails: setup -240.4 ps at SS on 109 endpoints in the functional mode, and
+hold -28.8 ps at FF on 339 endpoints, inside the slices (+2.1 ps for the
+slice alone), so the slices' views do not carry the clock arrival that the
+top's tree gives their registers (flat skew across slice ports -96.7 to
+-10.6 ps at SS). The shift mode meets setup (+465.7 ps) and misses the same
+hold. The paths are in ``build/checks2/flat_timing/*/paths.txt``; they were
+not read in detail before this record was written. The top's scan shift had
+not ended, so it has no result here.
 The routed top is in ``idt_top_route.png``.

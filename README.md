@@ -49,6 +49,7 @@ coverage check with the benches and mutants at both levels.
 | Top setup after the clock tree | >= 0 at sign-off | -56.5 ps, TNS -269 ps | top-cts-3, 03ef57d |
 | Top setup after global route and repair | >= 0 at sign-off | -16.3 ps, TNS -32 ps, overflow 0 | top-grt-3, 03ef57d |
 | Top setup and hold, routed and extracted | >= 0 | setup -34.9 ps at SS, hold -8.9 ps at FF | signoff-idt_top-1, 03ef57d |
+| Flat timing across both levels | >= 0 | setup -240.4 ps at SS (109 endpoints), hold -28.8 ps at FF (339, inside the slices) | own check `make flat-timing` on the builds of 1dde931 and 03ef57d |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.24% VDD, 0.21% VSS; top 10.8% VDD, 10.2% VSS (missed) | signoff-idt_slice-3, 1dde931; signoff-idt_top-1, 03ef57d |
 | Power on the workload | recorded | slice 52.9 mW at TT (46.7 mW in the macros); top 438.3 mW (422.9 mW in the slices) | signoff-idt_slice-3, 1dde931; signoff-idt_top-1, 03ef57d |
 | Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.7% and 99.7% (`idt_engine.v` 525 to 526) | `make bench`, 9c9262e |
