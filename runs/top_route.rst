@@ -137,6 +137,6 @@ slice alone), so the slices' views do not carry the clock arrival that the
 top's tree gives their registers (flat skew across slice ports -96.7 to
 -10.6 ps at SS). The shift mode meets setup (+465.7 ps) and misses the same
 hold. The paths are in ``build/checks2/flat_timing/*/paths.txt``; they were
-not read in detail before this record was written. The top's scan shift had
-not ended, so it has no result here.
+not read in detail before this record was written. The top's scan shift on
+the final database passes through all 18 chains (1,005 s).
 The routed top is in ``idt_top_route.png``.
