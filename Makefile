@@ -63,15 +63,15 @@ test-checks: build/idt_slice/3_gpl.odb
 
 # Sign-off: both levels to GDS and their hand-off views, sign-off on the slice and then the
 # top, and the project's own scripts. make -k signoff runs every step however the earlier
-# ones end; each miss goes to signoff/pending.
+# ones end; each miss goes to signoff/pending, and each level's figures to runs/signoff.csv.
 .PHONY: signoff-idt_slice signoff-idt_top signoff-own
 signoff: signoff-idt_slice signoff-idt_top signoff-own
 
 signoff-idt_slice: build/idt_slice/final.ready
-	signoff run signoff/idt_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/idt_slice
+	signoff run signoff/idt_slice.toml -j $(SIGNOFF_CORES) --record --out build/signoff/idt_slice
 
 signoff-idt_top: build/idt_top/final.ready signoff/idt_top_power.toml signoff-idt_slice
-	signoff run signoff/idt_top.toml -j $(SIGNOFF_CORES) --out build/signoff/idt_top
+	signoff run signoff/idt_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/idt_top
 
 # The top's bumps as the IR check's source points, from the floorplan's M9 straps
 signoff/idt_top_power.toml: build/idt_top/2_floorplan.odb signoff/idt_top_bumps.tcl

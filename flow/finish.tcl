@@ -12,6 +12,10 @@ set_thread_count 6
 read_platform {SS FF} $block_lefs $block_libs
 # A block with an ECO stage finishes from its result
 read_db $out_dir/[expr {$eco_stage ? "6_eco" : "5_route"}].odb
+# A level's own finishing steps, where it has any
+if {[file exists flow/$design/finish.tcl]} {
+    source flow/$design/finish.tcl
+}
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints constraints/$design/func.sdc

@@ -316,7 +316,8 @@ proc max_gap {positions} {
 # Power grid
 # M1 and M2 rails on the top's rows climb to M7 straps. M7 runs over the slices too, where it
 # joins their M6 supply pins, and carries the M8 and M9 mesh, whose M9 straps are the pins.
-# The via pitches keep V6 and V8 arrays at the deck's spacing.
+# The via pitches keep the V6 and V8 arrays at the deck's spacing, the V6 rows in the stacks
+# from the rails included.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -331,7 +332,7 @@ foreach x [strap_positions $slices $pin_clearance $strap_width $strap_pitch] {
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells idt_slice -halo [lrepeat 4 $macro_halo]

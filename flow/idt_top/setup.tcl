@@ -35,7 +35,18 @@ set max_displacement {2000 250}
 # Clock tree
 # The slices stay on the tree, which balances them by the insertion delay of their views.
 set macro_clock_pin ""
-set hold_margin 10
+
+# Repair margins
+# On the routed top of 03ef57d, extraction gave the two-pin nets above 20 fF a median of 1.1
+# and a 90th percentile of 1.5 times their global-route wire capacitance (the dense buses on
+# M7 over the slices), and some slews doubled (place10795/A: 309 ps at global route, 616 ps
+# at sign-off). The final hold also fell 15 ps short of the flow's own figure. So the top
+# repairs to wider margins than the slice, and clock.tcl raises the M7 capacitance. A hold
+# margin of 25 ps took the tree stage past the resizer's buffer limit (6,538 hold buffers,
+# RSZ-0060), most of them on scan-shift paths between gated groups that need about 90 ps.
+set slew_margin 30
+set cap_margin 20
+set hold_margin 15
 
 # Routing
 # Over the slices only M7 is free, and the buses over column 0 row 3 take about half of it,
