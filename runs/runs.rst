@@ -30,6 +30,8 @@ slice-eco-3               30594aa  idt_slice  ECO          +1.2      0          
 slice-eco-3b              f3f7ddf  idt_slice  ECO          +2.1      0            +4.7   --        0     20,740 cells, full reroute from guides
 signoff-idt_slice-2       f3f7ddf  idt_slice  sign-off     --        --           --     --        --    netlist refused (net and cell names)
 signoff-idt_slice-3       1dde931  idt_slice  sign-off     +10.0     0            +1.8   --        0     SIGNOFF PASS, 28 checks
+slice-eco-4               49ccc9d  idt_slice  ECO          +1.9      0            +4.8   --        0     rebuild from an empty build/
+signoff-idt_slice-4       49ccc9d  idt_slice  sign-off     +8.8      0            +1.9   --        0     SIGNOFF PASS, 28 checks
 top-place-1               7d90117  idt_top    placement    -540.5    -194,149     --     --        --    19,474 cells, 57.0% of the L
 top-place-4               441beee  idt_top    placement    -2,196.0  -139,148     --     --        --    19,064 cells, 57.3% of the L
 top-place-5b              6787d24  idt_top    placement    -640.8    -21,831      --     --        --    20,251 cells, 57.3% of the L

@@ -339,3 +339,29 @@ too were not judged. ASAP7 has no LVS deck: the GDS's metal and vias were
 traced to the cells' pins, and no device was extracted.
 
 The picture of the routed slice is ``idt_slice_route.png``.
+
+Rebuild in the second whole run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k -j2 signoff`` on commit 49ccc9d rebuilt the slice from an empty
+``build/`` with the same slice scripts (the only flow change, a hook in
+``flow/finish.tcl`` for a level's own finishing steps, has no slice file).
+Placement, the clock tree and global route gave the figures of the
+``-3`` rows to the last digit. Detailed routing took 64 minutes to zero
+markers. The ECO found +1.6 ps of setup and +2.1 ps of hold on the extracted
+routed slice and left +1.9 ps and +4.8 ps, with no slew or capacitance
+violation. ``signoff run`` (run ``signoff-idt_slice-4``) again ends in
+``SIGNOFF PASS idt_slice: 28 passed``::
+
+  setup/func/SS        0.008826 ns   in_valid to l0_key_reg[35]/D
+  output_setup/func/SS 0.025746 ns   out_hdr_reg[7]/QN to out_hdr[7]
+  hold/func/FF         0.001947 ns   request_data_reg[39]/QN to u_ram_w0_b1_s0.u_macro/wd_in[39]
+  port_skew/func/SS    0.016722 ns   (at most 0.05)
+  drop/VDD             0.23686 %     (at most 0.5) at clkbuf_4_8__f_l0_clk
+  drop/VSS             0.20814 %     (at most 0.5) at clkload301
+  total power          52.86 mW      workload, func, TT (46.66 mW in the macros)
+
+The setup figure is 1.2 ps below that of ``signoff-idt_slice-3`` and the
+cell area 0.3 um2 smaller. The stages up to global route repeat exactly;
+from detailed routing on they do not quite, and since the earlier routed
+database is gone, the stage where the two builds part was not found.
