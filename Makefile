@@ -63,21 +63,35 @@ test-checks: build/idt_slice/3_gpl.odb
 
 # Sign-off: both levels to GDS and their hand-off views, sign-off on the slice and then the
 # top, and the project's own scripts. make -k signoff runs every step however the earlier
-# ones end; each miss goes to signoff/pending, and each level's figures to runs/signoff.csv.
-.PHONY: signoff-idt_slice signoff-idt_top signoff-own
-signoff: signoff-idt_slice signoff-idt_top signoff-own
+# ones end: a level's sign-off leaves its exit status in build/signoff/LEVEL.status, and the
+# signoff target fails at the end if either level failed. Each miss goes to signoff/pending,
+# and each level's figures to runs/signoff.csv.
+.PHONY: signoff-idt_slice signoff-idt_top signoff-own signoff-ir-split
+signoff: signoff-idt_slice signoff-idt_top signoff-own signoff-ir-split
+	@failed=0; for level in $(LEVELS); do \
+	    read status < build/signoff/$$level.status; \
+	    if [ "$$status" != 0 ]; then echo "signoff: $$level did not pass (exit $$status)"; failed=1; fi; \
+	done; exit $$failed
+
+signoff_level = mkdir -p build/signoff; \
+    signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --record --out build/signoff/$(1); \
+    echo $$? > build/signoff/$(1).status
 
 signoff-idt_slice: build/idt_slice/final.ready
-	signoff run signoff/idt_slice.toml -j $(SIGNOFF_CORES) --record --out build/signoff/idt_slice
+	$(call signoff_level,idt_slice)
 
 signoff-idt_top: build/idt_top/final.ready signoff/idt_top_power.toml signoff-idt_slice
-	signoff run signoff/idt_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/idt_top
+	$(call signoff_level,idt_top)
 
 # The top's bumps as the IR check's source points, from the floorplan's M9 straps
 signoff/idt_top_power.toml: build/idt_top/2_floorplan.odb signoff/idt_top_bumps.tcl
 	openroad -exit -no_init signoff/idt_top_bumps.tcl > build/idt_top/bumps.log 2>&1 || { tail -4 build/idt_top/bumps.log; exit 1; }
 
-# The own checks read whatever the sign-off runs left, so they run however those end.
+# The own checks on the layouts run beside the top's sign-off; the IR split reads both
+# sign-off reports, so it waits for them, however they end.
 signoff-own: build/idt_slice/final.ready build/idt_top/final.ready
-	$(MAKE) -k flat-timing ir-split targets reset-x scan-shift-idt_top \
+	$(MAKE) -k flat-timing targets reset-x scan-shift-idt_top \
 	    SCAN_TOP_DB=build/idt_top/6_final.odb SCAN_SLICE_DB=build/idt_slice/6_final.odb
+
+signoff-ir-split: signoff-idt_slice signoff-idt_top
+	$(MAKE) ir-split
