@@ -49,6 +49,12 @@ top-grt-3                 03ef57d  idt_top    global rte   -16.3     -32        
 top-route-3               03ef57d  idt_top    detailed     --        --           --     --        0     97 minutes
 top-final-3               03ef57d  idt_top    finishing    -48.4     -347         -5.1   --        0     extracted, flow's own figures
 signoff-idt_top-1         03ef57d  idt_top    sign-off     -34.9     --           -8.9   --        43,055 FAIL, see top_route.rst
+top-place-12              49ccc9d  idt_top    placement    -71.3     -3,699       --     --        --    19,805 cells, M7 at 1.2x capacitance
+top-cts-4                 49ccc9d  idt_top    clock tree   -63.4     -104         --     --        --    25,289 cells, hold margin 15 ps
+top-grt-4                 49ccc9d  idt_top    global rte   -53.5     -54          +15.0  0         --    28,197 cells, 56.6% of the L
+top-route-4               49ccc9d  idt_top    detailed     --        --           --     --        0     110 minutes
+top-final-4               49ccc9d  idt_top    finishing    -42.7     -63          --     --        0     extracted, flow's own figures
+signoff-idt_top-2         49ccc9d  idt_top    sign-off     -40.2     -51          -12.1  --        pass  FAIL: slack, slew, ports, IR
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``slice-eco-3`` row gives the extracted timing that the ECO found on the

@@ -140,3 +140,96 @@ hold. The paths are in ``build/checks2/flat_timing/*/paths.txt``; they were
 not read in detail before this record was written. The top's scan shift on
 the final database passes through all 18 chains (1,005 s).
 The routed top is in ``idt_top_route.png``.
+
+Second pass: the fixes from the first sign-off run
+--------------------------------------------------
+
+Commit 49ccc9d changes the top in five places, each for a cause read in
+the first run:
+
+* V6 in the via stacks from the M2 rails to the M7 straps gets a cut pitch
+  of 0.078 um (``add_pdn_connect -layers {M2 M7} -cut_pitch``), which puts
+  the cuts 46 nm apart where pdngen had put them 34 nm apart, for the
+  43,055 V6.S.1-2-3 markers.
+* The finishing stage copies the M6 obstruction of the slice abstract back
+  into the slice master of the final database (``flow/idt_top/finish.tcl``),
+  so that the views and the macros check see the abstract as it was
+  written; the top still routes with the copy that lacks it.
+* Extraction gave the two-pin top nets above 20 fF a median of 1.1 and a
+  90th percentile of 1.5 times their global-route wire capacitance, the
+  dense M7 buses over the slices the most. So M7's capacitance is raised
+  by 1.2 for every stage that estimates wires, and the top repairs to a
+  slew margin of 30%, a capacitance margin of 20% and a hold margin of
+  15 ps (25 ps took the tree stage past the resizer's buffer limit:
+  6,538 hold buffers, RSZ-0060).
+* Both sign-off targets pass ``--record``.
+
+``make -k -j2 signoff`` then ran once on commit 49ccc9d from an empty
+``build/``, start to end (6 hours 45 minutes, 6 threads a stage; the top's sign-off
+run alone took 100 minutes at ``-j 6``).
+
+=========================  ==========  ==========  ========  ================================
+Run (commit 49ccc9d)       WNS (ps)    TNS (ps)    Hold      Other
+=========================  ==========  ==========  ========  ================================
+placement                  -71.3       -3,699      --        19,805 cells
+clock tree, repaired       -63.4       -104        --        25,289 cells, 4,389 hold buffers
+global route, repaired     -53.5       -54         +15.0     overflow 0, 28,197 cells
+detailed route             --          --          --        0 markers, 110 minutes
+finishing (flow's own)     -42.7       -63         --        extracted
+sign-off                   -40.2       -51         -12.1     ``signoff-idt_top-2``
+=========================  ==========  ==========  ========  ================================
+
+The setup that is left is on the scan ports of slice 1 in the functional
+mode: ``scan_in[3]`` reaches ``u_slice1/scan_in[1]`` with 121 ps of slew
+after its last planned repeater (wire delay 39 ps), and the port budget is
+set against top registers whose clock arrives at up to 835 ps, against
+427 ps at the slice's clock pin. The tree now reaches the top's registers
+at 379 to 831 ps at SS after the clock tree stage (889 ps after global
+route). The 141 delay buffers that balance the slices against their views'
+insertion delay are the likely reason the reference moved later; that was
+not measured apart. The hold misses are on scan-in pins of the engine's
+registers, timed in the functional mode.
+
+Sign-off run ``signoff-idt_top-2``: SIGNOFF FAIL, 24 checks passed. The
+grid, macros, crossings, LVS, routing and DRC checks pass (DRC on 542 of
+the die's 2,706 windows, as the check draws them; the V6 markers are gone),
+so the stale rows for macros, DRC and the record went. What fails, from
+its report::
+
+  setup/func/SS         -0.0402 ns  scan_in[3] to u_slice1/scan_in[1], 4 endpoints
+  output_setup/func/SS  -0.0097 ns  u_slice1/scan_out[1] to scan_out[3]
+  hold/func/SS          -0.0121 ns  u_engine_port.captured_data_reg[23]/QN to
+                                    u_engine.drain_for_insert_reg/SI, 12 endpoints
+  hold/func/FF          -0.0035 ns  u_engine_port.g_request[0].bank_reg[79]/QN to
+                                    u_engine_port.g_request[1].bank_reg[0]/SI
+  slew/func/SS          32 pins over 0.32 ns, worst _14623_/Y 0.3558 ns
+  port_buffers          472 ports meet a slice pin with no buffer (eg0_hdr[0] ...)
+  drop/VDD              10.774 %  75.4 mV at u_slice4 (limit 2.5)
+  drop/VSS              10.2 %    71.4 mV at u_slice0
+  total power           438.6 mW  workload, func, TT (422.9 mW in the slices)
+
+Against the first run, setup went from -34.9 ps on 16 egress outputs of
+slice 7 to -40.2 ps on four scan-port endpoints of slice 1, slew from 452
+pins (worst 0.616 ns) to 32 (0.356 ns), and hold at FF from -8.9 ps on 50
+endpoints to -3.5 ps on one. Hold at SS now misses by 12.1 ps on 12 scan
+inputs of the engine. The port check was not read in the first run's report
+and may have failed there too.
+
+The project's own checks, run by the same ``make -k signoff`` on the same
+databases: the four-state reset check passes at both levels; the targets
+check passes (SLVT 8.7% in the slice, 6.8% at the top, 8.5% of all 194,109
+cells; slice utilization 51.7%; floorplan checks pass). Flat timing fails
+by much less than before: setup -60.9 ps at SS on 11 endpoints
+(``scan_in[3]`` into slice 1 and its ``scan_out``, the egress of slices 6
+and 7, the ready outputs of slices 1 and 3, two FIFO word gates), hold -3.3 ps at FF on one, and hold inside the
+slices +1.9 ps flat as alone, so the slices' views now carry the clock
+arrival that the top's tree gives their registers (flat skew across slice
+ports -125.8 to +14.4 ps at SS). The shift mode passes at SS (+467.9 ps).
+The IR split fails on the top's drop (11.0% on VDD across both levels
+against 3%); in the whole run it read the top's report before that run had
+written it, which the Makefile now orders. The top's scan shift fails on
+chain 16, the top's own clk_core chain of 2,422 flops: 53 of its 97
+compared bits are wrong, and while the walking one should be leaving the
+chain its output alternates, which is what a chain at least 32 flops
+shorter than the traced one would give. The other 17 chains pass. The cause
+is not found yet; the same check passed on the final top of 03ef57d.

@@ -17,15 +17,17 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`,
 
 ## Status
 
-The slice is signed off: `signoff run` on the build of commit 1dde931 ends
-in SIGNOFF PASS with +10.0 ps of setup at SS, +1.8 ps of hold at FF and
-0.24% static drop (`runs/slice_route.rst`), and again in the whole
-`make -k signoff` run. The top is not signed off. It routes to zero router
-markers (commit 03ef57d), and its first whole sign-off run fails on setup
-(-34.9 ps), hold (-8.9 ps), slew, static drop (10.8% against 2.5%), V6
-spacing in the grid, unlisted crossings and the routing copy of the slice
-LEF (`runs/top_route.rst`). Open items are in `signoff/pending`, with their
-causes.
+The slice is signed off: `signoff run` ends in SIGNOFF PASS on the build of
+commit 1dde931 and again on the rebuild of commit 49ccc9d, in the second
+whole `make -k signoff` run (+8.8 ps of setup at SS, +1.9 ps of hold at FF,
+0.24% static drop; `runs/slice_route.rst`). The top is not signed off. The
+second whole run (`signoff-idt_top-2`, commit 49ccc9d) routes it to zero
+router markers and passes the grid, macros, crossings, LVS and routing
+checks; it fails on setup (-40.2 ps, four scan-port endpoints of slice 1),
+hold (-12.1 ps at SS), slew (32 pins), unbuffered ports and static drop
+(10.8% against 2.5%) (`runs/top_route.rst`). Among the project's own checks
+the top's scan shift fails on its own clk_core chain and flat timing misses
+by -60.9 ps. Open items are in `signoff/pending`, with their causes.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit ae3040c. A later change
 to it cites a report, a review finding or a failing test. CI runs the
@@ -40,21 +42,22 @@ coverage check with the benches and mutants at both levels.
 | Refill after 1,000 deletes | >= 85% | reached 1,741 with no refusal | top bench `refill`, 43b7fb5 |
 | Slice setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | +1.4 ps, TNS 0 | slice-place-ingress700, ea7e51f |
 | Top setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | -44.3 ps, TNS -702 ps (estimate on the placed slice's views) | top-place-10, a0d0ce1 |
-| SLVT share | <= 32% | 8.8% slice, 10.3% top | slice-place-ingress700, top-place-10 |
+| SLVT share | <= 32% | 8.7% slice, 6.8% top, 8.5% of all 194,109 cells | own check `make targets` on the build of 49ccc9d |
+| Scan shift through every chain | passes | top: 17 of 18 chains pass, chain 16 (the top's clk_core chain) fails 53 of 97 bits | own check `make scan-shift-idt_top` on the build of 49ccc9d |
 | Slice utilization | 52% | 52.0% | slice-place-ingress700, ea7e51f |
 | Channels between slices | <= 12 um | 12 um (floorplan setting) | top-place-10, a0d0ce1 |
-| Slice setup at SS, routed and extracted | >= 0 | +10.0 ps, TNS 0 | signoff-idt_slice-3, 1dde931 |
-| Slice hold at FF, routed | >= 0 | +1.8 ps | signoff-idt_slice-3, 1dde931 |
-| Slice clock skew | port skew <= 50 ps | 16 ps at SS: passes | signoff-idt_slice-3, 1dde931 |
-| Top setup after the clock tree | >= 0 at sign-off | -56.5 ps, TNS -269 ps | top-cts-3, 03ef57d |
-| Top setup after global route and repair | >= 0 at sign-off | -16.3 ps, TNS -32 ps, overflow 0 | top-grt-3, 03ef57d |
-| Top setup and hold, routed and extracted | >= 0 | setup -34.9 ps at SS, hold -8.9 ps at FF | signoff-idt_top-1, 03ef57d |
-| Flat timing across both levels | >= 0 | setup -240.4 ps at SS (109 endpoints), hold -28.8 ps at FF (339, inside the slices) | own check `make flat-timing` on the builds of 1dde931 and 03ef57d |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.24% VDD, 0.21% VSS; top 10.8% VDD, 10.2% VSS (missed) | signoff-idt_slice-3, 1dde931; signoff-idt_top-1, 03ef57d |
-| Power on the workload | recorded | slice 52.9 mW at TT (46.7 mW in the macros); top 438.3 mW (422.9 mW in the slices) | signoff-idt_slice-3, 1dde931; signoff-idt_top-1, 03ef57d |
+| Slice setup at SS, routed and extracted | >= 0 | +8.8 ps, TNS 0 | signoff-idt_slice-4, 49ccc9d |
+| Slice hold at FF, routed | >= 0 | +1.9 ps | signoff-idt_slice-4, 49ccc9d |
+| Slice clock skew | port skew <= 50 ps | 17 ps at SS: passes | signoff-idt_slice-4, 49ccc9d |
+| Top setup after the clock tree | >= 0 at sign-off | -63.4 ps, TNS -104 ps | top-cts-4, 49ccc9d |
+| Top setup after global route and repair | >= 0 at sign-off | -53.5 ps, TNS -54 ps, overflow 0 | top-grt-4, 49ccc9d |
+| Top setup and hold, routed and extracted | >= 0 | setup -40.2 ps at SS (4 endpoints), hold -12.1 ps at SS (12), -3.5 ps at FF (1) | signoff-idt_top-2, 49ccc9d |
+| Flat timing across both levels | >= 0 | setup -60.9 ps at SS (11 endpoints), hold -3.3 ps at FF (1) | own check `make flat-timing` on the build of 49ccc9d |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.24% VDD, 0.21% VSS; top 10.8% VDD, 10.2% VSS (missed) | signoff-idt_slice-4, signoff-idt_top-2, 49ccc9d |
+| Power on the workload | recorded | slice 52.9 mW at TT (46.7 mW in the macros); top 438.6 mW (422.9 mW in the slices) | signoff-idt_slice-4, signoff-idt_top-2, 49ccc9d |
 | Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.7% and 99.7% (`idt_engine.v` 525 to 526) | `make bench`, 9c9262e |
 | Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106, `upd_ready`) | `make bench`, 9c9262e |
-| DRC, LVS | clean | slice: both pass; top LVS passes, DRC 43,055 V6 spacing markers | signoff-idt_slice-3, 1dde931; signoff-idt_top-1, 03ef57d |
+| DRC, LVS | clean | both pass at both levels (the top's DRC on 542 of its 2,706 windows) | signoff-idt_slice-4, signoff-idt_top-2, 49ccc9d |
 
 Placed sizes: 17,217 cells a slice (stash 30) and 19,725 at the top, of
 which 3,734 are repeaters planned in the channels, against the 24,000 and
