@@ -119,36 +119,60 @@ set cases [list \
     skip [invert_clock $text $first] {SCAN_SHIFT FAIL} \
 ]
 
-set failures 0
-foreach {damage damaged expected} $cases {
-    set damaged_file $work_dir/$damage/[file tail $source]
+# A flop whose clock passes eight more buffers than its predecessor's must still shift. With
+# zero-delay models the predecessor's new output reached it ahead of its own edge, as on chain
+# 16 of the top, where a gated branch 27 cells deeper than the one before it skipped a flop.
+lappend cases clock_depth [delay_clock $text $first 8] {}
+
+# The copies are simulated side by side, SCAN_TEST_JOBS at a time (default 3); each check is
+# one single-threaded simulation.
+set jobs 3
+if {[info exists ::env(SCAN_TEST_JOBS)]} { set jobs $::env(SCAN_TEST_JOBS) }
+proc start_check {damage damaged} {
+    set damaged_file $::work_dir/$damage/[file tail $::source]
     file mkdir [file dirname $damaged_file]
     set channel [open $damaged_file w]
     puts -nonewline $channel $damaged
     close $channel
-    lassign [run_check $damaged_file $work_dir/$damage/run] failed output
-    if {!$failed || [string first $expected $output] < 0} {
+    set pipe [open "|tclsh checks/scan_shift/scan_shift.tcl $::name $damaged_file -blocks [list $::blocks] -work $::work_dir/$damage/run 2>@1" r]
+    fconfigure $pipe -blocking 0
+    fileevent $pipe readable [list read_check $damage $pipe]
+}
+proc read_check {damage pipe} {
+    append ::check_output($damage) [read $pipe]
+    if {![eof $pipe]} return
+    fconfigure $pipe -blocking 1
+    set ::check_failed($damage) [catch {close $pipe}]
+    incr ::running -1
+}
+
+set pending $cases
+set running 0
+while {[llength $pending] || $running} {
+    while {[llength $pending] && $running < $jobs} {
+        set pending [lassign $pending damage damaged expected]
+        set check_output($damage) ""
+        start_check $damage $damaged
+        incr running
+    }
+    vwait running
+}
+
+set failures 0
+foreach {damage damaged expected} $cases {
+    if {$damage eq "clock_depth"} {
+        if {$check_failed($damage)} {
+            puts "FAIL: the check rejects a chain flop behind eight clock buffers\n[join [lrange [split $check_output($damage) \n] end-5 end] \n]"
+            incr failures
+        } else {
+            puts "ok: a chain flop behind eight clock buffers passes"
+        }
+    } elseif {!$check_failed($damage) || [string first $expected $check_output($damage)] < 0} {
         puts "FAIL: the check does not catch the $damage damage"
         incr failures
     } else {
         puts "ok: the $damage damage is caught ($expected)"
     }
-}
-
-# A flop whose clock passes eight more buffers than its predecessor's must still shift. With
-# zero-delay models the predecessor's new output reached it ahead of its own edge, as on chain
-# 16 of the top, where a gated branch 27 cells deeper than the one before it skipped a flop.
-set deep_file $work_dir/clock_depth/[file tail $source]
-file mkdir [file dirname $deep_file]
-set channel [open $deep_file w]
-puts -nonewline $channel [delay_clock $text $first 8]
-close $channel
-lassign [run_check $deep_file $work_dir/clock_depth/run] failed output
-if {$failed} {
-    puts "FAIL: the check rejects a chain flop behind eight clock buffers\n[join [lrange [split $output \n] end-5 end] \n]"
-    incr failures
-} else {
-    puts "ok: a chain flop behind eight clock buffers passes"
 }
 
 if {$failures} { exit 1 }
