@@ -73,7 +73,8 @@ exec klayout -zz -rd design_name=$design -rd in_def=$out_dir/6_final.def \
 report_figures $out_dir/6_final_figures.txt
 report_clock_figures $out_dir/6_final_clock.txt
 report_route_paths $out_dir/6_final_paths.txt
-report_router_violations $out_dir/5_route_drc.rpt $out_dir/6_final_drc.txt
+# The router's last report: the ECO's where the block has one
+report_router_violations $out_dir/[expr {$eco_stage ? "6_eco" : "5_route"}]_drc.rpt $out_dir/6_final_drc.txt
 
 # Picture without the supply straps
 set ::env(QT_QPA_PLATFORM) offscreen

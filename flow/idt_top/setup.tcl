@@ -64,3 +64,15 @@ set fill_cells {}
 foreach vt {L R SL} {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# ECO on extracted parasitics
+# The routed top of 49ccc9d missed sign-off's slew limit on 32 pins (worst 0.356 ns at SS),
+# where extraction lengthened what repair had met on global routes, and hold at SS by 12.1 ps.
+# The ECO repairs slew and capacitance to 10% under the limits on the extracted wires, and
+# hold to 10 ps, since flat timing read hold inside a block 4 to 6 ps worse than the block's
+# own run did.
+set eco_stage 1
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 10
