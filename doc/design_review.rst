@@ -6,7 +6,8 @@ working concrete cases through it and recomputing its budgets. A second
 review of the plan added cases 10 to 12, and bench runs from random start
 states found case 13. The power plan was redesigned after the first routed
 top dropped 10.8%, and a review of the new plan, given the requirements and
-the plan only, added cases 14 to 20. Each row gives the failing case, its
+the plan only, added cases 14 to 20. The flow's drop analysis of a
+top placed with views of the routed slice found case 21. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. A case marked open is not yet covered by a passing test.
 
@@ -212,6 +213,19 @@ it. A case marked open is not yet covered by a passing test.
      - minor
      - Corrected in the plan. The stash is at 30 for fill margin alone.
      - none needed
+
+   * - 21
+     - Found by the flow's drop analysis of a top placed with views of the
+       routed slice, not by a review: the channel rows between the M7
+       straps' ends (2 um outside each slice's north and south edges) and
+       the slice's 1.08 um halo reach a strap only along their M1 and M2
+       rails, and repair put a group of large buffers there (7.23% on VDD).
+     - serious
+     - The rows within 2.0 um of a slice's north and south edges are cut,
+       and the straps end 1.46 um out, so that every remaining rail has its
+       via stack (1.00% and 1.11%).
+     - the flow's drop estimate of the placed top
+       (``build/idt_top/3_place_ir.txt``); the top's ``ir`` check
 
 Budgets that were recomputed and found to close: slice area (about 8,700 of
 8,892 um2 at 52%), pin counts at both levels, M7 over the busiest slice

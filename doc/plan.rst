@@ -394,6 +394,20 @@ the sign-off source list. The slice's own sign-off run measures its share
 with the pin pieces as its only sources. M7 straps take about 14% of the M7
 tracks over a slice.
 
+Rows along the slices' edges. A channel row reaches the mesh only where an M7
+strap crosses its M1 and M2 rails, which are 18 nm wide. The rows within
+2.0 um of each slice's north and south edges are cut (the keep-out around
+each slice is 2.0 um there and 1.08 um on the west and east), and the M7
+straps stop 1.46 um outside the edges, two rows short of the keep-out, so
+that the outermost rail of every channel has its via stack. On a placed top
+with views of the routed slice, the update buses' repair buffers stood 16 to
+a group at the middle of column 0 in rows whose rails reached a strap only
+along 100 um of rail, and the flow's analysis gave 7.23% on VDD; with those
+rows cut but the straps ending 2.0 um out, the outermost row's rail still had
+no via (a strap's last via stands a rail short of its end) and gave 2.43%;
+with the straps ending 1.46 um out it gave 1.00% on VDD and 1.11% on VSS
+(``runs/top_power.rst``). Each horizontal channel keeps 8 um of rows.
+
 Size
 ----
 

@@ -120,3 +120,42 @@ placed slice's views, whose clock tree is a trial one, so they are
 estimates until the slice is routed. Still open: 46 endpoints of the
 egress of slices 7 and 6 miss by up to 44 ps at the placement estimate,
 and hold and the clock tree are not yet run.
+
+Repeater reach (scratch runs of 2026-12-24, not committed as a change)
+----------------------------------------------------------------------
+
+A top with views of the routed slice before its ECO stage (``top-cts-prov``
+rows of ``runs.rst``) missed by 63.3 ps after the clock tree on the egress of
+slice 7 (column 0 row 5) and by 54.9 ps on ``scan_in[3]`` into slice 1. The
+egress of slice 7 crosses six channels with a planned repeater in each,
+upsized by repair to ``BUFx12f`` SLVT, 65 to 69 ps each:
+
+::
+
+    u_slice7/out_hdr[7] (idt_slice)        502.4   861.3
+    egress_repeater_3587/Y (BUFx12f SL)     20.5   881.8
+    egress_repeater_3586/Y                  64.9   946.7
+    ...                                            ...
+    egress_repeater_3582/Y                  68.4  1215.9
+    eg7_hdr[7] (out)                         6.3  1222.2   slack -63.3
+
+A repeater takes about 50 ps at SS however short its wire, and on M7
+(12.5 ohm/um) the wire's own delay equals that at about 213 um, so a
+repeater every other channel would be faster once routed. A run with
+repeaters at most 220 um apart (commit candidate, 2,684 planned repeaters
+against 3,754) missed by 348.3 ps after the clock tree instead: placement
+estimates every signal wire with the platform's average layer (32.3 ohm/um,
+2.6 times M7), so repair split each 214 um segment again with ``wire*``
+buffers that could stand only in the channels, and the egress of slice 7
+took eleven buffers and one 220.7 ps detour:
+
+::
+
+    egress_repeater_2659/Y (BUFx16f SL)     32.8   867.4
+    wire8761/Y (BUFx16f SL)                220.7  1088.2
+    ...
+    eg7_hdr[9] (out)                         4.0  1507.5   slack -348.3
+
+The plan keeps one repeater a channel, which the placement estimate and the
+routed wire agree on, and the remaining miss is left to repair on global
+routes and to the ECO stage on extracted wires.

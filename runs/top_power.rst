@@ -47,5 +47,49 @@ On the placed top (commit 84ac47b scripts with early slice views, row
 53 mW and the top's own cells at their estimated power (442 mW in all), is
 0.95% on VDD and 1.34% on VSS, against the top's 2.5%.
 
-Not yet run: the chosen grid with the final slice views, and sign-off's
-``ir`` check on it.
+Rows along the slices' edges (scratch runs of 2026-12-24)
+----------------------------------------------------------
+
+The top was placed with views of the routed slice before its ECO stage
+(abstract and timing of the slice's detailed route, commit 7d2eece scripts),
+to judge the grid and the top's timing ahead of the final slice views. The
+drop check before routing failed:
+
+::
+
+    Net              : VDD
+    Total power      : 4.40e-01 W
+    Worstcase IR drop: 5.06e-02 V
+    Percentage drop  : 7.23 %
+    Net              : VSS
+    Percentage drop  : 11.55 %
+    Error: ir_estimate.tcl, 63 static drop over the top's share of 2.5%
+
+The average drop was the early-view top's (0.96 mV against 0.78 mV); the
+worst nodes were a group of repair buffers (``wire11606`` and its chain,
+``BUFx16f`` and ``BUFx4f`` on the update buses of the engine) at x 100 to
+112 um, y 536 um, in the channel below column 0 row 5. The grid's M7 straps
+stopped 2 um outside the slice's edge, and those rows, between the straps'
+ends and the slice's 1.08 um halo, reached a strap only along their M1 and
+M2 rails (18 nm) from the vertical channels, 100 um away. With the early
+slice views, repair had not upsized the repeaters there, and the group did
+not exist.
+
+=============================================================  =========  =========
+Placed top, views of the routed slice (flow's analysis, TT)    VDD        VSS
+=============================================================  =========  =========
+rows up to the 1.08 um halo, straps ending 2.0 um out          7.23%      11.55%
+rows cut for 2.0 um, straps ending 2.0 um out                  2.43%      1.11%
+rows cut for 2.54 um, straps ending 2.0 um out                 stopped    (GPL-0305)
+rows cut for 2.0 um, straps ending 1.46 um out (the change)    1.00%      1.11%
+=============================================================  =========  =========
+
+With the rows cut at the straps' ends, the worst VDD node was the outermost
+row's rail (y 437.67 um below column 0 row 4): the strap's last via stood at
+the rail below (437.10 um), since a via on the last rail would have reached
+past the strap's end. Cutting two rows more changed placement enough that
+global placement diverged; moving the straps' ends 0.54 um toward the slice
+left placement as it was and gave every channel rail its via stack.
+
+Not yet run: the grid with the final slice views, and sign-off's ``ir``
+check on it.

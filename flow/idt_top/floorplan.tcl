@@ -64,13 +64,24 @@ fence_blockage 0 $engine_ly $engine_lx $engine_uy
 fence_blockage $engine_ux $engine_ly $width $notch_y
 
 # Keep-outs over each slice and its halo
+# The rows along each slice's north and south edges are cut for edge_keep_out, and the power
+# grid's M7 straps stop two rows (0.54 um) short of that, clear of the slice's edge pins (see
+# Power grid), so that the outermost rail of each channel still has its via stack to the
+# straps. On a top with routed slice views, 16 repair buffers in rows whose rails reached a
+# strap only along 100 um of M1 and M2, in the channel below column 0 row 5, dropped 7.2% in
+# the flow's analysis, and 2.4% in the outermost row once the rows under the straps' ends
+# alone were cut, since a strap's last via stands a rail short of its end. Cutting two rows
+# more, rather than moving the straps, stopped global placement (GPL-0305).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set edge_keep_out 2.0
+set strap_clearance [expr {$edge_keep_out - 0.54}]
 set halo [expr {round($macro_halo * $dbu)}]
+set edge_halo [expr {round(max($macro_halo, $edge_keep_out) * $dbu)}]
 foreach slice $slices {
     set box [$slice getBBox]
-    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $edge_halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $edge_halo}]
 }
 
 # Pins
@@ -116,7 +127,7 @@ place_edge_pins north [ports_matching ring_*] $column_x(0) [expr {$column_x(0) +
 
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+    -halo_width_x $macro_halo -halo_width_y $edge_keep_out -row_min_width $row_min_width
 
 # Repeaters on the long buses
 # Over a slice the top routes on M7 alone and no cell can stand, so each bus that crosses
@@ -132,12 +143,14 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # where repair buffers it.
 set repeater_master BUFx6f_ASAP7_75t_L
 set repeaters 0
+# Rows of the horizontal channel below a row of slots, clear of the keep-outs along the
+# slices' edges
 proc channel_below {row} {
-    global row_y channel_width core_margin
+    global row_y channel_width core_margin edge_keep_out
     if {$row == 0} {
-        return [list $core_margin $row_y(0)]
+        return [list $core_margin [expr {$row_y(0) - $edge_keep_out}]]
     }
-    return [list [expr {$row_y($row) - $channel_width}] $row_y($row)]
+    return [list [expr {$row_y($row) - $channel_width + $edge_keep_out}] [expr {$row_y($row) - $edge_keep_out}]]
 }
 proc slice_nets {slice pattern direction} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -322,7 +335,7 @@ set strap_x [lsort -real -unique $strap_x]
 
 set m7 [[ord::get_db_tech] findLayer M7]
 set pin_band [expr {round(3.5 * $dbu)}]
-set channel_band [expr {round(2.0 * $dbu)}]
+set channel_band [expr {round($strap_clearance * $dbu)}]
 set bands {}
 foreach slice $slices {
     set box [$slice getBBox]
