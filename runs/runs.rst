@@ -52,7 +52,7 @@ top-cts-3                 03ef57d  idt_top    clock tree   -56.5     -269       
 top-grt-3                 03ef57d  idt_top    global rte   -16.3     -32          +10.0  0         --    25,734 cells, 56.5% of the L
 top-route-3               03ef57d  idt_top    detailed     --        --           --     --        0     97 minutes
 top-final-3               03ef57d  idt_top    finishing    -48.4     -347         -5.1   --        0     extracted, flow's own figures
-signoff-idt_top-1         03ef57d  idt_top    sign-off     -34.9     --           -8.9   --        43,055 FAIL, see top_route.rst
+signoff-idt_top-1         03ef57d  idt_top    sign-off     -34.9     --           -8.9   --        fail  FAIL, 43,055 V6 DRC markers, see top_route.rst
 top-place-12              49ccc9d  idt_top    placement    -71.3     -3,699       --     --        --    19,805 cells, M7 at 1.2x capacitance
 top-cts-4                 49ccc9d  idt_top    clock tree   -63.4     -104         --     --        --    25,289 cells, hold margin 15 ps
 top-grt-4                 49ccc9d  idt_top    global rte   -53.5     -54          +15.0  0         --    28,197 cells, 56.6% of the L
@@ -60,12 +60,24 @@ top-route-4               49ccc9d  idt_top    detailed     --        --         
 top-final-4               49ccc9d  idt_top    finishing    -42.7     -63          --     --        0     extracted, flow's own figures
 signoff-idt_top-2         49ccc9d  idt_top    sign-off     -40.2     -51          -12.1  --        pass  FAIL: slack, slew, ports, IR
 top-place-early-1         84ac47b  idt_top    placement    -992.3    -1,106,018   --     --        --    21,551 cells, early slice views (not comparable); drop 0.95% VDD
+top-place-prov-1          7d2eece  idt_top    placement    -82.8     -4,794       --     --        --    20,565 cells, routed-slice views; drop 7.23% VDD
+top-cts-prov-1            7d2eece  idt_top    clock tree   -63.3     -2,230       --     --        --    22,544 cells, egress of slice 7
+top-cts-prov-2            7d2eece  idt_top    clock tree   -348.3    -60,865      --     --        --    26,185 cells, trial: a repeater every 220 um
+top-place-prov-3          7d2eece  idt_top    placement    -85.2     -4,863       --     --        --    20,709 cells, trial: rows cut 2 um; drop 2.43%
+top-cts-prov-3            7d2eece  idt_top    clock tree   -57.6     -1,316       --     --        --    22,916 cells, as top-place-prov-3
+top-place-prov-4          158a9c5  idt_top    placement    -85.2     -4,863       --     --        --    20,709 cells; drop 1.00% VDD, 1.11% VSS
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed
 with early slice views (abstract and timing of the placed slice, ideal
 clocks inside), whose timing means nothing for sign-off; it gives the flow's
 drop estimate of ``runs/top_power.rst``.
+
+The ``-prov`` rows place the top with provisional views of the routed slice
+before its ECO stage (its detailed route and the extraction that the ECO
+starts from), to judge the grid and the top's paths ahead of the final views;
+rows marked trial ran scripts that were changed on top of the named commit
+(``runs/top_place.rst``, ``runs/top_power.rst``).
 
 The ``slice-eco-3`` row gives the extracted timing that the ECO found on the
 routed database, before its repairs, and ``slice-eco-3b`` the same after
