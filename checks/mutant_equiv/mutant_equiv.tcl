@@ -118,7 +118,11 @@ set includes [lmap dir [dict get $manifest inc] {string cat -I $root/$dir}]
 
 # Both clocks run free through clk2fflogic. Every register starts at zero, as in the mutant
 # check's own proofs.
+# Each case has an hour unless MUTANT_EQUIV_SECONDS gives it more.
 set proof_timeout 3600
+if {[info exists ::env(MUTANT_EQUIV_SECONDS)]} {
+    set proof_timeout $::env(MUTANT_EQUIV_SECONDS)
+}
 set channel [open $work_dir/$case_name.sby w]
 puts $channel "# Written by checks/mutant_equiv/mutant_equiv.tcl
 \[options\]
