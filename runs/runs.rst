@@ -36,6 +36,8 @@ slice-place-5             2e18d29  idt_slice  placement    +2.0      0          
 slice-cts-5               2e18d29  idt_slice  clock tree   +1.7      0            --     --        --    20,550 cells, as slice-cts-3
 slice-grt-5               2e18d29  idt_slice  global       -2.8      -10          --     0         --    20,732 cells, 51.7%, as slice-grt-3
 slice-route-5             2e18d29  idt_slice  detailed     --        --           --     --        0     under a load of 20 to 36 on 15 cores
+slice-eco-5               2e18d29  idt_slice  ECO          -0.2      -0.2         +5.4   --        0     20,748 cells, full reroute in 2 h 47 min
+signoff-idt_slice-5       dc1455e  idt_slice  sign-off     +8.9      0            +2.7   --        0     SIGNOFF PASS, 28 checks; drop 0.30%
 top-place-1               7d90117  idt_top    placement    -540.5    -194,149     --     --        --    19,474 cells, 57.0% of the L
 top-place-4               441beee  idt_top    placement    -2,196.0  -139,148     --     --        --    19,064 cells, 57.3% of the L
 top-place-5b              6787d24  idt_top    placement    -640.8    -21,831      --     --        --    20,251 cells, 57.3% of the L

@@ -365,3 +365,39 @@ The setup figure is 1.2 ps below that of ``signoff-idt_slice-3`` and the
 cell area 0.3 um2 smaller. The stages up to global route repeat exactly;
 from detailed routing on they do not quite, and since the earlier routed
 database is gone, the stage where the two builds part was not found.
+
+Slice with supply pin pieces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice was rebuilt with its supply pins cut to 0.944 um pieces under the
+top's M7 strap pairs (commit 2e18d29, see ``top_power.rst``). Placement, the
+clock tree and global route gave the figures of the ``-3`` rows; detailed
+routing ended at zero markers. On the extracted routed slice the ECO stage
+found +2.7 ps of setup, +1.5 ps of hold and six slew violations, repaired the
+slews (16 nets changed), and routed the whole slice again from its guides:
+eight passes, 10,922 markers after the first and none after the last, 2 h
+47 min on six threads beside other runs. The flow's own figures after it are
+-0.2 ps of setup at SS on two endpoints and +5.4 ps of hold at FF (row
+``slice-eco-5``); finishing read -1.0 ps.
+
+``signoff run`` (run ``signoff-idt_slice-5``, started at commit dc1455e on
+those databases) ends in ``SIGNOFF PASS idt_slice: 28 passed``::
+
+  setup/func/SS        0.008853 ns   in_valid to l0_key_reg[3]/D
+  output_setup/func/SS 0.026491 ns   out_hdr_reg[7]/QN to out_hdr[7]
+  hold/func/FF         0.002719 ns   in_hdr[14] to l0_key_reg[14]/D
+  port_skew/func/SS    0.016223 ns   (at most 0.05)
+  drop/VDD             0.29829 %     (at most 0.5), 2.09 mV at output222
+  drop/VSS             0.30571 %     (at most 0.5), 2.14 mV at u_ram_w1_b1_s0.u_macro
+  total power          52.86 mW      workload, func, TT (46.66 mW in the macros)
+
+The drop rose from 0.24% to 0.31% with the pin pieces, within the slice's
+0.5% share of the split (design review case 17). The hand-off views of the
+slice (``make views-idt_slice``) were built from this database, and
+``make test-views-idt_slice`` saw both of its checks refuse their damaged
+copies.
+
+An ECO route that keeps the untouched wires was tried on a copy of the same
+routed slice for its 16 changed nets: its first pass had not ended after
+40 minutes on four threads (the whole reroute's took 36 minutes on six), so
+it was stopped and the stage still routes the whole slice again.
