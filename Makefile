@@ -48,7 +48,7 @@ ci:
 
 # Survivors 20 and 106 of the top's mutants proved equal to the original top, the lemma that
 # the slices walk in step, and an observable mutant that the same proof must refute. Each case
-# runs one prover process for up to an hour, outside CI.
+# runs one prover process for up to three hours, outside CI.
 MUTANT_EQUIV_CASES := walk_in_step 20 106 observable_low
 .PHONY: mutant-equiv $(addprefix mutant-equiv-,$(MUTANT_EQUIV_CASES))
 mutant-equiv: $(addprefix mutant-equiv-,$(MUTANT_EQUIV_CASES))

@@ -107,8 +107,8 @@ Number  Register            Change in the ``upd_ready`` line of ``idt_slice.v``
 106     u_slice5.upd_ready  ``~transfer`` stuck at 1
 ======  ==================  =====================================================
 
-Both have been proved equal to the original top at its ports, 20 by the
-committed script and 106 only by an earlier version of it (below).
+Both have been proved equal to the original top at its ports by the
+committed script (below).
 ``make mutant-equiv`` runs ``checks/mutant_equiv/mutant_equiv.tcl`` for each
 case. The script applies the mutation to the ``upd_ready`` line of the RTL
 and builds a harness around the unchanged top. In the harness the mutated
@@ -151,17 +151,16 @@ Case            What is proved                                          Result  
 ==============  ======================================================  ========  ========
 walk_in_step    the eight slices' reset pipelines and walks are equal   proved    24 s
 20              mutant 20 equal to the original top at its ports        proved    823 s
-106             mutant 106 equal to the original top at its ports       open      3,600 s
+106             mutant 106 equal to the original top at its ports       proved    3,631 s
 observable_low  the same proof for ``respond`` stuck at 0               refuted   217 s
 ==============  ======================================================  ========  ========
 
-The proof of 106 was stopped by the script's limit of 3,600 s without a
-verdict, so ``make mutant-equiv`` fails on it for now. An earlier version of
-the harness proved 106 in 1,828 s. Its second assertion compared
-``ready_seen`` with the shadow directly and each slice's walk counter was free,
-which is a stricter condition on the same readers, so that proof holds too, but
-that version cannot prove 20 and is not committed. Giving 106 a longer limit,
-or that stricter form as its own case, is open.
+The first run of 106 was stopped by the script's limit of 3,600 s without a
+verdict. Run again on commit 2fb54b8 with a limit of five hours
+(``MUTANT_EQUIV_SECONDS=18000``, one prover process on a machine running two
+OpenROAD stages beside it), it was proved in 3,631 s, so the script now gives
+each case three hours. ``make mutant-equiv`` was not run whole since; the
+other three rows are from 206d316, whose script differs only in that limit.
 
 The times are on six cores shared with other runs. The signoff mutant check
 does not read this proof, so its report still lists 20 and 106 as survivors,

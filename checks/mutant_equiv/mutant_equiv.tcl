@@ -118,8 +118,9 @@ set includes [lmap dir [dict get $manifest inc] {string cat -I $root/$dir}]
 
 # Both clocks run free through clk2fflogic. Every register starts at zero, as in the mutant
 # check's own proofs.
-# Each case has an hour unless MUTANT_EQUIV_SECONDS gives it more.
-set proof_timeout 3600
+# Each case has three hours unless MUTANT_EQUIV_SECONDS says otherwise: survivor 106 took
+# 3,631 s to prove, past the hour that the proofs first had.
+set proof_timeout 10800
 if {[info exists ::env(MUTANT_EQUIV_SECONDS)]} {
     set proof_timeout $::env(MUTANT_EQUIV_SECONDS)
 }

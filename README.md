@@ -66,7 +66,7 @@ coverage check with the benches and mutants at both levels.
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.24% VDD, 0.21% VSS; top 10.8% VDD, 10.2% VSS (missed); flow's estimate on the new grid 0.95% VDD, 1.34% VSS (early slice views, placed top) | signoff-idt_slice-4, signoff-idt_top-2, 49ccc9d; runs/top_power.rst, 84ac47b |
 | Power on the workload | recorded | slice 52.9 mW at TT (46.7 mW in the macros); top 438.6 mW (422.9 mW in the slices) | signoff-idt_slice-4, signoff-idt_top-2, 49ccc9d |
 | Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.7% and 99.7% (`idt_engine.v` 525 to 526) | `make bench`, 9c9262e |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`; 20 proved equal to the original at the top's ports, 106 undecided after an hour) | `make bench`, 9c9262e; `make mutant-equiv`, 206d316 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | `make bench`, 9c9262e; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
 | DRC, LVS | clean | both pass at both levels (the top's DRC on 542 of its 2,706 windows) | signoff-idt_slice-4, signoff-idt_top-2, 49ccc9d |
 
 Placed sizes: 17,217 cells a slice (stash 30) and 19,725 at the top, of
