@@ -11,9 +11,12 @@ L. The top's pins connect straight to the slices, with no register between.
 This note gives what the switch needs to place, feed, time and test the
 block, from the built design. Each figure names the run it comes from (see
 ``runs/runs.rst``). The last whole run is ``signoff-idt_slice-4`` and
-``signoff-idt_top-2``, both on commit 49ccc9d. The slice is signed off
-there. The top is not: it fails setup, hold, slew, unbuffered ports and
-static drop, and its open items are listed at the end.
+``signoff-idt_top-2``, both on commit 49ccc9d. The slice has since been
+rebuilt with its supply pins cut to pieces and is signed off again
+(``signoff-idt_slice-5``). The top is not signed off: its last sign-off run
+(``signoff-idt_top-2``) failed setup, hold, slew, unbuffered ports and static
+drop; it has been rebuilt on the new slice through global routing, not yet
+signed off, and its open items are listed at the end.
 
 Outline and notch
 -----------------
@@ -149,22 +152,21 @@ records hold:
 ==============================================  ========================  ============================
 Figure                                          Value                     Run
 ==============================================  ========================  ============================
-top registers, clock arrival at SS              379 to 831 ps             ``top-cts-4``
-top registers, latest arrival at SS             889 ps                    ``top-grt-4``
-slices' clock pins at SS                        427 ps                    ``signoff-idt_top-2``
-top registers the budgets count from, latest    835 ps                    ``signoff-idt_top-2``
-slice registers behind the pin, SS              334 to 384 ps             ``slice-cts-3`` (placement)
-slice registers behind the pin, FF              169 to 194 ps             ``slice-cts-3`` (placement)
-slice port skew at SS                           16.7 ps (limit 50)        ``signoff-idt_slice-4``
+tree sinks at SS, earliest (``u_slice0``)       350 ps                    ``top-cts-5`` (placement)
+top registers at SS, latest                     803 ps                    ``top-cts-5`` (placement)
+reference register of the budgets at SS         769 ps                    ``top-cts-5`` (placement)
+slice 1's clock pin at SS                       334 ps                    ``top-cts-5`` (placement)
+slice port skew at SS                           16.2 ps (limit 50)        ``signoff-idt_slice-5``
 skew across the slices' ports, flat, SS         -125.8 to +14.4 ps        own check ``flat-timing``, 49ccc9d
 ==============================================  ========================  ============================
 
 The slice's hand-off model gives the insertion delay behind its clock pin
-as 237 to 336 ps at SS, 179 to 255 ps at TT and 145 to 209 ps at FF
-(``min_clock_tree_path`` to ``max_clock_tree_path``). That was measured on
-the slice's global route of commit 2e18d29 with estimated parasitics, the
-newest slice database in this build; the final slice's figures are not yet
-measured.
+as 255 to 332 ps at SS, 191 to 243 ps at TT and 154 to 193 ps at FF
+(``min_clock_tree_path`` to ``max_clock_tree_path``), from the final slice of
+``signoff-idt_slice-5`` with its extracted parasitics. The top's figures
+above are from its clock tree stage with placement estimates, on the final
+slice views; the routed top's are not yet measured. The flat figure is from
+the build of 49ccc9d.
 
 The top's sign-off clock check, which holds the registers on port paths
 near their mean arrival, is not among that run's failures, but its latency,

@@ -218,7 +218,8 @@ its pins and the slices, so each budget is the top's plus its wire.
 Slice ports    Budget      Derivation
 =============  ==========  ========================================================
 ``in_*``       700 ps in   400 ps outside the top, up to 300 ps of wire and repeaters
-``out_*``      850 ps out  500 ps outside, up to 350 ps of M7 wire and repeaters
+``out_*``      750 ps out  500 ps outside, up to 250 ps of M7 wire and repeaters;
+                           ``in_ready`` the same
 ``upd_*``      500 ps      registered at both ends, up to 400 um from the engine
 ``rst_n``      500 ps in   from the top's reset pipeline
 ``scan_*``     400/500 ps  in ``func``; 4.5 ns in ``shift``
@@ -234,9 +235,58 @@ The egress of the slice in column 0 row 5 is the longest top path, about
 540 um of M7 to the south edge, in six segments of 107 um between the
 repeaters that stand in the horizontal channels. Estimated from placement
 with the kit's average wire (32 ohm/um, 0.17 fF/um), a segment takes about
-65 ps with SLVT repeaters, so the six take about 390 ps, and the slice is left
-120 ps of the 470 ps before the output budget. On M7 (12.5 ohm/um) a segment
-takes about 45 ps once routed.
+65 ps with SLVT repeaters, so the six take about 390 ps. On M7 (12.5 ohm/um)
+a segment takes about 45 ps once routed. This plan first gave the slice's
+outputs 850 ps, leaving the slice 120 ps; the slice's constraints have had
+750 ps from their first version, which leaves the slice 220 ps and the top
+250 ps of wire, less than column 0 row 5 needs. The table above gives the
+constraints as built.
+
+Each slot's egress has the same budget, 250 ps of top wire and repeaters,
+and a repeater in every channel that it crosses: the one below the slice's
+pins, and the last at the south edge as the port's buffer. One repeater a
+channel is what the placement estimate, which times every signal wire with
+the platform's average layer (32.3 ohm/um), and the routed M7 agree on; with
+one every other channel, repair split each 214 um segment again and the egress
+of column 0 row 5 missed by 348 ps (``runs/top_place.rst``). The top's part
+of each slot's worst egress path, measured on the top of 158a9c5 after the
+clock tree with placement estimates (``runs/top_route.rst``):
+
+======  ======  ===========  =========  ============  =========
+Slot    Slice   Wire to the  Repeaters  Top part      Slack
+                south edge              (of 250 ps)
+======  ======  ===========  =========  ============  =========
+c0 r0   0       12 um        1          36 ps         +298 ps
+c1 r0   1       12 um        1          33 ps         +325 ps
+c0 r1   2       119 um       2          105 ps        +200 ps
+c1 r1   3       119 um       2          103 ps        +237 ps
+c1 r2   4       226 um       3          180 ps        +174 ps
+c0 r3   5       333 um       4          256 ps        +95 ps
+c0 r4   6       440 um       5          308 ps        +58 ps
+c0 r5   7       547 um       6          362 ps        -14.5 ps
+======  ======  ===========  =========  ============  =========
+
+Rows 3, 4 and 5 of column 0 are over the 250 ps, by 6, 58 and 112 ps, and
+yet only row 5 misses, by 14.5 ps: the slices' registers are clocked about
+120 ps ahead of the top's reference register (a slice's clock pin at 334 to
+360 ps and its insertion delay 255 to 332 ps, against the reference at 769
+ps at SS), which every slice output gains and every slice input loses. The
+budgets of the slice and the top add up only if the slices are clocked at
+the reference; then those three rows miss by about as much as they are over,
+unless their wire gets faster or the slice's outputs earlier. That is open.
+Repair upsizes the repeaters to ``BUFx12f`` SLVT, and the rest is left to
+repair on global routes, where M7's own resistance is used, and to the ECO
+stage on extracted wires.
+
+Scan ports. The slice's scan budgets are the top's (400 ps in, 500 ps out,
+minimum 0), without the top's wire, unlike its ingress and egress. Slice 1's
+``scan_in[1]`` therefore has two hold buffers (234 ps at SS) inside the slice,
+since its first flop is clocked 40 ps after the slice's mean, and the top,
+whose wire from the west edge to that pin takes about 240 ps, misses by 82.5
+ps after the clock tree (``runs/top_route.rst``). The slice's scan inputs
+should have a minimum input delay of the top's shortest wire to them and a
+maximum of 400 ps plus the wire, as the ingress has; that changes the slice's
+constraints and needs the slice built again, and is open.
 
 Each level's budgets count from its own registers, which is how sign-off
 measures them. Sign-off times the top with the slices as blocks by their

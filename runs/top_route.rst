@@ -233,3 +233,58 @@ compared bits are wrong, and while the walking one should be leaving the
 chain its output alternates, which is what a chain at least 32 flops
 shorter than the traced one would give. The other 17 chains pass. The cause
 is not found yet; the same check passed on the final top of 03ef57d.
+
+Top on the slice with supply pin pieces (2026-12-24)
+----------------------------------------------------
+
+The top was rebuilt from synthesis on the final views of the slice of
+``signoff-idt_slice-5`` with the scripts of commit 158a9c5: the power grid
+and bumps of ``top_power.rst``, the channel rows along the slices' edges cut,
+1,180 port buffers, repair that keeps the planned repeaters, and the chains
+ordered by clock gate group.
+
+========================  ==========  ==========  ==========================
+Stage (158a9c5)           WNS (ps)    TNS (ps)    Other
+========================  ==========  ==========  ==========================
+placement                 -61.5       -1,786      20,371 cells, 56.3%
+drop before routing       --          --          0.74% VDD, 0.96% VSS
+clock tree                -82.5       -219        22,557 cells; 1,132 hold buffers
+========================  ==========  ==========  ==========================
+
+After the clock tree the misses are the scan ports of slice 1
+(``scan_in[3]`` -82.5 ps, ``scan_in[2]`` -30.8 ps), the egress of slice 7
+(-19.1 ps) and ``scan_in[15]`` into slice 7 (-12.5 ps). The scan path into
+slice 1 now has its planned repeaters up to the pin and none was removed::
+
+    clock network delay (propagated)        768.6
+    input external delay                    400.0  1168.6
+    scan_in[3] (in)                          10.4  1179.0
+    scan_repeater_21/Y (BUFx12f SL)          23.3  1202.3
+    scan_repeater_20/Y (BUFx12f SL)          62.0  1264.3
+    scan_repeater_19/Y (BUFx12f SL)          62.4  1326.7
+    scan_repeater_18/Y (BUFx12f SL)          65.2  1391.9
+    scan_repeater_17/Y (BUFx6f SL)           28.6  1420.5
+    u_slice1/scan_in[1] (idt_slice)           0.4  1420.9
+    u_slice1/clk_core                              1303.5 (after uncertainty)
+    library setup time                       34.8  1338.4   slack -82.5
+
+The slice's model asks for the data 34.8 ps after its clock pin. Inside the
+slice, ``scan_in[1]`` reaches its first flop through two hold buffers
+(``HB4xp67``, 234 ps at SS): the slice's constraints give its scan inputs a
+minimum input delay of 0 against the mean arrival of its registers, and that
+flop is clocked 40 ps after the mean, so the slice's hold repair padded the
+path. At the top the same input arrives through about 360 um of wire and
+five repeaters, which the slice's budget does not count: the slice keeps the
+top's own scan budget (400 ps in, 500 ps out, with a minimum of 0), where its
+ingress and egress budgets add the top's wire (plan, Port budgets). Useful
+skew at slice 1's clock pin was tried on the placed top: its launching side
+has no room (the engine's capture gate, +4 ps), so it would only move the
+miss. The fix is the slice's scan port budget (its minimum input delay at
+least the top's shortest wire, its maximum the top's budget plus the wire),
+which needs the slice built again; it is listed in ``signoff/pending``.
+
+Egress of each slice at the placement estimate, after the clock tree: the
+part of the worst path between the slice's pin and the top's port grows by
+about 75 ps a row, and the slice in column 0 row 5 takes 362 ps against the
+plan's 350 ps, with -14.5 ps of slack (the plan's Port budgets section gives
+the table).
