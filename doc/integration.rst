@@ -394,28 +394,30 @@ in ``runs/top_route.rst``.
 ========================  =======================================================
 Item                      State
 ========================  =======================================================
-top slack                 setup -40.2 ps at SS on the scan ports of slice 1; hold
-                          -12.1 ps at SS on scan inputs of the engine and -3.5 ps
-                          at FF on one
-top electrical            slew over 0.32 ns on 32 pins at SS, and 472 ports that
-                          met a slice pin with no buffer; every switching port
-                          now has a buffer at its pin (commit 84ac47b), not yet
-                          routed
-top static drop           10.8% on VDD and 10.2% on VSS against 2.5%; the grid
-                          is redesigned (84ac47b), with a flow estimate of 0.95%
-                          and 1.34% on a placed top with early slice views
+top slack                 setup -40.2 ps at SS on the scan ports of slice 1 and
+                          hold -12.1 ps at SS and -3.5 ps at FF in
+                          ``signoff-idt_top-2``; on the final slice views the
+                          scan port into slice 1 misses by 82.5 ps after the
+                          tree (``top-cts-5``), since the slice pads that input
+                          with hold buffers; its fix needs the slice rebuilt
+top electrical            slew over 0.32 ns on 32 pins at SS and 472 ports
+                          without a buffer in ``signoff-idt_top-2``; every
+                          switching port now has a buffer at its pin and the top
+                          has an ECO stage on extracted wires, not yet run on a
+                          routed top
+top static drop           10.8% on VDD and 10.2% on VSS in ``signoff-idt_top-2``;
+                          the flow's estimate on the rebuilt placed top is 0.74%
+                          and 0.96% (``top-place-13``)
 own scan shift, top       chain 16 failed through a race of the simulation,
                           fixed in the check (513e64c), not yet run on a final
                           top
-own flat timing           setup -60.9 ps at SS on 11 endpoints, hold -3.3 ps at FF
-                          on one
-own IR split              11.0% on VDD and 10.4% on VSS across both levels
-                          against 3%
+own flat timing           setup -60.9 ps at SS on 11 endpoints, hold -3.3 ps at
+                          FF on one, on the build of 49ccc9d
+own IR split              11.0% on VDD and 10.4% on VSS across both levels on
+                          49ccc9d; the slice's share is now 0.31%
 ========================  =======================================================
 
-On the top of 49ccc9d the unbuffered egress ports let the switch see a
-slice's output register through top wire alone; from 84ac47b every such port
-has a buffer at its pin. No hand-off view has been built from a final
-database yet. The flow that writes them was run on the slice's global
-route of 2e18d29 and on the top's floorplan, so the figures that depend
-on it are estimates until both levels finish.
+From 84ac47b every port that switches has a buffer at its pin. The slice's
+hand-off views are built from its final database (``signoff-idt_slice-5``);
+the top's are not, so the figures of the top that depend on them are
+estimates until the top finishes.

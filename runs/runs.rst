@@ -68,6 +68,8 @@ top-cts-prov-2            7d2eece  idt_top    clock tree   -348.3    -60,865    
 top-place-prov-3          7d2eece  idt_top    placement    -85.2     -4,863       --     --        --    20,709 cells, trial: rows cut 2 um; drop 2.43%
 top-cts-prov-3            7d2eece  idt_top    clock tree   -57.6     -1,316       --     --        --    22,916 cells, as top-place-prov-3
 top-place-prov-4          158a9c5  idt_top    placement    -85.2     -4,863       --     --        --    20,709 cells; drop 1.00% VDD, 1.11% VSS
+top-place-13              158a9c5  idt_top    placement    -61.5     -1,786       --     --        --    20,371 cells, final slice views; drop 0.74% VDD, 0.96% VSS
+top-cts-5                 158a9c5  idt_top    clock tree   -82.5     -219         --     --        --    22,557 cells, 1,132 hold buffers
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

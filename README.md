@@ -11,32 +11,33 @@ reset and scan roots. It is built in ASAP7 for 1.0 GHz at the slow corner.
 ![routed top](runs/idt_top_route.png)
 
 The routed top of `signoff-idt_top-2` (commit 49ccc9d, before the power grid
-was redesigned). The routed slice is in `runs/idt_slice_route.png`.
+was redesigned); the rebuilt top has not been routed yet. The routed slice is in `runs/idt_slice_route.png`.
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `design_review.rst`, the fill study and the protocol models).
 
 ## Status
 
-The slice is signed off on the build of commit 49ccc9d (`signoff-idt_slice-4`:
-+8.8 ps of setup at SS, +1.9 ps of hold at FF, 0.24% static drop;
-`runs/slice_route.rst`). The top is not signed off. Its last whole run
-(`signoff-idt_top-2`, 49ccc9d) fails on setup (-40.2 ps), hold (-12.1 ps at
-SS), slew (32 pins), unbuffered ports and static drop (10.8% against 2.5%)
-(`runs/top_route.rst`).
+The slice is signed off with its supply pins cut to pieces under the top's
+strap pairs (`signoff-idt_slice-5`, commit dc1455e on the slice of 2e18d29:
++8.9 ps of setup at SS, +2.7 ps of hold at FF, 0.30% and 0.31% static drop
+against its 0.5% share; `runs/slice_route.rst`). Its hand-off views build
+from make.
 
-Since then the supply pins of the slice are short pieces of its M6 straps
-under a regular pitch of the top's M7 straps (commit 2e18d29), and the top's
-grid is sized from the current (84ac47b, the plan's Power section,
-`runs/top_power.rst`): the drop came from each slice's current entering at
-the middle of its whole-strap pins, and the flow's analysis of a placed top
-with early slice views gives 0.95% on VDD and 1.34% on VSS where the first grid gave 10.3%.
-Every top port that switches has a buffer at its pin, repair keeps the
-planned repeaters, the top's chains follow clock gate groups, and the top's
-scan shift failure was a race of the simulation, now fixed in the check
-(`runs/top_scan.rst`). The slice has been rebuilt with the new pins; the top
-has not yet been rebuilt and signed off with these changes, so its rows in
-`signoff/pending` stand with their last figures.
+The top is not signed off. Its last whole run (`signoff-idt_top-2`, 49ccc9d)
+fails on setup (-40.2 ps), hold (-12.1 ps at SS), slew (32 pins), unbuffered
+ports and static drop (10.8% against 2.5%) (`runs/top_route.rst`). Since
+then the top's grid is sized from the current, the channel rows along the
+slices' edges are cut (158a9c5), every switching port has a buffer, repair
+keeps the planned repeaters, the chains follow clock gate groups, and the top
+has an ECO stage on extracted wires (6c85e56). Rebuilt on the final slice
+views, the placed top drops 0.74% on VDD and 0.96% on VSS in the flow's
+analysis, and after the clock tree it misses setup by 82.5 ps on the scan
+port into slice 1: the slice pads that input with 234 ps of hold buffers,
+because its scan budgets leave out the top's wire, so the fix needs the slice
+built again (plan, Port budgets). The rebuilt top has reached global routing;
+it has not been routed, finished or signed off, so its rows in
+`signoff/pending` stand.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit ae3040c. A later change
 to it cites a report, a review finding or a failing test. CI runs the
@@ -53,21 +54,21 @@ coverage check with the benches and mutants at both levels.
 | Top setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | -44.3 ps, TNS -702 ps (estimate on the placed slice's views) | top-place-10, a0d0ce1 |
 | SLVT share | <= 32% | 8.7% slice, 6.8% top, 8.5% of all 194,109 cells | own check `make targets` on the build of 49ccc9d |
 | Scan shift through every chain | passes | top: 17 of 18 chains pass on the final top of 49ccc9d (chain 16 fails 53 of 97 bits, a simulation race); all 18 pass with the fixed check on a tree-stage top with early slice views | own check `make scan-shift-idt_top`, 49ccc9d and 513e64c |
-| Slice utilization | 52% | 51.7% at global route of the 190.08 x 95 um slice | slice-grt of 2e18d29 (the finished figure is held to 52 +- 0.5% by `make targets`) |
+| Slice utilization | 52% | 51.71% finished (fill left out) | own check `checks/targets/targets.tcl` on the final slice of 2e18d29 |
 | Die area | slice <= 18,100 um2, top bounding box <= 265,200 um2 | slice 18,058 um2 (190.08 x 95 um); top 264,635 um2 (404.514 x 654.21 um) | floorplans of 2e18d29 and 84ac47b |
 | Channels between slices | <= 12 um | 12 um (floorplan setting) | top-place-10, a0d0ce1 |
-| Slice setup at SS, routed and extracted | >= 0 | +8.8 ps, TNS 0 | signoff-idt_slice-4, 49ccc9d |
-| Slice hold at FF, routed | >= 0 | +1.9 ps | signoff-idt_slice-4, 49ccc9d |
-| Slice clock skew | port skew <= 50 ps | 17 ps at SS: passes | signoff-idt_slice-4, 49ccc9d |
-| Top setup after the clock tree | >= 0 at sign-off | -63.4 ps, TNS -104 ps | top-cts-4, 49ccc9d |
+| Slice setup at SS, routed and extracted | >= 0 | +8.9 ps, TNS 0 | signoff-idt_slice-5, dc1455e |
+| Slice hold at FF, routed | >= 0 | +2.7 ps | signoff-idt_slice-5, dc1455e |
+| Slice clock skew | port skew <= 50 ps | 16.2 ps at SS: passes | signoff-idt_slice-5, dc1455e |
+| Top setup after the clock tree | >= 0 at sign-off | -82.5 ps, TNS -219 ps (scan port into slice 1) | top-cts-5, 158a9c5 |
 | Top setup after global route and repair | >= 0 at sign-off | -53.5 ps, TNS -54 ps, overflow 0 | top-grt-4, 49ccc9d |
 | Top setup and hold, routed and extracted | >= 0 | setup -40.2 ps at SS (4 endpoints), hold -12.1 ps at SS (12), -3.5 ps at FF (1) | signoff-idt_top-2, 49ccc9d |
 | Flat timing across both levels | >= 0 | setup -60.9 ps at SS (11 endpoints), hold -3.3 ps at FF (1) | own check `make flat-timing` on the build of 49ccc9d |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.24% VDD, 0.21% VSS; top 10.8% VDD, 10.2% VSS (missed); flow's estimate on the new grid 0.95% VDD, 1.34% VSS (early slice views, placed top) | signoff-idt_slice-4, signoff-idt_top-2, 49ccc9d; runs/top_power.rst, 84ac47b |
-| Power on the workload | recorded | slice 52.9 mW at TT (46.7 mW in the macros); top 438.6 mW (422.9 mW in the slices) | signoff-idt_slice-4, signoff-idt_top-2, 49ccc9d |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.30% VDD, 0.31% VSS; top 10.8% VDD, 10.2% VSS (missed, old grid); flow's estimate on the rebuilt placed top 0.74% VDD, 0.96% VSS | signoff-idt_slice-5, dc1455e; signoff-idt_top-2, 49ccc9d; top-place-13, 158a9c5 |
+| Power on the workload | recorded | slice 52.9 mW at TT (46.7 mW in the macros); top 438.6 mW (422.9 mW in the slices) | signoff-idt_slice-5, dc1455e; signoff-idt_top-2, 49ccc9d |
 | Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.7% and 99.7% (`idt_engine.v` 525 to 526) | `make bench`, 9c9262e |
 | Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | `make bench`, 9c9262e; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
-| DRC, LVS | clean | both pass at both levels (the top's DRC on 542 of its 2,706 windows) | signoff-idt_slice-4, signoff-idt_top-2, 49ccc9d |
+| DRC, LVS | clean | slice passes (signoff-idt_slice-5); top passed on 49ccc9d (its DRC on 542 of its 2,706 windows), not yet on the rebuilt top | signoff-idt_slice-5, dc1455e; signoff-idt_top-2, 49ccc9d |
 
 Placed sizes: 17,217 cells a slice (stash 30) and 19,725 at the top, of
 which 3,734 are repeaters planned in the channels, against the 24,000 and
