@@ -250,33 +250,37 @@ the platform's average layer (32.3 ohm/um), and the routed M7 agree on; with
 one every other channel, repair split each 214 um segment again and the egress
 of column 0 row 5 missed by 348 ps (``runs/top_place.rst``). The top's part
 of each slot's worst egress path, measured on the top of 158a9c5 after the
-clock tree with placement estimates (``runs/top_route.rst``):
+clock tree with placement estimates and after global route with its
+estimates (``runs/top_route.rst``); the budget is 250 ps:
 
-======  ======  ===========  =========  ============  =========
-Slot    Slice   Wire to the  Repeaters  Top part      Slack
-                south edge              (of 250 ps)
-======  ======  ===========  =========  ============  =========
-c0 r0   0       12 um        1          36 ps         +298 ps
-c1 r0   1       12 um        1          33 ps         +325 ps
-c0 r1   2       119 um       2          105 ps        +200 ps
-c1 r1   3       119 um       2          103 ps        +237 ps
-c1 r2   4       226 um       3          180 ps        +174 ps
-c0 r3   5       333 um       4          256 ps        +95 ps
-c0 r4   6       440 um       5          308 ps        +58 ps
-c0 r5   7       547 um       6          362 ps        -14.5 ps
-======  ======  ===========  =========  ============  =========
+======  ======  ===========  =========  ===========  ========  ===========  ========
+Slot    Slice   Wire to the  Repeaters  Top part     Slack     Top part     Slack
+                south edge              after tree             global rte
+======  ======  ===========  =========  ===========  ========  ===========  ========
+c0 r0   0       12 um        1          36 ps        +298 ps   35 ps        +295 ps
+c1 r0   1       12 um        1          33 ps        +325 ps   33 ps        +316 ps
+c0 r1   2       119 um       2          105 ps       +200 ps   97 ps        +217 ps
+c1 r1   3       119 um       2          103 ps       +237 ps   86 ps        +248 ps
+c1 r2   4       226 um       3          180 ps       +174 ps   149 ps       +205 ps
+c0 r3   5       333 um       4          256 ps       +95 ps    229 ps       +125 ps
+c0 r4   6       440 um       5          308 ps       +58 ps    324 ps       +39 ps
+c0 r5   7       547 um       6          362 ps       -14.5 ps  311 ps       +34.7 ps
+======  ======  ===========  =========  ===========  ========  ===========  ========
 
-Rows 3, 4 and 5 of column 0 are over the 250 ps, by 6, 58 and 112 ps, and
-yet only row 5 misses, by 14.5 ps: the slices' registers are clocked about
-120 ps ahead of the top's reference register (a slice's clock pin at 334 to
-360 ps and its insertion delay 255 to 332 ps, against the reference at 769
-ps at SS), which every slice output gains and every slice input loses. The
-budgets of the slice and the top add up only if the slices are clocked at
-the reference; then those three rows miss by about as much as they are over,
-unless their wire gets faster or the slice's outputs earlier. That is open.
-Repair upsizes the repeaters to ``BUFx12f`` SLVT, and the rest is left to
-repair on global routes, where M7's own resistance is used, and to the ECO
-stage on extracted wires.
+At global route (``top-grt-5``), with the repairs of that stage and M7's own
+resistance, every slot's egress meets.
+
+After the tree, rows 3, 4 and 5 of column 0 are over the 250 ps, by 6, 58
+and 112 ps, and yet only row 5 misses, by 14.5 ps: the slices' registers are
+clocked about 120 ps ahead of the top's reference register (a slice's clock
+pin at 334 to 360 ps and its insertion delay 255 to 332 ps, against the
+reference at 769 ps at SS), which every slice output gains and every slice
+input loses. The budgets of the slice and the top add up only if the slices
+are clocked at the reference; then those three rows miss by about as much as
+they are over, unless their wire gets faster or the slice's outputs earlier.
+That is open. Repair upsizes the repeaters to ``BUFx12f`` SLVT, and the rest
+is left to repair on global routes, where M7's own resistance is used, and
+to the ECO stage on extracted wires.
 
 Scan ports. The slice's scan budgets are the top's (400 ps in, 500 ps out,
 minimum 0), without the top's wire, unlike its ingress and egress. Slice 1's

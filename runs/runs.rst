@@ -70,6 +70,8 @@ top-cts-prov-3            7d2eece  idt_top    clock tree   -57.6     -1,316     
 top-place-prov-4          158a9c5  idt_top    placement    -85.2     -4,863       --     --        --    20,709 cells; drop 1.00% VDD, 1.11% VSS
 top-place-13              158a9c5  idt_top    placement    -61.5     -1,786       --     --        --    20,371 cells, final slice views; drop 0.74% VDD, 0.96% VSS
 top-cts-5                 158a9c5  idt_top    clock tree   -82.5     -219         --     --        --    22,557 cells, 1,132 hold buffers
+top-grt-5                 158a9c5  idt_top    global rte   -81.8     -206         --     0         --    25,601 cells, 56.6% of the L
+slice-cts-scan            537b19b  idt_slice  clock tree   -16.8     -449         --     --        --    20,645 cells, trial: scan budgets with the top's wire
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

@@ -87,7 +87,7 @@ Run (commit 03ef57d)   WNS (ps)    TNS (ps)    Overflow
 =====================  ==========  ==========  ===========================
 placement              -70.1       -3,594      --
 clock tree, repaired   -56.5       -269        --
-global route, repaired -16.3       -32         0, in 64 s
+global rte, repaired   -16.3       -32         0, in 64 s
 =====================  ==========  ==========  ===========================
 
 After two rounds of repair on the global routes (25,734 cells, SLVT 7.9%),
@@ -288,3 +288,23 @@ part of the worst path between the slice's pin and the top's port grows by
 about 75 ps a row, and the slice in column 0 row 5 takes 362 ps against the
 plan's 350 ps, with -14.5 ps of slack (the plan's Port budgets section gives
 the table).
+
+Global route (``top-grt-5``) took 1 h 20 min, most of it in the repairs,
+where every inserted buffer makes the global router route its nets again:
+1,914 buffers for 1,049 slew violations and 1,013 hold buffers in the first
+round, 25 and 92 in the second. Overflow 0, 25,601 cells, -81.8 ps and
+-205.7 ps of TNS at SS. Every miss is an input into a slice: ``scan_in[3]``
+and ``scan_in[2]`` into slice 1 (-81.8, -38.9 ps), ``scan_in[15]`` into slice
+7 (-28.4 ps), ``ig1_valid`` and ``ig1_hdr`` into slice 1 (-20.8 ps and less)
+and ``scan_in[7]`` into slice 3 (-13.2 ps). Every egress meets (plan, Port
+budgets, with the table of each slot). Detailed routing started from it.
+
+A trial of the slice's scan budgets (``slice-cts-scan``: ``scan_in`` at
+700 ps in with a minimum of 20 ps, under the 27 ps that the top's shortest
+scan wire takes at FF after its tree; ``scan_out`` at 750 ps out, as the
+egress) in a scratch build of the slice through its clock tree: ``scan_in[1]``
+now passes one ``HB4xp67`` (42 ps) instead of two, with 17.7 ps of hold and
+103 ps of setup inside the slice, and ``scan_in[0]`` one, at 44.6 ps of hold.
+That is about 120 ps sooner at the slice pin than the slice of
+``signoff-idt_slice-5`` needs the data. The trial was not taken further and
+the constraints are unchanged: taking it means building the slice again.

@@ -35,8 +35,9 @@ views, the placed top drops 0.74% on VDD and 0.96% on VSS in the flow's
 analysis, and after the clock tree it misses setup by 82.5 ps on the scan
 port into slice 1: the slice pads that input with 234 ps of hold buffers,
 because its scan budgets leave out the top's wire, so the fix needs the slice
-built again (plan, Port budgets). The rebuilt top has reached global routing;
-it has not been routed, finished or signed off, so its rows in
+built again (plan, Port budgets). The rebuilt top has reached global routing
+(-81.8 ps, overflow 0) and is in detailed routing; it has not been routed,
+finished or signed off, so its rows in
 `signoff/pending` stand.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit ae3040c. A later change
@@ -61,7 +62,7 @@ coverage check with the benches and mutants at both levels.
 | Slice hold at FF, routed | >= 0 | +2.7 ps | signoff-idt_slice-5, dc1455e |
 | Slice clock skew | port skew <= 50 ps | 16.2 ps at SS: passes | signoff-idt_slice-5, dc1455e |
 | Top setup after the clock tree | >= 0 at sign-off | -82.5 ps, TNS -219 ps (scan port into slice 1) | top-cts-5, 158a9c5 |
-| Top setup after global route and repair | >= 0 at sign-off | -53.5 ps, TNS -54 ps, overflow 0 | top-grt-4, 49ccc9d |
+| Top setup after global route and repair | >= 0 at sign-off | -81.8 ps, TNS -206 ps, overflow 0 (inputs into slices 1, 3 and 7 only; every egress meets) | top-grt-5, 158a9c5 |
 | Top setup and hold, routed and extracted | >= 0 | setup -40.2 ps at SS (4 endpoints), hold -12.1 ps at SS (12), -3.5 ps at FF (1) | signoff-idt_top-2, 49ccc9d |
 | Flat timing across both levels | >= 0 | setup -60.9 ps at SS (11 endpoints), hold -3.3 ps at FF (1) | own check `make flat-timing` on the build of 49ccc9d |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.30% VDD, 0.31% VSS; top 10.8% VDD, 10.2% VSS (missed, old grid); flow's estimate on the rebuilt placed top 0.74% VDD, 0.96% VSS | signoff-idt_slice-5, dc1455e; signoff-idt_top-2, 49ccc9d; top-place-13, 158a9c5 |
@@ -86,7 +87,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (18 minutes on 15 cores for 206d316 and 29 minutes for 513e64c, whose scan check test has six cases, beside a slice route; through `.ci/run`): function checks and mutants at both levels, the slice flow through global placement, early constraint checks, the reset and scan checks and their bad-input tests |
+| `make ci` | the test command (23 minutes for 3f2c599 on 15 cores beside a top global route and a slice trial, with the scan check test's six cases run three at a time; 28 minutes for 6c85e56 beside three OpenROAD stages; through `.ci/run`): function checks and mutants at both levels, the slice flow through global placement, early constraint checks, the reset and scan checks and their bad-input tests |
 | `make setup` | the run-time ASAP7 platform under `build/platform`, without the withdrawn 256x128 macro |
 | `make place-idt_slice`, `make place-idt_top` | synthesis, floorplan and placement of one level |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
