@@ -51,8 +51,14 @@ set_output_delay {*}$core_clock -min 0 $update_out
 set_input_delay {*}$core_clock -max 500 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 
-# Scan
-set_input_delay {*}$core_clock -max 400 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_clock -max 500 [get_ports scan_out*]
+# Scan. The chains enter and leave through the top's west scan ports, so their budgets carry
+# the top's wire as the ingress and egress do: 400 ps outside plus up to 300 ps of wire in,
+# 500 ps plus up to 250 ps out. The shortest top wire to a slice's scan_in takes 27 ps at FF
+# (top-grt-5), so 20 ps of it is the minimum; with 0, hold repair padded slice 1's scan_in[1]
+# with 234 ps of buffers that the top's long wire to it could not spare.
+set_input_delay {*}$core_clock -max 400 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$core_clock -max 700 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 20 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 750 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
