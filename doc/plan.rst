@@ -282,15 +282,20 @@ That is open. Repair upsizes the repeaters to ``BUFx12f`` SLVT, and the rest
 is left to repair on global routes, where M7's own resistance is used, and
 to the ECO stage on extracted wires.
 
-Scan ports. The slice's scan budgets are the top's (400 ps in, 500 ps out,
+Scan ports. The slice's scan budgets were the top's (400 ps in, 500 ps out,
 minimum 0), without the top's wire, unlike its ingress and egress. Slice 1's
-``scan_in[1]`` therefore has two hold buffers (234 ps at SS) inside the slice,
-since its first flop is clocked 40 ps after the slice's mean, and the top,
-whose wire from the west edge to that pin takes about 240 ps, misses by 82.5
-ps after the clock tree (``runs/top_route.rst``). The slice's scan inputs
-should have a minimum input delay of the top's shortest wire to them and a
-maximum of 400 ps plus the wire, as the ingress has; that changes the slice's
-constraints and needs the slice built again, and is open.
+``scan_in[1]`` therefore had two hold buffers (234 ps at SS) inside the
+slice, since its first flop is clocked 40 ps after the slice's mean, and the
+top, whose wire from the west edge to that pin takes about 240 ps, missed by
+82.5 ps after the clock tree (``runs/top_route.rst``). The slice's scan
+inputs now have the ingress's budget, 400 ps plus 300 ps of top wire, with a
+minimum of 20 ps under the 27 ps that the top's shortest wire to a slice's
+``scan_in`` takes at FF (``top-grt-5``), and its scan outputs the egress's
+750 ps. A scratch slice built to its clock tree with these budgets needed
+one hold buffer on ``scan_in[1]`` instead of two (``slice-cts-scan``).
+
+The slices' output budget has no room to give back to the top's wire: the
+slice's egress meets its 750 ps by 26 ps at SS (``signoff-idt_slice-5``).
 
 Each level's budgets count from its own registers, which is how sign-off
 measures them. Sign-off times the top with the slices as blocks by their
