@@ -1,5 +1,6 @@
-# ECO stage: repair on extracted parasitics of the routed block, with only the changed nets
-# routed again
+# ECO stage of either level: repair on extracted parasitics of the routed database, then
+# route what changed. The slice is routed again whole from its guides; the top keeps its
+# untouched wires (eco_reroute in each level's setup.tcl).
 set design $::env(DESIGN)
 set out_dir build/$design
 source flow/lib/platform.tcl
@@ -8,6 +9,15 @@ source flow/lib/checks.tcl
 source flow/lib/route.tcl
 source flow/$design/setup.tcl
 default_settings
+
+# Settings that only one level changes. The slice repairs slew and capacitance at its
+# earlier stages' margins and keeps the buffers that repair put in before.
+foreach {name value} [list eco_reroute all eco_slew_margin $slew_margin \
+                          eco_cap_margin $cap_margin eco_buffer_removal 0] {
+    if {![info exists $name]} {
+        set $name $value
+    }
+}
 
 set_thread_count 6
 read_platform {SS FF} $block_lefs $block_libs
@@ -40,8 +50,9 @@ set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 global_route -start_incremental
 set before [net_connections]
 set masters [cell_masters]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set removal [expr {$eco_buffer_removal ? {} : {-skip_buffer_removal}}]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$removal
 repair_hold $eco_hold_margin $eco_setup_margin
 
 # Cells that the repairs left alone are locked while the new and resized ones are legalized,
@@ -51,17 +62,25 @@ detailed_placement -max_displacement $max_displacement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# Routing after the ECO. A detailed route that keeps the untouched wires does not converge on
-# this block (839 markers in its first pass for 17 changed nets, then DRT-1231 on a scan pin
-# that no repair touched), so every signal wire is taken off and the block is routed again
-# from its guides, which the incremental global route kept for the untouched nets.
+# Routing after the ECO. On the slice a route that keeps the untouched wires does not
+# converge (839 markers in its first pass for 17 changed nets, then DRT-1231 on a scan pin
+# that no repair touched), so every signal wire is taken off and the slice is routed again
+# from its guides, which the incremental global route kept for the untouched nets. The top's
+# cells stand in channels and slots with free tracks around them, so only its changed nets
+# lose their wires.
 set changed [changed_nets $before]
 utl::info FLW 301 "[llength $changed] nets changed by the ECO."
 global_route -end_incremental
 if {[llength $changed]} {
     set destroyed 0
-    foreach net [[ord::get_db_block] getNets] {
+    if {$eco_reroute eq "all"} {
+        set nets [[ord::get_db_block] getNets]
+    } else {
+        set nets $changed
+    }
+    foreach net $nets {
         if {[$net getSigType] in {POWER GROUND}} continue
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -70,8 +89,9 @@ if {[llength $changed]} {
     }
     utl::info FLW 302 "Took the wires of $destroyed nets off for routing again."
     detailed_route -output_drc $out_dir/6_eco_drc.rpt -verbose 1
+} else {
+    file copy -force $out_dir/5_route_drc.rpt $out_dir/6_eco_drc.rpt
 }
-check_placement -verbose
 global_connect
 require_supply_pins_on_nets
 write_db $out_dir/6_eco.odb
@@ -85,3 +105,4 @@ foreach corner {SS FF} {
 report_route_paths $out_dir/6_eco_paths.txt
 report_eco_figures $out_dir/6_eco_figures.txt
 report_router_violations $out_dir/6_eco_drc.rpt $out_dir/6_eco_drc_count.txt
+check_antennas -report_file $out_dir/6_eco_antennas.txt

@@ -145,22 +145,20 @@ build/%/5_route.odb: build/%/5_route.sha
 	$(call openroad,flow/detail_route.tcl,build/$*/5_route.log)
 
 # ECO on the routed level: repair on extracted parasitics, and both levels finish from its
-# result. The slice is routed again whole from its guides (flow/eco.tcl); the top keeps its
-# untouched wires and routes the changed nets only (flow/eco_top.tcl).
+# result (flow/eco.tcl). The slice is routed again whole from its guides; the top keeps its
+# untouched wires and routes the changed nets only.
 .PHONY: eco-idt_slice eco-idt_top
 .NOTINTERMEDIATE: build/%/6_eco.sha
 eco-idt_slice: build/idt_slice/6_eco.odb
 eco-idt_top: build/idt_top/6_eco.odb
-ECO_SCRIPT_idt_slice := flow/eco.tcl
-ECO_SCRIPT_idt_top := flow/eco_top.tcl
 build/idt_top/6_eco.sha: build/idt_slice/final.ready build/idt_top/idt_slice_routing.lef
 
 build/%/6_eco.sha: build/%/5_route.odb FLOW_FORCE
-	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready $(ECO_SCRIPT_$*) $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/eco.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
 
 build/%/6_eco.odb: build/%/6_eco.sha
-	ECO_STEP=extract $(call openroad,$(ECO_SCRIPT_$*),build/$*/6_eco_extract.log)
-	$(call openroad,$(ECO_SCRIPT_$*),build/$*/6_eco.log)
+	ECO_STEP=extract $(call openroad,flow/eco.tcl,build/$*/6_eco_extract.log)
+	$(call openroad,flow/eco.tcl,build/$*/6_eco.log)
 	@paste -d ' ' build/$*/6_eco_before.txt build/$*/6_eco_figures.txt
 
 build/idt_slice/6_final.sha: build/idt_slice/6_eco.odb

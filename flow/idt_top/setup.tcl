@@ -72,6 +72,9 @@ foreach vt {L R SL} {
 # hold to 10 ps, since flat timing read hold inside a block 4 to 6 ps worse than the block's
 # own run did.
 set eco_stage 1
+# Only the changed nets are routed again, and repair may remove buffers.
+set eco_reroute changed
+set eco_buffer_removal 1
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 5
