@@ -107,8 +107,12 @@ signoff-idt_slice: build/idt_slice/final.ready
 signoff-idt_top: build/idt_top/final.ready signoff/idt_top_power.toml signoff-idt_slice
 	$(call signoff_level,idt_top)
 
-# The top's bumps as the IR check's source points, from the floorplan's M9 straps
-signoff/idt_top_power.toml: build/idt_top/2_floorplan.odb signoff/idt_top_bumps.tcl
+# The top's bumps as the IR check's source points, from the floorplan's M9 straps, written
+# again when the floorplan's or the script's content changes
+.NOTINTERMEDIATE: build/idt_top/bumps.sha
+build/idt_top/bumps.sha: build/idt_top/2_floorplan.odb FLOW_FORCE
+	@tclsh flow/lib/stamp.tcl $@ build/idt_top/2_floorplan.odb signoff/idt_top_bumps.tcl
+signoff/idt_top_power.toml: build/idt_top/bumps.sha
 	openroad -exit -no_init signoff/idt_top_bumps.tcl > build/idt_top/bumps.log 2>&1 || { tail -4 build/idt_top/bumps.log; exit 1; }
 
 # The own checks on the layouts run beside the top's sign-off; the IR split reads both

@@ -222,7 +222,10 @@ Slice ports    Budget      Derivation
                            ``in_ready`` the same
 ``upd_*``      500 ps      registered at both ends, up to 400 um from the engine
 ``rst_n``      500 ps in   from the top's reset pipeline
-``scan_*``     400/500 ps  in ``func``; 4.5 ns in ``shift``
+``scan_in*``   700 ps in   as ``in_*``, with a minimum of 20 ps (the top's shortest
+                           wire to it takes 27 ps at FF); 4.5 ns in ``shift``
+``scan_out*``  750 ps out  as ``out_*``; 4.5 ns in ``shift``
+``scan_en``    400 ps in   the top's; 4.5 ns in ``shift``
 =============  ==========  ========================================================
 
 The ingress of the slices in column 1 rows 0 and 1 runs about 390 um from

@@ -131,8 +131,12 @@ build/%/5_grt.odb: build/%/5_grt.sha
 	@cat build/$*/5_grt_figures.txt
 
 # The top's static drop from the placed design and the bumps, which must be within its share
-# before detailed routing starts
-build/idt_top/3_place_ir.txt: build/idt_top/3_place.odb signoff/idt_top_power.toml flow/idt_top/ir_estimate.tcl
+# before detailed routing starts. Like the stages, it reruns on new content, not on new dates
+# (a fresh checkout dates every committed file anew).
+.NOTINTERMEDIATE: build/idt_top/3_place_ir.sha
+build/idt_top/3_place_ir.sha: build/idt_top/3_place.odb signoff/idt_top_power.toml FLOW_FORCE
+	@$(STAMP) $@ build/idt_top/3_place.odb signoff/idt_top_power.toml flow/idt_top/ir_estimate.tcl
+build/idt_top/3_place_ir.txt: build/idt_top/3_place_ir.sha
 	DESIGN=idt_top openroad -exit -no_init flow/idt_top/ir_estimate.tcl > build/idt_top/3_place_ir.log 2>&1 \
 	    || { tail -4 build/idt_top/3_place_ir.log; exit 1; }
 build/idt_top/5_route.sha: build/idt_top/3_place_ir.txt

@@ -47,11 +47,23 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.5]
 
+# Scan ports: the top's 400 ps in and 500 ps out plus its wire, as the ingress and egress;
+# scan_en keeps the top's budget. The top's shortest wire to a slice's scan_in takes 27 ps
+# at FF, so the scan inputs count on 20 ps of it (doc/plan.rst, Port budgets).
 [[timing.port]]
-name = "scan_*"
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.02, 0.7]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = "*"
