@@ -92,6 +92,49 @@ neighbouring tools, none naming the detailed router of this release:
 The ECO stage repairs on extracted parasitics with the resizer and routes
 the changed nets again, so it is as likely a place as the router.
 
+Two builds of one slice, 2026-12-24
+-----------------------------------
+
+The slice was built twice from the same stage inputs on the same machine at
+the same time: once in a worktree of commit 1b204dc (the new scan budgets),
+and once in the main checkout's ``build/`` at 261f969 (with edits to the
+make files that no stage reads), whose stage inputs (RTL, constraints,
+``flow/lib``, ``flow/idt_slice``, the stage scripts) are the same files; the
+second build was started by a make target of the top, and was
+stopped when it reached detailed routing. Each stage's database was compared
+by sha256, and the clock-tree and global-route databases also as DEF.
+
+===============  ===============  =====================================================
+Stage            Databases        DEF
+===============  ===============  =====================================================
+floorplan        same sha256      --
+global place     same sha256      --
+placement        same sha256      --
+clock tree       differ           232 lines differ: the 30 hold buffers that the
+                                  tree stage's hold repair puts on port nets
+                                  (``hold_endpoint7016`` to ``7045``) and their nets
+                                  carry other numbers; with those numbers taken
+                                  out, the two DEFs are the same
+global route     differ           372 lines differ, the same renaming only; the
+                                  figures are the same (20,852 cells, +0.1 ps)
+===============  ===============  =====================================================
+
+Both builds place the same cells at the same sites with the same
+connections; the hold repair of the clock-tree stage only hands out its
+instance and net numbers in another order. Why the order differs was not
+traced; endpoints whose slacks tie (port nets behind their input buffers) are
+one candidate. Names then differ from the clock tree on, and the detailed router,
+which walks the nets, can take them in another order; that fits both earlier
+builds agreeing by their figures through global route and parting from
+detailed routing on. A router run twice on one ``5_grt.odb`` gave the same
+first pass (above), which fits too.
+
+Not yet done: names that the flow fixes itself after each repair (instances
+and nets that a repair added, numbered in order of their location), which
+changes ``flow/lib`` and so rebuilds both levels, and a pair of detailed
+routes from the two global-route databases above, to see whether the
+renaming alone makes the routes part.
+
 Next steps
 ----------
 

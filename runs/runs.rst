@@ -72,6 +72,9 @@ top-place-13              158a9c5  idt_top    placement    -61.5     -1,786     
 top-cts-5                 158a9c5  idt_top    clock tree   -82.5     -219         --     --        --    22,557 cells, 1,132 hold buffers
 top-grt-5                 158a9c5  idt_top    global rte   -81.8     -206         --     0         --    25,601 cells, 56.6% of the L
 slice-cts-scan            537b19b  idt_slice  clock tree   -16.8     -449         --     --        --    20,645 cells, trial: scan budgets with the top's wire
+slice-cts-6               1b204dc  idt_slice  clock tree   -16.8     -449         --     --        --    20,645 cells, 51.6% of 190.08 x 95
+slice-grt-6               1b204dc  idt_slice  global       +0.1      0            --     0         --    20,852 cells, 51.8% of 190.08 x 95
+top-route-6               68bb0b3  idt_top    detailed     --        --           --     --        37    stopped by memory in iteration 9
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed
@@ -88,5 +91,10 @@ rows marked trial ran scripts that were changed on top of the named commit
 The ``slice-eco-3`` row gives the extracted timing that the ECO found on the
 routed database, before its repairs, and ``slice-eco-3b`` the same after
 them (see ``slice_route.rst``).
+
+The ``-6`` slice rows build the slice with the scan budgets that carry the
+top's wire (1b204dc); ``slice-cts-6`` gives the same figures as the
+``slice-cts-scan`` trial. ``top-route-6`` was ended by the kernel's
+out-of-memory killer with 37 router markers left (``top_route.rst``).
 
 Function runs (``signoff run --only``) are in ``function.rst``.

@@ -401,3 +401,11 @@ An ECO route that keeps the untouched wires was tried on a copy of the same
 routed slice for its 16 changed nets: its first pass had not ended after
 40 minutes on four threads (the whole reroute's took 36 minutes on six), so
 it was stopped and the stage still routes the whole slice again.
+
+A second trial of that route (the same database and 16 changed nets, four
+threads, beside two other routes) ran its first pass to the end: 725
+markers after 37 minutes (2 h 22 min of CPU), where the ECO's whole
+reroute left 10,922 after 36 minutes on six threads (3 h 34 min of CPU). Its second pass stood at 689 markers
+halfway, 18 minutes in, when it was stopped to give the machine to CI.
+Whether it reaches zero sooner than the whole reroute (2 h 47 min) is still
+open; the stage routes the whole slice again.

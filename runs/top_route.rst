@@ -308,3 +308,40 @@ now passes one ``HB4xp67`` (42 ps) instead of two, with 17.7 ps of hold and
 That is about 120 ps sooner at the slice pin than the slice of
 ``signoff-idt_slice-5`` needs the data. The trial was not taken further and
 the constraints are unchanged: taking it means building the slice again.
+
+Detailed route on the final slice views, stopped by memory (``top-route-6``)
+---------------------------------------------------------------------------
+
+The top of 68bb0b3 (scripts of 158a9c5, final slice views) was routed from
+``top-grt-5`` at 6 threads beside two other runs (a new slice's detailed
+route, about 11 GB, and a scratch ECO trial of the old slice, about 11 GB).
+
+=================  =========  ==========
+Iteration          Markers    Elapsed
+=================  =========  ==========
+0                  13,357     53 min
+1                  3,263      65 min
+2                  3,063      30 min
+3                  276        21 min
+4                  125        8 min
+5                  85         5 min
+6 (guide tiles)    47         3 min
+7 (guide tiles)    37         2 min
+8 (guide tiles)    37         --
+9 (stubborn)       --         stopped at 60%, 20 min in
+=================  =========  ==========
+
+In the stubborn-tile iteration the router grew from 17 GB to 25 GB, and the
+kernel's out-of-memory killer ended it (``Out of memory: Killed process
+... (openroad.bin) total-vm:26045520kB``), about 3 h 40 min after the start. The
+three runs together had outgrown the machine's 47 GB. Nothing was saved: the
+stage writes its database at the end. Runs beside a top's detailed route are
+now sized by the router's peak, 25 GB, not by its 17 GB in the early
+iterations, and a run that may be given up gets a higher out-of-memory score.
+
+The 37 markers that were left stood at the end of iteration 7 and did not
+move in iteration 8; the router's report is written only at the end, so
+where they are is not known. The route was started again from the same
+``5_grt.odb`` in a scratch checkout of 68bb0b3, since the main checkout has
+moved on to the slice's new scan budgets (1b204dc), under which the top is
+built again from its floorplan.

@@ -18,11 +18,16 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`,
 
 ## Status
 
-The slice is signed off with its supply pins cut to pieces under the top's
-strap pairs (`signoff-idt_slice-5`, commit dc1455e on the slice of 2e18d29:
-+8.9 ps of setup at SS, +2.7 ps of hold at FF, 0.30% and 0.31% static drop
-against its 0.5% share; `runs/slice_route.rst`). Its hand-off views build
-from make.
+The slice of 2e18d29 is signed off with its supply pins cut to pieces under
+the top's strap pairs (`signoff-idt_slice-5`, commit dc1455e: +8.9 ps of
+setup at SS, +2.7 ps of hold at FF, 0.30% and 0.31% static drop against its
+0.5% share; `runs/slice_route.rst`), and its hand-off views build from make.
+Since 1b204dc the slice's scan ports carry the top's wire in their budgets
+(700 ps in with a 20 ps minimum, 750 ps out), because the old ones made the
+slice pad slice 1's scan input with 234 ps of hold buffers that the top's
+wire could not spare (plan, Port budgets). The slice at the current commit
+is built through global route (`slice-grt-6`, +0.1 ps, overflow 0) and is in
+detailed routing; it is not yet signed off.
 
 The top is not signed off. Its last whole run (`signoff-idt_top-2`, 49ccc9d)
 fails on setup (-40.2 ps), hold (-12.1 ps at SS), slew (32 pins), unbuffered
@@ -30,15 +35,12 @@ ports and static drop (10.8% against 2.5%) (`runs/top_route.rst`). Since
 then the top's grid is sized from the current, the channel rows along the
 slices' edges are cut (158a9c5), every switching port has a buffer, repair
 keeps the planned repeaters, the chains follow clock gate groups, and the top
-has an ECO stage on extracted wires (6c85e56). Rebuilt on the final slice
-views, the placed top drops 0.74% on VDD and 0.96% on VSS in the flow's
-analysis, and after the clock tree it misses setup by 82.5 ps on the scan
-port into slice 1: the slice pads that input with 234 ps of hold buffers,
-because its scan budgets leave out the top's wire, so the fix needs the slice
-built again (plan, Port budgets). The rebuilt top has reached global routing
-(-81.8 ps, overflow 0) and is in detailed routing; it has not been routed,
-finished or signed off, so its rows in
-`signoff/pending` stand.
+has an ECO stage on extracted wires (6c85e56). On the slice of 2e18d29 the
+placed top drops 0.74% on VDD and 0.96% on VSS in the flow's analysis, and
+at global route it misses setup by 81.8 ps on the scan port into slice 1
+(overflow 0). Its detailed route was stopped by the machine's memory with 37
+markers left (`top-route-6`). The top is built again on the new slice once
+that is routed, so its rows in `signoff/pending` stand.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit ae3040c. A later change
 to it cites a report, a review finding or a failing test. CI runs the
