@@ -11,6 +11,7 @@ default_settings
 set_thread_count 6
 read_platform {SS FF} $block_lefs $block_libs
 read_db $out_dir/3_place.odb
+set stage_before [object_names]
 read_constraints constraints/$design/func.sdc
 free_scan_enable
 set_dont_use $dont_use_cells
@@ -55,6 +56,9 @@ repair_hold $hold_margin $setup_margin
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 estimate_parasitics -placement
+
+# What the stage added gets names that do not depend on the order of the repairs
+stage_names $stage_before cts
 
 # Checks and reports
 check_placement -verbose

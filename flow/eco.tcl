@@ -22,6 +22,7 @@ foreach {name value} [list eco_reroute all eco_slew_margin $slew_margin \
 set_thread_count 6
 read_platform {SS FF} $block_lefs $block_libs
 read_db $out_dir/5_route.odb
+set stage_before [object_names]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints constraints/$design/func.sdc
@@ -92,6 +93,9 @@ if {[llength $changed]} {
 } else {
     file copy -force $out_dir/5_route_drc.rpt $out_dir/6_eco_drc.rpt
 }
+# What the stage added gets names that do not depend on the order of the repairs
+stage_names $stage_before eco
+
 global_connect
 require_supply_pins_on_nets
 write_db $out_dir/6_eco.odb

@@ -11,6 +11,7 @@ default_settings
 set_thread_count 6
 read_platform {SS FF} $block_lefs $block_libs
 read_db $out_dir/4_cts.odb
+set stage_before [object_names]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints constraints/$design/func.sdc
@@ -34,6 +35,9 @@ repair_global_routed $hold_margin $max_displacement
 # Antennas
 repair_antennas
 check_antennas -report_file $out_dir/5_grt_antennas.txt
+
+# What the stage added gets names that do not depend on the order of the repairs
+stage_names $stage_before grt
 
 # Checks and reports
 estimate_parasitics -global_routing

@@ -12,6 +12,7 @@ default_settings
 set_thread_count 6
 read_platform SS $block_lefs $block_libs
 read_db $out_dir/3_gpl.odb
+set stage_before [object_names]
 read_constraints constraints/$design/func.sdc
 free_scan_enable
 set_dont_use $dont_use_cells
@@ -59,6 +60,9 @@ repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 estimate_parasitics -placement
+
+# What the stage added gets names that do not depend on the order of the repairs
+stage_names $stage_before place
 
 # Checks and reports
 check_placement -verbose

@@ -129,11 +129,25 @@ builds agreeing by their figures through global route and parting from
 detailed routing on. A router run twice on one ``5_grt.odb`` gave the same
 first pass (above), which fits too.
 
-Not yet done: names that the flow fixes itself after each repair (instances
-and nets that a repair added, numbered in order of their location), which
-changes ``flow/lib`` and so rebuilds both levels, and a pair of detailed
-routes from the two global-route databases above, to see whether the
-renaming alone makes the routes part.
+A scratch script read both clock-tree databases, took every instance and
+net that the stage added (against the placed database), and named them
+again in an order fixed by what they are: instances by master and location,
+nets by the sorted pins they join. It renamed 3,761 instances and 3,394 nets
+in each, and the two DEFs written after it are the same, line for line.
+
+The flow now does the same at the end of each stage that adds cells
+(placement, clock tree, global route and ECO: ``stage_names`` in
+``flow/lib/route.tcl``, names ``STAGE_cell_N`` and ``STAGE_net_N``). Two
+clock-tree stages run side by side from the placed slice of 1b204dc with it
+named 3,761 instances and 3,394 nets each and wrote the same DEF, line for
+line, and the same reports; the figures equal the stage's without it
+(``slice-cts-6``). The two databases still differ as files (sha256
+``e8879563...`` and ``66c9faa3...``), so something below the names, such as
+the order in which the repair created its objects, is still not fixed; what
+of it the router reads is not known.
+
+Not yet done: a pair of detailed routes from one global-route database and
+from two, to see whether the router repeats once the names do.
 
 Next steps
 ----------

@@ -290,15 +290,17 @@ proc write_stream_setup {setup_file def_dir lefs} {
 }
 
 # Number of markers in a detailed router's report
+# The router writes its report even when it is empty, so a missing one is an error, not zero.
 proc report_router_violations {drc_report report_file} {
-    set count 0
-    if {[file exists $drc_report]} {
-        set channel [open $drc_report]
-        foreach line [split [read $channel] \n] {
-            if {[string match "violation type:*" [string trim $line]]} { incr count }
-        }
-        close $channel
+    if {![file exists $drc_report]} {
+        utl::error FLW 204 "The router's report $drc_report is missing."
     }
+    set count 0
+    set channel [open $drc_report]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" [string trim $line]]} { incr count }
+    }
+    close $channel
     set channel [open $report_file w]
     puts $channel "router_violations $count"
     close $channel
@@ -447,4 +449,73 @@ proc report_eco_figures {report_file} {
     puts $channel [join $lines \n]
     close $channel
     puts [join $lines \n]
+}
+
+# Names of every instance and net, for stage_names
+proc object_names {} {
+    set block [ord::get_db_block]
+    set names [dict create]
+    foreach inst [$block getInsts] {
+        dict set names inst:[$inst getName] 1
+    }
+    foreach net [$block getNets] {
+        dict set names net:[$net getName] 1
+    }
+    return $names
+}
+
+# Gives the instances and nets that a stage added since object_names gave before names in
+# an order fixed by what they are: instances by master and location, nets by the sorted pins
+# they join. The repairs number what they add in an order that one run does not fix: two
+# builds of the slice from one placed database put the same 30 hold buffers at the same sites
+# under other numbers (runs/repeatability.rst), and the later stages then part.
+proc stage_names {before stage} {
+    set block [ord::get_db_block]
+    set added {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before inst:[$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend added [list [[$inst getMaster] getName] $x $y $inst]
+    }
+    set added [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 0 $added]]]
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        if {[string match ${stage}_cell_* [$object getName]] || [string match ${stage}_net_* [$object getName]]} {
+            utl::error FLW 205 "[$object getName] already has a name of the $stage stage."
+        }
+    }
+    # Two passes, so that no new name meets one that is still to be replaced
+    set index 0
+    foreach item $added {
+        [lindex $item 3] rename ${stage}_cell_tmp_$index
+        incr index
+    }
+    set index 0
+    foreach item $added {
+        [lindex $item 3] rename ${stage}_cell_$index
+        incr index
+    }
+    set added_nets {}
+    foreach net [$block getNets] {
+        if {[dict exists $before net:[$net getName]]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        lappend added_nets [list [join [lsort $pins]] $net]
+    }
+    set added_nets [lsort -index 0 $added_nets]
+    set index 0
+    foreach item $added_nets {
+        [lindex $item 1] rename ${stage}_net_tmp_$index
+        incr index
+    }
+    set index 0
+    foreach item $added_nets {
+        [lindex $item 1] rename ${stage}_net_$index
+        incr index
+    }
+    utl::info FLW 206 "Named [llength $added] instances and [llength $added_nets] nets that the $stage stage added."
 }
