@@ -74,6 +74,7 @@ top-grt-5                 158a9c5  idt_top    global rte   -81.8     -206       
 slice-cts-scan            537b19b  idt_slice  clock tree   -16.8     -449         --     --        --    20,645 cells, trial: scan budgets with the top's wire
 slice-cts-6               1b204dc  idt_slice  clock tree   -16.8     -449         --     --        --    20,645 cells, 51.6% of 190.08 x 95
 slice-grt-6               1b204dc  idt_slice  global       +0.1      0            --     0         --    20,852 cells, 51.8% of 190.08 x 95
+slice-route-6             1b204dc  idt_slice  detailed     --        --           --     --        0     20,852 cells; 2 h 37 min, 7 iterations
 top-route-6               68bb0b3  idt_top    detailed     --        --           --     --        37    stopped by memory in iteration 9
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 

@@ -25,9 +25,11 @@ setup at SS, +2.7 ps of hold at FF, 0.30% and 0.31% static drop against its
 Since 1b204dc the slice's scan ports carry the top's wire in their budgets
 (700 ps in with a 20 ps minimum, 750 ps out), because the old ones made the
 slice pad slice 1's scan input with 234 ps of hold buffers that the top's
-wire could not spare (plan, Port budgets). The slice at the current commit
-is built through global route (`slice-grt-6`, +0.1 ps, overflow 0) and is in
-detailed routing; it is not yet signed off.
+wire could not spare (plan, Port budgets). A slice with these budgets was
+routed at 1b204dc (`slice-grt-6`: +0.1 ps, overflow 0 at global route); since
+8793575 each stage names the cells it adds in a fixed order, so the slice is
+being built again from synthesis, and the slice at the current commit is not
+yet routed or signed off.
 
 The top is not signed off. Its last whole run (`signoff-idt_top-2`, 49ccc9d)
 fails on setup (-40.2 ps), hold (-12.1 ps at SS), slew (32 pins), unbuffered
