@@ -417,10 +417,10 @@ The slice of 1b204dc (scan inputs at 700 ps with a 20 ps minimum, scan
 outputs at 750 ps) was built in a worktree through detailed routing, beside
 other runs: 10,429 router markers after the first pass, then 2,005, 1,639,
 55, 6, 3 and 0, in 2 h 37 min. On parasitics extracted from it (the ECO
-stage's first step, and its figures before any repair, run by hand since the
-build was stopped there), setup at SS is +8.7 ps and hold at FF -8.0 ps on
-19 endpoints (-60.1 ps in all), every one an ingress input (``in_hdr[62]`` to
-``l0_pass_reg[42]`` the worst), with no slew or capacitance miss. The ECO
-stage repairs hold to 5 ps. The build was stopped before the ECO, since the
-flow's stage names (8793575) change every stage and the slice is built
-again from synthesis at that commit.
+stage's first step and its figures before any repair, run on their own
+since the build was stopped there), setup at SS is +8.7 ps and hold at FF
+-8.0 ps on 19 endpoints (-60.1 ps in all), every one an ingress input
+(``in_hdr[62]`` to ``l0_pass_reg[42]`` the worst), with no slew or
+capacitance miss. The ECO stage repairs hold to 5 ps. The build was
+stopped before the ECO, since the flow's stage names (8793575) change every
+stage and the slice is built again from synthesis at that commit.
