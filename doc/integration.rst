@@ -399,7 +399,9 @@ top slack                 setup -40.2 ps at SS on the scan ports of slice 1 and
                           ``signoff-idt_top-2``; on the final slice views the
                           scan port into slice 1 misses by 82.5 ps after the
                           tree (``top-cts-5``), since the slice pads that input
-                          with hold buffers; its fix needs the slice rebuilt
+                          with hold buffers; the slice's scan budgets now count
+                          the top's wire (1b204dc) and the slice and top are
+                          being built again
 top electrical            slew over 0.32 ns on 32 pins at SS and 472 ports
                           without a buffer in ``signoff-idt_top-2``; every
                           switching port now has a buffer at its pin and the top
