@@ -146,6 +146,17 @@ line, and the same reports; the figures equal the stage's without it
 the order in which the repair created its objects, is still not fixed; what
 of it the router reads is not known.
 
+The names matter to the stages after them. The slice built at 8793575
+gives the same placement and clock-tree figures as at 1b204dc, but its
+global route, from a clock-tree database that differs only in names, ends
+at -24.6 ps and -61.1 ps of TNS at SS (``in_valid`` to ``l0_key_reg[21]``)
+with 20,856 cells, where the same stage at 1b204dc ended at +0.1 ps with
+20,852. So global routing and its repairs take the nets in an order that
+the names or the order of objects set, and the two earlier builds could
+have parted anywhere from the clock tree on. With fixed names a rebuild
+should now land on the same result; that is to be seen by building the
+slice twice at one commit.
+
 Not yet done: a pair of detailed routes from one global-route database and
 from two, to see whether the router repeats once the names do.
 
