@@ -6,7 +6,9 @@ source flow/lib/timing.tcl
 source flow/lib/route.tcl
 source flow/$design/setup.tcl
 
-set_thread_count 6
+# The router alone takes the machine: the slice's first pass costs about three hours of CPU
+# (slice-route-6). Its result depends on the thread count, so the count stays fixed.
+set_thread_count 12
 read_platform {SS FF} $block_lefs $block_libs
 read_db $out_dir/5_grt.odb
 

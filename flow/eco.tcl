@@ -19,7 +19,8 @@ foreach {name value} [list eco_reroute all eco_slew_margin $slew_margin \
     }
 }
 
-set_thread_count 6
+# Twelve threads, as in detailed routing, since the slice's ECO routes the whole block again
+set_thread_count 12
 read_platform {SS FF} $block_lefs $block_libs
 read_db $out_dir/5_route.odb
 set stage_before [object_names]
