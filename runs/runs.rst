@@ -76,6 +76,7 @@ slice-cts-6               1b204dc  idt_slice  clock tree   -16.8     -449       
 slice-grt-6               1b204dc  idt_slice  global       +0.1      0            --     0         --    20,852 cells, 51.8% of 190.08 x 95
 slice-route-6             1b204dc  idt_slice  detailed     --        --           --     --        0     20,852 cells; 2 h 37 min, 7 iterations
 slice-grt-7               8793575  idt_slice  global       -24.6     -61          --     0         --    20,856 cells, 51.8%; fixed stage names
+slice-route-7             fe321e8  idt_slice  detailed     --        --           --     --        0     20,856 cells; 1 h 31 min on 12 threads
 top-route-6               68bb0b3  idt_top    detailed     --        --           --     --        37    stopped by memory in iteration 9
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 

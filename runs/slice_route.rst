@@ -424,3 +424,35 @@ since the build was stopped there), setup at SS is +8.7 ps and hold at FF
 capacitance miss. The ECO stage repairs hold to 5 ps. The build was
 stopped before the ECO, since the flow's stage names (8793575) change every
 stage and the slice is built again from synthesis at that commit.
+
+Router run time (``slice-route-7``)
+-----------------------------------
+
+The slice of 8793575 (fixed stage names; ``slice-grt-7``) was routed in the
+main build. On six threads with the machine to itself, the first pass kept
+the pace of ``slice-route-6`` (10% at 1 min 22 s, 30% at 3 min 25 s, 60% at
+15 min 54 s), so the 32 minutes of that pass were not caused by the runs
+beside it. The pass costs about 3 h 04 min of CPU however it is run.
+
+Two causes were ruled out or settled on the same global-routed database:
+
+* Supply pin pieces. Since 2e18d29 the slice has 544 M6 supply pins, and
+  the slice routes of 9ea972f and 49ccc9d, which had whole-strap pins, had
+  taken 61 and 64 minutes. A scratch route of the same database with every
+  supply pin removed (``dbBPin_destroy`` on VDD and VSS, first pass only)
+  reached 10%, 20% and 30% of its first pass at 1:15, 2:46 and 3:15 with
+  2,358 markers at 30%, the marker count and pace of the route with the
+  pins. It was stopped there: the pins do not slow the router.
+* Threads. The router was restarted on twelve threads (fe321e8; the ECO
+  stage too, since it routes the slice again whole). The first pass took
+  16 min 25 s against 32 min 30 s on six, for the same CPU time, and the
+  passes left 10,170, 2,021, 1,718, 84, 15, 6, 6 and 0 markers in
+  1 h 31 min in all (2 h 37 min on six for ``slice-route-6``). Peak memory
+  was 13.9 GB against 11.6 GB. The marker counts at each tenth of the first
+  pass were those of the six-thread run as far as that ran (2,358 at 30%,
+  4,514 at 60%); whether the two counts give the same wires was not
+  compared, since the six-thread run was stopped at 60%.
+
+Why the slice's route became slower than the 61 minutes of 9ea972f is not
+found; the machine's processor and OpenROAD build of that day were not
+recorded.
