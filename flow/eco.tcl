@@ -24,13 +24,6 @@ set_thread_count 12
 read_platform {SS FF} $block_lefs $block_libs
 read_db $out_dir/5_route.odb
 set stage_before [object_names]
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-read_constraints constraints/$design/func.sdc
-free_scan_enable
-set_dont_use $dont_use_cells
-source $platform_dir/setRC.tcl
-source flow/$design/clock.tcl
 
 # Parasitics as sign-off extracts them. Extraction drops the router's patches from the
 # database, so it runs in a session of its own (ECO_STEP=extract) ahead of the repairs.
@@ -43,6 +36,18 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
 foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/6_eco_before.spef
 }
+
+# The constraints come after the parasitics, as in sign-off: the port budgets count from the
+# register nearest the mean clock arrival, which the SDC picks when it is read. Picked on the
+# database without wires, that register was clocked 18 ps ahead of sign-off's on the slice
+# of fe321e8, whose ECO then left 13 ingress paths that sign-off failed by up to 20.4 ps.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_constraints constraints/$design/func.sdc
+free_scan_enable
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+source flow/$design/clock.tcl
 report_route_paths $out_dir/6_eco_before_paths.txt
 report_eco_figures $out_dir/6_eco_before.txt
 

@@ -16,9 +16,6 @@ read_db $out_dir/[expr {$eco_stage ? "6_eco" : "5_route"}].odb
 if {[file exists flow/$design/finish.tcl]} {
     source flow/$design/finish.tcl
 }
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-read_constraints constraints/$design/func.sdc
 
 # Net names
 # insert_buffer numbers a buffer and its output net from one counter, so the clock balance and
@@ -56,6 +53,11 @@ foreach corner {SS TT FF} {
 foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/6_final_$corner.spef
 }
+# The constraints after the parasitics, so that the port budgets count from the register that
+# sign-off takes as nearest the mean clock arrival (see flow/eco.tcl)
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_constraints constraints/$design/func.sdc
 
 # GDS
 # klayout reads the DEF with the LEFs named in a copy of the platform's layer setup, and
