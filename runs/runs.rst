@@ -77,6 +77,8 @@ slice-grt-6               1b204dc  idt_slice  global       +0.1      0          
 slice-route-6             1b204dc  idt_slice  detailed     --        --           --     --        0     20,852 cells; 2 h 37 min, 7 iterations
 slice-grt-7               8793575  idt_slice  global       -24.6     -61          --     0         --    20,856 cells, 51.8%; fixed stage names
 slice-route-7             fe321e8  idt_slice  detailed     --        --           --     --        0     20,856 cells; 1 h 31 min on 12 threads
+slice-eco-7               fe321e8  idt_slice  ECO          -2.5      -2.5         +0.7   --        0     extracted: -9.0 / -7.6 ps before; whole reroute
+signoff-idt_slice-6       fe321e8  idt_slice  sign-off     -20.4     -54.3        +5.1   --        0     FAIL on setup only (13 ingress endpoints)
 top-route-6               68bb0b3  idt_top    detailed     --        --           --     --        37    stopped by memory in iteration 9
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 

@@ -456,3 +456,49 @@ Two causes were ruled out or settled on the same global-routed database:
 Why the slice's route became slower than the 61 minutes of 9ea972f is not
 found; the machine's processor and OpenROAD build of that day were not
 recorded.
+
+ECO and sign-off of the slice of fe321e8 (``slice-eco-7``, ``signoff-idt_slice-6``)
+------------------------------------------------------------------------------------
+
+On parasitics extracted from ``slice-route-7`` the ECO stage found -9.0 ps
+of setup at SS on two endpoints (``in_valid`` to ``l0_key_reg[21]``, through
+a hold buffer that global-route repair had put in) and -7.6 ps of hold at
+FF on 17 ingress endpoints (-56.6 ps in all), with no slew or capacitance
+miss. It inserted 2 buffers for one slew, resized one cell, put in 35 hold
+buffers through the resizer and 5 more at 4 endpoints, and routed the whole
+slice again from its guides on twelve threads: 10,317, 1,999 and so on to 9
+markers in the guide-tile passes and 0 in the stubborn-tile pass, about
+1 h 30 min. Its figures after the ECO were -2.5 ps of setup at SS (one
+endpoint) and +0.7 ps of hold at FF.
+
+``signoff run`` on that build (run ``signoff-idt_slice-6``) failed on setup
+alone::
+
+  setup/func/SS         -0.02038 ns  in_hdr[62] to l0_pass_reg[42]/D;
+                                     13 of 9307 endpoints miss, by 0.05425 ns in all
+  output_setup/func/SS  +0.035513 ns out_hdr_reg[7]/QN to out_hdr[7]
+  hold/func/SS          +0.015085 ns
+  hold/func/FF          +0.005117 ns l0_key_reg[18]/QN to u_remap.word[34].value_reg[15]/SI
+  drop/VDD              0.334 %      (at most 0.5)
+  drop/VSS              0.36014 %    (at most 0.5)
+  SIGNOFF FAIL idt_slice (not signed off): 27 passed; failed: slack
+
+The worst path is ``in_hdr[62]``, its port buffer ``input87`` (BUFx2
+driving 15.5 fF, 82 ps of slew) and two HB2xp67 hold buffers that the ECO
+put at the register (113 and 56 ps at SS). Sign-off counts the input's
+700 ps from ``l2_key_reg[27]/CLK`` at 342.9 ps; the ECO and the finishing
+stage counted it from a register clocked at 325.0 ps. The SDC's
+``at_mean_arrival`` picks the register nearest the mean clock arrival when
+the SDC is read, and both stages read it before the extracted parasitics,
+on a database without wires, so the register they picked was 18 ps ahead
+of sign-off's on the extracted slice. The ECO therefore repaired the ingress
+paths against a budget 18 ps longer than sign-off's.
+
+Fix (fa37456): the ECO stage and the finishing stage read the SDC after
+the SPEF. The global-route and clock-tree stages also read it before any
+wires exist; they repair against estimates that the ECO corrects, and are
+not changed. A second weakness shows in the same path and is not fixed: the
+flow's endpoint hold repair (``repair_hold_at_endpoints``) checks that a
+hold buffer leaves the setup margin by taking the buffer's setup cost equal
+to its hold gain at FF, whereas an HB2xp67 takes two to three times as long
+at SS, and longer behind a weak driver.
