@@ -80,6 +80,9 @@ slice-route-7             fe321e8  idt_slice  detailed     --        --         
 slice-eco-7               fe321e8  idt_slice  ECO          -2.5      -2.5         +0.7   --        0     extracted: -9.0 / -7.6 ps before; whole reroute
 signoff-idt_slice-6       fe321e8  idt_slice  sign-off     -20.4     -54.3        +5.1   --        0     FAIL on setup only (13 ingress endpoints)
 top-route-6               68bb0b3  idt_top    detailed     --        --           --     --        37    stopped by memory in iteration 9
+top-place-14              fe321e8  idt_top    placement    -62.7     -846         --     --        --    20,323 cells, 56.3%; slice of slice-eco-7
+top-cts-7                 fe321e8  idt_top    clock tree   -13.0     -62          --     --        --    22,305 cells, 932 hold buffers
+top-grt-7                 fe321e8  idt_top    global rte   -56.4     -1,033       --     0         --    24,659 cells, 56.6%; ingress of slice 1
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

@@ -345,3 +345,47 @@ where they are is not known. The route was started again from the same
 ``5_grt.odb`` in a scratch checkout of 68bb0b3, since the main checkout has
 moved on to the slice's new scan budgets (1b204dc), under which the top is
 built again from its floorplan.
+
+Top on the slice of fe321e8 (``top-cts-7``, ``top-grt-7``)
+-----------------------------------------------------------
+
+``make build/idt_top/5_grt.odb`` at commit fe321e8 (the top's stage scripts
+are unchanged since) built the top again from its floorplan on the views of
+the slice of ``slice-eco-7``, the first slice whose scan ports carry the
+top's wire in their budgets. It ran beside the slice's sign-off, an ECO
+trial in a worktree and CI.
+
+=================  =========  ==========  ===========
+Figure             placement  clock tree  global route
+=================  =========  ==========  ===========
+cells              20,323     22,305      24,659
+utilization        56.3%      56.4%       56.6%
+setup WNS (ps)     -62.7      -13.0       -56.4
+setup TNS (ps)     -846       -62         -1,033
+overflow           --         --          0
+=================  =========  ==========  ===========
+
+The clock tree put in 932 hold buffers (1,132 on the slice of 2e18d29). The
+scan port into slice 1 that missed by 81.8 ps at ``top-grt-5`` now misses
+by 13.0 ps after the tree (``scan_in[2]`` to ``u_slice1/scan_in[0]``) and
+is no longer among the worst at global route. There, the first repair
+round of global route met 1,044 slew violations with 1,860 buffers, and
+setup repair ended at -49.6 and then -56.4 ps, every one of the ten worst
+paths an ingress input of slice 1 (``ig1_valid`` and ``ig1_hdr[*]`` to
+``u_slice1``)::
+
+  clock network delay (propagated)  835.6   top's reference register
+  input external delay              400.0
+  ig1_valid, three BUFx12f repeaters 235.4  (78 ps of slew at the pin)
+  u_slice1/clk_core                  371.9
+  library setup time (slice view)     72.7
+  slack                              -56.4
+
+The slice's 700 ps ingress budget is 400 ps outside the top and 300 ps of
+top wire, counted from the top's reference register. The slices' clock pins
+are reached at 346 to 372 ps and the top's own registers at up to 807 ps
+(report of the tree), so the slices' registers stand about 120 ps ahead of
+the top's reference, and slice 1's ingress has about 180 ps for its 235 ps
+of wire. This is the offset that the egress rows 3 to 5 relied on. The top
+is not routed on this slice; its detailed route and ECO wait for a slice
+that passes sign-off.
