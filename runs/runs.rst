@@ -79,6 +79,7 @@ slice-grt-7               8793575  idt_slice  global       -24.6     -61        
 slice-route-7             fe321e8  idt_slice  detailed     --        --           --     --        0     20,856 cells; 1 h 31 min on 12 threads
 slice-eco-7               fe321e8  idt_slice  ECO          -2.5      -2.5         +0.7   --        0     extracted: -9.0 / -7.6 ps before; whole reroute
 signoff-idt_slice-6       fe321e8  idt_slice  sign-off     -20.4     -54.3        +5.1   --        0     FAIL on setup only (13 ingress endpoints)
+slice-eco-7b              fa37456  idt_slice  ECO          -4.6      -30.9        +4.6   --        0     trial; extracted: -27.7 / -0.4 ps before
 top-route-6               68bb0b3  idt_top    detailed     --        --           --     --        37    stopped by memory in iteration 9
 top-place-14              fe321e8  idt_top    placement    -62.7     -846         --     --        --    20,323 cells, 56.3%; slice of slice-eco-7
 top-cts-7                 fe321e8  idt_top    clock tree   -13.0     -62          --     --        --    22,305 cells, 932 hold buffers

@@ -502,3 +502,23 @@ flow's endpoint hold repair (``repair_hold_at_endpoints``) checks that a
 hold buffer leaves the setup margin by taking the buffer's setup cost equal
 to its hold gain at FF, whereas an HB2xp67 takes two to three times as long
 at SS, and longer behind a weak driver.
+
+ECO with the SDC read after the parasitics (``slice-eco-7b``, trial)
+--------------------------------------------------------------------
+
+The ECO stage of fa37456 was run again, in a worktree build, from the same
+routed slice (``slice-route-7``); the build's content stamps left every
+earlier stage in place. With the SDC read after the SPEF, the reference
+register is clocked at 344.4 ps (sign-off's at 342.9), and the figures
+before the repairs were -27.7 ps of setup at SS on 17 endpoints (TNS
+-108.9) and -0.4 ps of hold at FF on one. Setup repair reached +6.7 ps with
+two Vt swaps and one pin swap; hold repair put in 16 buffers through the
+resizer and 3 at endpoints. After the whole reroute (0 markers) the figures
+are -4.6 ps of setup on 14 endpoints (TNS -30.9) and +4.6 ps of hold: the
+reroute took about 11 ps from the repaired paths.
+
+The 14 are ``in_valid`` to ``l0_key_reg[*]``, through the AND3x4 that gates
+the key capture and its buffer tree. Their registers are clocked at 283.8 ps,
+60 ps ahead of the reference register, so the ingress budget is 60 ps
+shorter at them than at the mean. The finishing stage, the views and
+sign-off of this trial were not run before the session ended.
