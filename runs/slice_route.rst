@@ -521,4 +521,4 @@ The 14 are ``in_valid`` to ``l0_key_reg[*]``, through the AND3x4 that gates
 the key capture and its buffer tree. Their registers are clocked at 283.8 ps,
 60 ps ahead of the reference register, so the ingress budget is 60 ps
 shorter at them than at the mean. The finishing stage, the views and
-sign-off of this trial were not run before the session ended.
+sign-off of this trial were not run.
