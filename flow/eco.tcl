@@ -9,11 +9,91 @@ source flow/lib/checks.tcl
 source flow/lib/route.tcl
 source flow/$design/setup.tcl
 default_settings
+# Settings that only this stage reads, which the earlier stages' stamps leave out
+if {[file exists flow/$design/eco.tcl]} {
+    source flow/$design/eco.tcl
+}
+
+# Slows the registers under a clock gate by swapping the tree buffer that drives the gate and
+# the one that the gate drives to their RVT twins. Only masters change: nets, placement and
+# the footprints stay as they are, and both buffers serve this gate alone.
+proc slow_clock_gate {gate_name} {
+    set gate [[ord::get_db_block] findInst $gate_name]
+    if {$gate eq "NULL"} {
+        utl::error FLW 303 "No clock gate $gate_name."
+    }
+    set registers [gated_registers $gate]
+    set before [mean_arrival $registers]
+    set buffers [list [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    if {[llength $buffers] != 2} {
+        utl::error FLW 304 "$gate_name drives [expr {[llength $buffers] - 1}] tree cells, not one."
+    }
+    set driver_loads [lsearch -all [lmap iterm [[[[lindex $buffers 0] findITerm Y] getNet] getITerms] {$iterm isInputSignal}] 1]
+    if {[llength $driver_loads] != 1} {
+        utl::error FLW 305 "The buffer in front of $gate_name drives [llength $driver_loads] pins, not the gate alone."
+    }
+    foreach inst $buffers {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] || ![regsub {_L$} $master _R twin]} {
+            utl::error FLW 305 "[$inst getName] ($master) next to $gate_name is not an LVT buffer."
+        }
+        replace_cell [get_cells [$inst getName]] $twin
+    }
+    utl::info FLW 306 "$gate_name: [llength $registers] registers from [format %.1f $before] to [format %.1f [mean_arrival $registers]] ps at SS, [join [lmap inst $buffers {$inst getName}] { and }] now RVT."
+}
+
+# Hold from input ports. Where a port's branch meets a later input at a gate (in_hdr and
+# in_valid at L0's key multiplexer), a delay at the endpoint would also delay the late input,
+# so it goes on the port's branch, in front of the first gate with more than one input. Each
+# buffer stays only if the endpoint's setup slack stays at setup_margin or more; the cost
+# is measured, not priced from the hold gain.
+proc repair_hold_on_port_branches {margin buffer_master setup_margin {max_buffers 4}} {
+    set inserted 0
+    set refused 0
+    set ends [lsort -unique [lmap path [find_timing_paths -path_delay min -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1] {get_property $path endpoint}]]
+    foreach end $ends {
+        if {[get_property $end is_port]} continue
+        set path [find_timing_paths -path_delay min -to $end -group_path_count 1]
+        if {![get_property [get_property $path startpoint] is_port]} continue
+        set branch $end
+        foreach point [lrange [get_property $path points] 1 end] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "input"} continue
+            set cell [get_cells -of_objects $pin]
+            if {[llength [get_pins -of_objects $cell -filter "direction == input"]] > 1} {
+                set branch $pin
+                break
+            }
+        }
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $branch]] getLocation]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set location [lmap value $location {expr {double($value) / $dbu}}]
+        for {set count 0} {$count < $max_buffers && [get_property $end slack_min] < $margin} {incr count} {
+            insert_buffer -buffer_cell $buffer_master -buffer_name hold_branch -net_name hold_branch \
+                -load_pins $branch -location $location
+            set buffer [get_full_name [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $branch] -filter "direction == output"] 0]]]
+            if {[get_property $end slack_max] < $setup_margin} {
+                remove_buffers $buffer
+                incr refused
+                break
+            }
+            incr inserted
+        }
+    }
+    utl::info FLW 307 "$inserted hold buffers on input port branches, $refused refused for setup."
+    return $inserted
+}
 
 # Settings that only one level changes. The slice repairs slew and capacitance at its
 # earlier stages' margins and keeps the buffers that repair put in before.
 foreach {name value} [list eco_reroute all eco_slew_margin $slew_margin \
-                          eco_cap_margin $cap_margin eco_buffer_removal 0] {
+                          eco_cap_margin $cap_margin eco_buffer_removal 0 eco_slow_clock_gates {}] {
     if {![info exists $name]} {
         set $name $value
     }
@@ -57,9 +137,25 @@ set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 global_route -start_incremental
 set before [net_connections]
 set masters [cell_masters]
+foreach gate $eco_slow_clock_gates {
+    slow_clock_gate $gate
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set removal [expr {$eco_buffer_removal ? {} : {-skip_buffer_removal}}]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 {*}$removal
+# No pin swaps: a swapped pin keeps the extracted wire of its old net in this session. On the
+# slice of fe321e8 a swap at in_valid's AND3 gained 13.7 ps here and 2.2 ps once extracted
+# (slice-eco-7b).
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap {*}$removal
+# Input ports first, so that no delay lands on an endpoint that a late input shares
+if {$hold_buffer ne ""} {
+    if {[llength $hold_cells]} {
+        unset_dont_use $hold_cells
+    }
+    repair_hold_on_port_branches $eco_hold_margin $hold_buffer $eco_setup_margin
+    if {[llength $hold_cells]} {
+        set_dont_use $hold_cells
+    }
+}
 repair_hold $eco_hold_margin $eco_setup_margin
 
 # Cells that the repairs left alone are locked while the new and resized ones are legalized,

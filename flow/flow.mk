@@ -5,6 +5,9 @@ KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR := build/platform
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 STAMP := tclsh flow/lib/stamp.tcl
+# A level's own scripts, less its ECO settings (flow/DESIGN/eco.tcl), which only the ECO
+# stage reads and so only it and the stages after it hash
+STAGE_TCL = $(filter-out flow/$*/eco.tcl,$(wildcard flow/$*/*.tcl))
 DESIGN_JSON_idt_slice ?= designs/idt_slice.json
 DESIGN_JSON_idt_top ?= designs/idt_top.json
 
@@ -64,21 +67,21 @@ build/idt_top/2_floorplan.sha build/idt_top/3_gpl.sha build/idt_top/3_place.sha 
 
 # Floorplan: scan flops, outline, macros, pins, taps, power grid
 build/%/2_floorplan.sha: build/%/1_synth.v FLOW_FORCE
-	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/floorplan.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/floorplan.tcl $(FLOW_LIB) $(STAGE_TCL) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
 
 build/%/2_floorplan.odb: build/%/2_floorplan.sha
 	$(call openroad,flow/floorplan.tcl,build/$*/2_floorplan.log)
 
 # Global placement, where the CI flow ends
 build/%/3_gpl.sha: build/%/2_floorplan.odb FLOW_FORCE
-	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/global_place.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/global_place.tcl $(FLOW_LIB) $(STAGE_TCL) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
 
 build/%/3_gpl.odb: build/%/3_gpl.sha
 	$(call openroad,flow/global_place.tcl,build/$*/3_gpl.log)
 
 # Repair and legal placement at SS
 build/%/3_place.sha: build/%/3_gpl.odb FLOW_FORCE
-	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/place.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/place.tcl $(FLOW_LIB) $(STAGE_TCL) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
 
 build/%/3_place.odb: build/%/3_place.sha
 	$(call openroad,flow/place.tcl,build/$*/3_place.log)
@@ -117,14 +120,14 @@ $(foreach design,idt_slice idt_top,$(foreach stage,$(ROUTE_STAGES),\
 
 # Clock tree at SS and FF together, then setup and hold repair
 build/%/4_cts.sha: build/%/3_place.odb FLOW_FORCE
-	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/cts.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/cts.tcl $(FLOW_LIB) $(STAGE_TCL) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
 
 build/%/4_cts.odb: build/%/4_cts.sha
 	$(call openroad,flow/cts.tcl,build/$*/4_cts.log)
 
 # Global route, judged before detailed routing starts
 build/%/5_grt.sha: build/%/4_cts.odb FLOW_FORCE
-	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/global_route.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/global_route.tcl $(FLOW_LIB) $(STAGE_TCL) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
 
 build/%/5_grt.odb: build/%/5_grt.sha
 	$(call openroad,flow/global_route.tcl,build/$*/5_grt.log)
@@ -143,7 +146,7 @@ build/idt_top/5_route.sha: build/idt_top/3_place_ir.txt
 
 # Detailed route
 build/%/5_route.sha: build/%/5_grt.odb FLOW_FORCE
-	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/detail_route.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl)
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/detail_route.tcl $(FLOW_LIB) $(STAGE_TCL)
 
 build/%/5_route.odb: build/%/5_route.sha
 	$(call openroad,flow/detail_route.tcl,build/$*/5_route.log)

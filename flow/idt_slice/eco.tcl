@@ -1,0 +1,11 @@
+# idt_slice settings that only the ECO stage reads
+
+# L0's registers sit between the ingress, where in_valid selects L0's key and arrives 700 ps
+# into the cycle, and the hash and stash compare that the key feeds. On the slice of fe321e8
+# after its ECO (slice-eco-7b) the ingress into l0_key missed by 4.6 ps and the paths out of
+# it kept 18.5 ps, with L0's registers clocked at 328.0 ps against the reference register's
+# 344.4. With the buffer in front of L0's clock gate and the one after it in RVT, the same
+# database read 346.2 ps, +10.8 ps on the ingress and +0.2 ps on the paths out, which
+# setup repair can lift by swapping Vt (the ingress is already SLVT); hold on in_hdr into
+# L0 went from +5.0 to -0.6 ps at FF, which the port branch repair takes.
+set eco_slow_clock_gates {u_gate_l0.u_cell}
