@@ -313,6 +313,49 @@ clock pins while it reads the top's constraints. Where the slices'
 registers are clocked apart from the top's, flat timing shows it as slack on
 the paths through the slice ports.
 
+Slice clocks at the top
+-----------------------
+
+The top's tree reaches the slices' clock pins at 346 to 421 ps and the
+top's own registers at up to 807 ps (``top-cts-7``, ``top-grt-7``), so the
+slices' registers are clocked about 120 ps ahead of the top's reference
+register. That offset is a budget: every slice output gains it and every
+slice input loses it. One offset for all eight slices cannot serve both
+columns. The slack of each slice's worst path through each group of its
+pins, read on the database of ``top-grt-7`` with placement estimates
+(``top-grt-7-ports``; ``flow/check/slice_ports.tcl``), in ps, setup at SS
+and hold at FF:
+
+=====  ====  ========  =======  =======  ========  ========  =========  =======
+Slice  Slot  Clock     Ingress  Egress   Update    Update    Scan in    Ingress
+             pin (SS)  setup    setup    in setup  out setup setup      hold
+=====  ====  ========  =======  =======  ========  ========  =========  =======
+0      c0r0  392.0     +149.1   +334.9   +239.3    +163.4    +77.1      +31.5
+1      c1r0  376.5     -19.4    +158.3   +192.6    +60.9     -37.6      +144.4
+2      c0r1  421.2     +175.6   +234.7   +385.9    +362.1    +180.0     +24.5
+3      c1r1  399.2     -23.0    +132.8   +282.5    +181.8    +16.9      +148.4
+4      c1r2  385.5     +22.2    +186.8   +274.7    +94.0     +88.6      +132.5
+5      c0r3  362.7     +122.8   +137.9   +261.6    +274.8    +170.9     +40.2
+6      c0r4  381.6     +140.2   +23.3    +214.9    +141.1    +110.5     +27.2
+7      c0r5  394.1     +128.4   -55.0    +84.5     +0.2      +45.4      +24.5
+=====  ====  ========  =======  =======  ========  ========  =========  =======
+
+Column 1's ingress runs about 390 um and misses; its egress is short and
+keeps 61 ps or more on every group of outputs. Column 0's ingress is short
+and its egress long. The slices of column 1 (1, 3 and 4) are therefore
+clocked about 60 ps later than the tree leaves them: after the tree, a chain
+of ``BUFx4`` LVT buffers stands at each of their clock pins until the pin is
+that much later (``flow/idt_top/clock.tcl``; a trial on the tree of
+``top-cts-7`` took 3, 2 and 2 buffers for +70.5, +57.2 and +55.0 ps).
+This trades up to 60 ps of their output slack for their inputs, and costs
+their inputs as much in hold, less at FF, where their ingress keeps 132 ps
+or more. Column 0 keeps the tree's clock; the egress of rows 4
+and 5 is left to repair at global route, where M7's own resistance is used
+(+34.7 ps on row 5 at ``top-grt-5``). Clocking slice 7 earlier would need
+its own branch of the tree and is not done. The estimate here is placement's;
+global route read slice 1's ingress 37 ps worse, so the result is judged at
+global route.
+
 Floorplan
 ---------
 

@@ -84,6 +84,7 @@ top-route-6               68bb0b3  idt_top    detailed     --        --         
 top-place-14              fe321e8  idt_top    placement    -62.7     -846         --     --        --    20,323 cells, 56.3%; slice of slice-eco-7
 top-cts-7                 fe321e8  idt_top    clock tree   -13.0     -62          --     --        --    22,305 cells, 932 hold buffers
 top-grt-7                 fe321e8  idt_top    global rte   -56.4     -1,033       --     0         --    24,659 cells, 56.6%; ingress of slice 1
+top-grt-7-ports           fe321e8  idt_top    report       --        --           --     --        --    slack by slice and pin group (top_grt7_ports.csv)
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed
@@ -105,5 +106,11 @@ The ``-6`` slice rows build the slice with the scan budgets that carry the
 top's wire (1b204dc); ``slice-cts-6`` gives the same figures as the
 ``slice-cts-scan`` trial. ``top-route-6`` was ended by the kernel's
 out-of-memory killer with 37 router markers left (``top_route.rst``).
+
+``top-grt-7-ports`` reads the database of ``top-grt-7`` with placement
+estimates through ``flow/check/slice_ports.tcl`` (the script as committed
+with the row) and writes ``top_grt7_ports.csv``, the worst slack through each
+group of each slice's pins; the plan's section on slice clocks at the top
+uses it.
 
 Function runs (``signoff run --only``) are in ``function.rst``.

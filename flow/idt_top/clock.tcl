@@ -26,3 +26,52 @@ if {[info commands repair_timing_with_removal] eq ""} {
         repair_timing_with_removal {*}$args
     }
 }
+
+# Later clocks for the slices of column 1
+# The tree clocks the slices' registers about 120 ps ahead of the top's reference register,
+# which the long egress of column 0 rows 3 to 5 needs and the ingress of column 1 cannot
+# afford: its wire runs about 390 um from the west edge, and on top-grt-7 slices 1 and 3 were
+# the worst endpoints at global route (-56.4 ps). Column 1's egress is short (12 to 226 um),
+# and its paths out of the slices kept 61 ps or more (update responses of slice 1, placement
+# estimate on the database of top-grt-7; plan, Slice clocks at the top). Each of these slices
+# gets a chain of buffers at its clock pin after the tree, until the pin is about the given
+# delay (ps at SS) later than the tree left it.
+set slice_clock_delays {u_slice1 60 u_slice3 60 u_slice4 60}
+set slice_clock_buffer BUFx4_ASAP7_75t_L
+
+proc delay_slice_clocks {delays buffer_master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    foreach {slice delay} $delays {
+        set pin_name $slice/clk_core
+        set inst [$block findInst $slice]
+        if {$inst eq "NULL"} {
+            utl::error FLW 501 "No slice $slice."
+        }
+        lassign [[$inst findITerm clk_core] getAvgXY] found x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set before [get_property [get_pins $pin_name] arrival_max_rise]
+        set count 0
+        set added 0.0
+        while {$count < 8} {
+            insert_buffer -buffer_cell $buffer_master -buffer_name slice_clock_delay \
+                -net_name slice_clock_delay -load_pins [get_pins $pin_name] -location $location
+            incr count
+            estimate_parasitics -placement
+            set added [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $before}]
+            if {$added >= $delay - $added / $count / 2} break
+        }
+        utl::info FLW 502 "$slice: clock pin [format %.1f $before] to [format %.1f [expr {$before + $added}]] ps at SS with $count buffers."
+    }
+}
+
+# The clock tree stage builds the tree and then delays those slices, ahead of its repairs.
+if {[info commands clock_tree_synthesis_plain] eq ""} {
+    rename clock_tree_synthesis clock_tree_synthesis_plain
+    proc clock_tree_synthesis {args} {
+        clock_tree_synthesis_plain {*}$args
+        delay_slice_clocks $::slice_clock_delays $::slice_clock_buffer
+    }
+}
