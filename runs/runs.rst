@@ -85,6 +85,10 @@ top-place-14              fe321e8  idt_top    placement    -62.7     -846       
 top-cts-7                 fe321e8  idt_top    clock tree   -13.0     -62          --     --        --    22,305 cells, 932 hold buffers
 top-grt-7                 fe321e8  idt_top    global rte   -56.4     -1,033       --     0         --    24,659 cells, 56.6%; ingress of slice 1
 top-grt-7-ports           fe321e8  idt_top    report       --        --           --     --        --    slack by slice and pin group (top_grt7_ports.csv)
+slice-eco-8               11f14b0  idt_slice  ECO          +7.4      0            +0.6   --        0     extracted: -27.7 / -0.4 ps before; L0 gate slowed
+signoff-idt_slice-7       d61efc6  idt_slice  sign-off     +7.4      0            +0.1   --        0     FAIL only on its stale pending row; all else passes
+top-cts-8                 d61efc6  idt_top    clock tree   -14.1     -52          --     --        --    trial on top-place-14; 22,323 cells, 943 hold buffers
+top-grt-8                 d61efc6  idt_top    global rte   +1.8      0            +15.0  0         --    trial; 24,630 cells (top_grt8_trial_ports.csv)
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed
@@ -112,5 +116,11 @@ estimates through ``flow/check/slice_ports.tcl`` (the script as committed
 with the row) and writes ``top_grt7_ports.csv``, the worst slack through each
 group of each slice's pins; the plan's section on slice clocks at the top
 uses it.
+
+``top-cts-8`` and ``top-grt-8`` are trials of d61efc6 in a worktree: the
+clock tree and global route stages run by hand from the database of
+``top-place-14`` (placement has no part in the change), on the slice views
+of ``slice-eco-7``, with the slices of column 1 clocked later
+(``top_route.rst``).
 
 Function runs (``signoff run --only``) are in ``function.rst``.

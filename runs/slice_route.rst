@@ -514,11 +514,74 @@ before the repairs were -27.7 ps of setup at SS on 17 endpoints (TNS
 -108.9) and -0.4 ps of hold at FF on one. Setup repair reached +6.7 ps with
 two Vt swaps and one pin swap; hold repair put in 16 buffers through the
 resizer and 3 at endpoints. After the whole reroute (0 markers) the figures
-are -4.6 ps of setup on 14 endpoints (TNS -30.9) and +4.6 ps of hold: the
-reroute took about 11 ps from the repaired paths.
+are -4.6 ps of setup on 14 endpoints (TNS -30.9) and +4.6 ps of hold. The
+11 ps between the two were first put down to the reroute; they were the pin
+swap's (see the next section).
 
 The 14 are ``in_valid`` to ``l0_key_reg[*]``, through the AND3x4 that gates
-the key capture and its buffer tree. Their registers are clocked at 283.8 ps,
-60 ps ahead of the reference register, so the ingress budget is 60 ps
-shorter at them than at the mean. The finishing stage, the views and
+the key capture and its buffer tree. The 283.8 ps at which the report
+clocks their registers is the capture clock's early arrival, with the
+0.95 derate; their late arrival is 328.0 ps, 16 ps ahead of the reference
+register (see the next section). The finishing stage, the views and
 sign-off of this trial were not run.
+
+ECO with L0's clock gate slowed (``slice-eco-8``, 11f14b0)
+----------------------------------------------------------
+
+Read on the database of ``slice-eco-7b`` with its extracted parasitics
+(scratch sessions, not committed), the l0 registers sit between two paths
+with little slack: the ingress into ``l0_key`` missed by 4.6 ps and the
+paths out of it (through the hash to ``l1_stash_payload``) kept 18.5 ps.
+Their gate's 128 registers arrive at 327.1 ps at SS, 16 ps ahead of the
+reference register; the 283.8 ps of the ``slice-eco-7b`` report is the
+capture clock's early arrival with the 0.95 derate.
+
+The same sessions showed why the ECO's setup repair promised +6.7 ps on
+those paths and the reroute gave -4.6: the repair's pin swap at the AND3x4
+``_26418_`` moved ``in_valid`` from pin C to pin B, and in the session the
+swapped pin kept the extracted wire of its old net. The AND3 read 30.2 ps
+there; extracted after the reroute it read 41.7 ps (43.9 ps before the
+swap). Re-reading the same SPEF after the repairs, before any reroute, gave
++6.4 ps, so the reroute itself moved these paths by less than a picosecond.
+A session that timed the nets changed by the repairs with placement
+estimates, instead of the wire-load models that the resizer falls back to
+beside a SPEF (EST-0027), ended its setup repair at -25.8 ps on 41
+endpoints; that was not taken.
+
+Three changes to the ECO stage (11f14b0):
+
+- No pin swaps in the ECO's setup repair.
+- ``slow_clock_gate``: the buffer in front of L0's clock gate and the one
+  after it become their RVT twins (only masters change), which moves the
+  gate's registers from 327.1 to 345.3 ps. The setting is in
+  ``flow/idt_slice/eco.tcl``, which only the ECO stage and the stages after
+  it hash, so the slice's earlier stages were kept.
+- ``repair_hold_on_port_branches``: hold from input ports is repaired on
+  the port's own branch, in front of the first gate with more than one
+  input, so that ``in_hdr``'s hold delay does not land on the endpoint that
+  ``in_valid`` shares. Each buffer stays only if the endpoint's setup slack
+  at SS stays at the ECO's margin, measured after the insertion.
+
+In the session, on the extracted wires of ``slice-route-7``: -27.7 ps of
+setup before (17 endpoints), -12.4 ps once the gate was slowed (8
+endpoints), +7.5 ps after five Vt swaps; 30 hold buffers on ``in_hdr``
+branches (none refused) and 3 from the resizer, hold +5.1 ps at FF.
+
+The stage on 11f14b0 in the main build (``slice-eco-8``) repeated the
+session's figures to the tenth of a picosecond. The whole reroute took
+1 h 15 min on twelve threads (peak 15.0 GB) and ended at 0 markers. On the
+extracted wires afterwards: setup +7.4 ps at SS, 0 failing (+7.5 ps in the
+session before routing), and hold +0.6 ps at FF, 0 failing. The worst hold path is
+``in_hdr[11]`` to ``l0_key_reg[11]``, which read above the ECO's 5 ps hold
+margin in the session and so got no branch buffer; the reroute took about
+5 ps from it. The finishing stage read +7.4 ps, TNS 0, and 0 router
+violations.
+
+``signoff run`` on that build (``signoff-idt_slice-7``, d61efc6, whose slice
+content is that of 11f14b0) passed every check that applies but one:
+setup +7.4 ps at SS, hold +0.14 ps at FF, 53.05 mW, drc, lvs and ir
+passed. It failed ``slack`` only because the row ``idt_slice:slack`` in
+``signoff/pending`` listed a miss that no longer exists; the row is removed
+and sign-off is run again. The hold figure is thin: flat timing has read
+hold inside a slice 4 to 6 ps worse than the slice's own run, so the
+top's flat check may see the ingress of ``l0_key`` fail.

@@ -389,3 +389,34 @@ the top's reference, and slice 1's ingress has about 180 ps for its 235 ps
 of wire. This is the offset that the egress rows 3 to 5 relied on. The top
 is not routed on this slice; its detailed route and ECO wait for a slice
 that passes sign-off.
+
+Column 1's slices clocked later (``top-cts-8``, ``top-grt-8``, trial)
+----------------------------------------------------------------------
+
+d61efc6 puts a chain of ``BUFx4`` LVT buffers at the clock pins of slices 1,
+3 and 4 after the tree (plan, Slice clocks at the top). As a trial in a
+worktree, the clock tree and global route stages of that commit ran by hand
+from the database of ``top-place-14`` on the slice views of
+``slice-eco-7``, on three cores. The chains took 3, 2 and 2 buffers and
+moved the pins from 376.7, 402.4 and 385.6 ps to 447.1, 459.7 and 440.6 ps
+at SS.
+
+=================  ==========  ============
+Figure             clock tree  global route
+=================  ==========  ============
+cells              22,323      24,630
+setup WNS (ps)     -14.1       +1.8
+setup TNS (ps)     -52         0
+hold WNS, FF (ps)  --          +15.0
+overflow           --          0
+=================  ==========  ============
+
+After the tree the worst path is the egress of slice 7 (``eg7_hdr[15]``,
+six repeaters, -14.1 ps with placement estimates). After global route and
+its repairs every path meets; the worst are still slice 1's ingress
+(``ig1_hdr[12]``, +1.8 ps), then slice 3's. ``flow/check/slice_ports.tcl``
+on the global-route database (placement estimates,
+``top_grt8_trial_ports.csv``) gives column 1's ingress +25.6 to +68.6 ps,
+its scan inputs -0.7 ps on slice 1 and more elsewhere, and the egress of
+slices 6 and 7 +11.0 and +11.6 ps. Not routed: the top is built again from
+its floorplan on the slice of ``slice-eco-8``.
