@@ -87,6 +87,7 @@ top-grt-7                 fe321e8  idt_top    global rte   -56.4     -1,033     
 top-grt-7-ports           fe321e8  idt_top    report       --        --           --     --        --    slack by slice and pin group (top_grt7_ports.csv)
 slice-eco-8               11f14b0  idt_slice  ECO          +7.4      0            +0.6   --        0     extracted: -27.7 / -0.4 ps before; L0 gate slowed
 signoff-idt_slice-7       d61efc6  idt_slice  sign-off     +7.4      0            +0.1   --        0     FAIL only on its stale pending row; all else passes
+signoff-idt_slice-8       63e5450  idt_slice  sign-off     +7.4      0            +0.1   --        0     SIGNOFF PASS (28 checks), 812 s on 9 jobs
 top-cts-8                 d61efc6  idt_top    clock tree   -14.1     -52          --     --        --    trial on top-place-14; 22,323 cells, 943 hold buffers
 top-grt-8                 d61efc6  idt_top    global rte   +1.8      0            +15.0  0         --    trial; 24,630 cells (top_grt8_trial_ports.csv)
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================

@@ -585,3 +585,9 @@ passed. It failed ``slack`` only because the row ``idt_slice:slack`` in
 and sign-off is run again. The hold figure is thin: flat timing has read
 hold inside a slice 4 to 6 ps worse than the slice's own run, so the
 top's flat check may see the ingress of ``l0_key`` fail.
+
+Run again on 63e5450 without the row (``signoff-idt_slice-8``, 812 s on nine
+jobs beside the top's placement): SIGNOFF PASS, 28 checks passed. Setup
++7.4 ps at SS, hold +0.14 ps at FF, port skew 18.5 ps at SS, clock slew
+49.8 ps at TT, static drop 0.334% on VDD and 0.36% on VSS against 0.5%,
+53.05 mW at the workload, drc and lvs clean.

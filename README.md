@@ -18,19 +18,14 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`,
 
 ## Status
 
-The slice of 2e18d29 is signed off with its supply pins cut to pieces under
-the top's strap pairs (`signoff-idt_slice-5`, commit dc1455e: +8.9 ps of
-setup at SS, +2.7 ps of hold at FF, 0.30% and 0.31% static drop against its
-0.5% share; `runs/slice_route.rst`), and its hand-off views build from make.
-Since 1b204dc the slice's scan ports carry the top's wire in their budgets
-(700 ps in with a 20 ps minimum, 750 ps out; plan, Port budgets), and since
-8793575 each stage names the cells it adds in a fixed order. The slice built
-so (fe321e8, routed in 1 h 31 min on twelve threads) is not signed off:
-`signoff-idt_slice-6` fails on setup alone, -20.4 ps at SS on 13 ingress
-endpoints, because its ECO counted the input budget from a register picked
-before the extracted parasitics were read, 18 ps ahead of sign-off's. The ECO
-and finishing stages read the SDC after the SPEF since fa37456; the slice's
-ECO on that commit is recorded in `runs/slice_route.rst`.
+The slice is signed off at 63e5450 (`signoff-idt_slice-8`: SIGNOFF PASS,
++7.4 ps of setup at SS, +0.14 ps of hold at FF, 0.334% and 0.36% static
+drop against its 0.5% share, 53.05 mW; `runs/slice_route.rst`). Its ECO
+(11f14b0) clocks L0's clock gate 18 ps later through RVT twins of its two
+tree buffers, puts input-port hold delay on the port's own branch, and
+makes no pin swaps, which the session timed on the old net's extracted
+wire. The hold figure is thin, and flat timing has read hold inside a
+slice 4 to 6 ps worse than the slice's own run.
 
 The top is not signed off. Its last whole run (`signoff-idt_top-2`, 49ccc9d)
 fails on setup (-40.2 ps), hold (-12.1 ps at SS), slew (32 pins), unbuffered
@@ -67,18 +62,18 @@ coverage check with the benches and mutants at both levels.
 | Slice utilization | 52% | 51.71% finished (fill left out) | own check `checks/targets/targets.tcl` on the final slice of 2e18d29 |
 | Die area | slice <= 18,100 um2, top bounding box <= 265,200 um2 | slice 18,058 um2 (190.08 x 95 um); top 264,635 um2 (404.514 x 654.21 um) | floorplans of 2e18d29 and 84ac47b |
 | Channels between slices | <= 12 um | 12 um (floorplan setting) | top-place-10, a0d0ce1 |
-| Slice setup at SS, routed and extracted | >= 0 | -20.4 ps, 13 ingress endpoints (missed); +8.9 ps, TNS 0 on the slice of 2e18d29 | signoff-idt_slice-6, fe321e8; signoff-idt_slice-5, dc1455e |
-| Slice hold at FF, routed | >= 0 | +5.1 ps; +2.7 ps on the slice of 2e18d29 | signoff-idt_slice-6, fe321e8; signoff-idt_slice-5, dc1455e |
-| Slice clock skew | port skew <= 50 ps | 18.2 ps at SS: passes | signoff-idt_slice-6, fe321e8 |
+| Slice setup at SS, routed and extracted | >= 0 | +7.4 ps, TNS 0 | signoff-idt_slice-8, 63e5450 |
+| Slice hold at FF, routed | >= 0 | +0.14 ps | signoff-idt_slice-8, 63e5450 |
+| Slice clock skew | port skew <= 50 ps | 18.5 ps at SS: passes | signoff-idt_slice-8, 63e5450 |
 | Top setup after the clock tree | >= 0 at sign-off | -13.0 ps, TNS -62 ps (scan port into slice 1) | top-cts-7, fe321e8 |
 | Top setup after global route and repair | >= 0 at sign-off | -56.4 ps, TNS -1,033 ps, overflow 0 (the ten worst are ingress inputs of slice 1) | top-grt-7, fe321e8 |
 | Top setup and hold, routed and extracted | >= 0 | setup -40.2 ps at SS (4 endpoints), hold -12.1 ps at SS (12), -3.5 ps at FF (1) | signoff-idt_top-2, 49ccc9d |
 | Flat timing across both levels | >= 0 | setup -60.9 ps at SS (11 endpoints), hold -3.3 ps at FF (1) | own check `make flat-timing` on the build of 49ccc9d |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.33% VDD, 0.36% VSS; top 10.8% VDD, 10.2% VSS (missed, old grid); flow's estimate on the rebuilt placed top 0.74% VDD, 0.96% VSS | signoff-idt_slice-6, fe321e8; signoff-idt_top-2, 49ccc9d; top-place-13, 158a9c5 |
-| Power on the workload | recorded | slice 53.0 mW at TT; top 438.6 mW (422.9 mW in the slices) | signoff-idt_slice-6, fe321e8; signoff-idt_top-2, 49ccc9d |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.334% VDD, 0.36% VSS; top 10.8% VDD, 10.2% VSS (missed, old grid); flow's estimate on the rebuilt placed top 0.74% VDD, 0.96% VSS | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d; top-place-13, 158a9c5 |
+| Power on the workload | recorded | slice 53.05 mW at TT; top 438.6 mW (422.9 mW in the slices) | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d |
 | Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.7% and 99.7% (`idt_engine.v` 525 to 526) | `make bench`, 9c9262e |
 | Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | `make bench`, 9c9262e; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
-| DRC, LVS | clean | slice passes (signoff-idt_slice-5); top passed on 49ccc9d (its DRC on 542 of its 2,706 windows), not yet on the rebuilt top | signoff-idt_slice-5, dc1455e; signoff-idt_top-2, 49ccc9d |
+| DRC, LVS | clean | slice passes (signoff-idt_slice-8); top passed on 49ccc9d (its DRC on 542 of its 2,706 windows), not yet on the rebuilt top | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d |
 
 Placed sizes: 17,217 cells a slice (stash 30) and 19,725 at the top, of
 which 3,734 are repeaters planned in the channels, against the 24,000 and
