@@ -90,6 +90,9 @@ signoff-idt_slice-7       d61efc6  idt_slice  sign-off     +7.4      0          
 signoff-idt_slice-8       63e5450  idt_slice  sign-off     +7.4      0            +0.1   --        0     SIGNOFF PASS (28 checks), 812 s on 9 jobs
 top-cts-8                 d61efc6  idt_top    clock tree   -14.1     -52          --     --        --    trial on top-place-14; 22,323 cells, 943 hold buffers
 top-grt-8                 d61efc6  idt_top    global rte   +1.8      0            +15.0  0         --    trial; 24,630 cells (top_grt8_trial_ports.csv)
+top-place-15              d61efc6  idt_top    placement    -64.1     -799         --     --        --    20,509 cells, 56.3%; slice of slice-eco-8
+top-cts-9                 d61efc6  idt_top    clock tree   -24.2     -107         --     --        --    22,628 cells, 1,047 hold buffers; slice 7 egress
+top-grt-9                 d61efc6  idt_top    global rte   +35.9     0            +15.0  0         --    25,021 cells, 56.6% (top_grt9_ports.csv)
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

@@ -420,3 +420,34 @@ on the global-route database (placement estimates,
 its scan inputs -0.7 ps on slice 1 and more elsewhere, and the egress of
 slices 6 and 7 +11.0 and +11.6 ps. Not routed: the top is built again from
 its floorplan on the slice of ``slice-eco-8``.
+
+Top on the signed-off slice (``top-place-15``, ``top-cts-9``, ``top-grt-9``)
+-----------------------------------------------------------------------------
+
+The top of d61efc6 built from its floorplan by make on the views of the
+slice of ``signoff-idt_slice-8`` (the scripts that the later commits keep),
+beside the slice's sign-off and CI. Column 1's chains took 3, 2 and 2
+buffers (slice clock pins 377.5, 409.3 and 387.4 ps to 450.8, 466.6 and
+441.7 ps at SS).
+
+=================  =========  ==========  ============
+Figure             placement  clock tree  global route
+=================  =========  ==========  ============
+cells              20,509     22,628      25,021
+utilization        56.3%      56.4%       56.6%
+setup WNS (ps)     -64.1      -24.2       +35.9
+setup TNS (ps)     -799       -107        0
+hold WNS, FF (ps)  --         --          +15.0
+overflow           --         --          0
+=================  =========  ==========  ============
+
+After the tree the worst path is again slice 7's egress (``eg7_hdr[15]``,
+-24.2 ps with placement estimates). Global route and its two repair rounds
+(483 hold buffers) leave every path met: the worst setup path is slice 3's
+``ig3_ready`` output (+35.9 ps), then ``scan_in[2]`` into slice 1 (+36.2
+ps), and hold is at the 15 ps margin. This is the first top of the current
+floorplan to meet setup at global route. Slice 1's ingress, -56.4 ps at
+``top-grt-7``, is no longer among the worst. ``flow/check/slice_ports.tcl`` on
+the database (``top_grt9_ports.csv``, placement estimates, which read M7
+slower than global route does) gives column 1's ingress +69.3 to +126.2 ps
+and the egress of slices 6 and 7 +3.1 and -16.7 ps.

@@ -37,12 +37,12 @@ has an ECO stage on extracted wires (6c85e56). On the slice of 2e18d29 the
 placed top drops 0.74% on VDD and 0.96% on VSS in the flow's analysis, and
 at global route it misses setup by 81.8 ps on the scan port into slice 1
 (overflow 0). Its detailed route was stopped by the machine's memory with 37
-markers left (`top-route-6`). Built again on the slice of fe321e8, the top
-misses setup by 13.0 ps after the tree and by 56.4 ps at global route
-(`top-grt-7`, overflow 0), now on the ingress of slice 1: the slices are
-clocked about 120 ps ahead of the top's reference register, which leaves
-the ingress about 180 ps of its 300 ps of top wire. It is not routed on
-that slice, and its rows in `signoff/pending` stand.
+markers left (`top-route-6`). Built again from its floorplan on the signed-off slice,
+with the slices of column 1 clocked about 60 ps later than the tree leaves
+them (d61efc6; plan, Slice clocks at the top), the top meets setup at
+global route by 35.9 ps with TNS 0, hold by 15.0 ps at FF, and overflow 0
+(`top-grt-9`). It has not yet been routed, extracted or signed off on that
+slice, and its rows in `signoff/pending` stand.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit ae3040c. A later change
 to it cites a report, a review finding or a failing test. CI runs the
@@ -65,8 +65,8 @@ coverage check with the benches and mutants at both levels.
 | Slice setup at SS, routed and extracted | >= 0 | +7.4 ps, TNS 0 | signoff-idt_slice-8, 63e5450 |
 | Slice hold at FF, routed | >= 0 | +0.14 ps | signoff-idt_slice-8, 63e5450 |
 | Slice clock skew | port skew <= 50 ps | 18.5 ps at SS: passes | signoff-idt_slice-8, 63e5450 |
-| Top setup after the clock tree | >= 0 at sign-off | -13.0 ps, TNS -62 ps (scan port into slice 1) | top-cts-7, fe321e8 |
-| Top setup after global route and repair | >= 0 at sign-off | -56.4 ps, TNS -1,033 ps, overflow 0 (the ten worst are ingress inputs of slice 1) | top-grt-7, fe321e8 |
+| Top setup after the clock tree | >= 0 at sign-off | -24.2 ps, TNS -107 ps (egress of slice 7, placement estimates) | top-cts-9, d61efc6 |
+| Top setup after global route and repair | >= 0 at sign-off | +35.9 ps, TNS 0, hold +15.0 ps at FF, overflow 0 | top-grt-9, d61efc6 |
 | Top setup and hold, routed and extracted | >= 0 | setup -40.2 ps at SS (4 endpoints), hold -12.1 ps at SS (12), -3.5 ps at FF (1) | signoff-idt_top-2, 49ccc9d |
 | Flat timing across both levels | >= 0 | setup -60.9 ps at SS (11 endpoints), hold -3.3 ps at FF (1) | own check `make flat-timing` on the build of 49ccc9d |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.334% VDD, 0.36% VSS; top 10.8% VDD, 10.2% VSS (missed, old grid); flow's estimate on the rebuilt placed top 0.74% VDD, 0.96% VSS | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d; top-place-13, 158a9c5 |
