@@ -451,3 +451,9 @@ floorplan to meet setup at global route. Slice 1's ingress, -56.4 ps at
 the database (``top_grt9_ports.csv``, placement estimates, which read M7
 slower than global route does) gives column 1's ingress +69.3 to +126.2 ps
 and the egress of slices 6 and 7 +3.1 and -16.7 ps.
+
+The flow's drop analysis of the placed top (``3_place_ir.txt``, the gate
+before detailed routing) reads 1.01% on VDD and 1.08% on VSS against the
+top's 2.5% share, up from 0.74% and 0.96% at ``top-place-13``; why it rose
+was not looked into. The top's detailed route started at 03:13 on twelve
+threads with nothing else running.

@@ -69,7 +69,7 @@ coverage check with the benches and mutants at both levels.
 | Top setup after global route and repair | >= 0 at sign-off | +35.9 ps, TNS 0, hold +15.0 ps at FF, overflow 0 | top-grt-9, d61efc6 |
 | Top setup and hold, routed and extracted | >= 0 | setup -40.2 ps at SS (4 endpoints), hold -12.1 ps at SS (12), -3.5 ps at FF (1) | signoff-idt_top-2, 49ccc9d |
 | Flat timing across both levels | >= 0 | setup -60.9 ps at SS (11 endpoints), hold -3.3 ps at FF (1) | own check `make flat-timing` on the build of 49ccc9d |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.334% VDD, 0.36% VSS; top 10.8% VDD, 10.2% VSS (missed, old grid); flow's estimate on the rebuilt placed top 0.74% VDD, 0.96% VSS | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d; top-place-13, 158a9c5 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.334% VDD, 0.36% VSS; top 10.8% VDD, 10.2% VSS (missed, old grid); flow's estimate on the rebuilt placed top 1.01% VDD, 1.08% VSS | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d; top-place-15, d61efc6 |
 | Power on the workload | recorded | slice 53.05 mW at TT; top 438.6 mW (422.9 mW in the slices) | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d |
 | Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.7% and 99.7% (`idt_engine.v` 525 to 526) | `make bench`, 9c9262e |
 | Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | `make bench`, 9c9262e; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
