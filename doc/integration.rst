@@ -12,11 +12,12 @@ This note gives what the switch needs to place, feed, time and test the
 block, from the built design. Each figure names the run it comes from (see
 ``runs/runs.rst``). The last whole run is ``signoff-idt_slice-4`` and
 ``signoff-idt_top-2``, both on commit 49ccc9d. The slice has since been
-rebuilt with its supply pins cut to pieces and is signed off again
-(``signoff-idt_slice-5``). The top is not signed off: its last sign-off run
+rebuilt on a 190.08 x 95 um outline and is signed off at 63e5450
+(``signoff-idt_slice-8``). The top is not signed off: its last sign-off run
 (``signoff-idt_top-2``) failed setup, hold, slew, unbuffered ports and static
-drop; it has been rebuilt on the new slice through global routing, not yet
-signed off, and its open items are listed at the end.
+drop. It has been rebuilt on the signed-off slice and meets setup and hold
+at global route (``top-grt-9``); it is not yet routed or signed off, and its
+open items are listed at the end.
 
 Outline and notch
 -----------------
@@ -156,14 +157,16 @@ tree sinks at SS, earliest (``u_slice0``)       350 ps                    ``top-
 top registers at SS, latest                     803 ps                    ``top-cts-5`` (placement)
 reference register of the budgets at SS         769 ps                    ``top-cts-5`` (placement)
 slice 1's clock pin at SS                       334 ps                    ``top-cts-5`` (placement)
-slice port skew at SS                           16.2 ps (limit 50)        ``signoff-idt_slice-5``
+slice port skew at SS                           18.5 ps (limit 50)        ``signoff-idt_slice-8``
 skew across the slices' ports, flat, SS         -125.8 to +14.4 ps        own check ``flat-timing``, 49ccc9d
 ==============================================  ========================  ============================
 
 The slice's hand-off model gives the insertion delay behind its clock pin
-as 255 to 332 ps at SS, 191 to 243 ps at TT and 154 to 193 ps at FF
+as 257 to 369 ps at SS, 192 to 264 ps at TT and 155 to 207 ps at FF
 (``min_clock_tree_path`` to ``max_clock_tree_path``), from the final slice of
-``signoff-idt_slice-5`` with its extracted parasitics. The top's figures
+``signoff-idt_slice-8`` with its extracted parasitics. Since d61efc6 the top
+clocks the slices of column 1 (slices 1, 3 and 4) about 60 ps later than its
+tree leaves them (``doc/plan.rst``, Slice clocks at the top). The top's figures
 above are from its clock tree stage with placement estimates, on the final
 slice views; the routed top's are not yet measured. The flat figure is from
 the build of 49ccc9d.
@@ -298,7 +301,7 @@ TT (0.7 V), on the final netlists with extracted parasitics.
 =====  ===========  =================================  ======================
 Level  Power        Of which                           Run
 =====  ===========  =================================  ======================
-slice  52.9 mW      46.7 mW in the eight macros        ``signoff-idt_slice-4``
+slice  53.05 mW     not split in this run              ``signoff-idt_slice-8``
 top    438.6 mW     422.9 mW in the eight slices       ``signoff-idt_top-2``
 =====  ===========  =================================  ======================
 
@@ -309,14 +312,14 @@ a cycle), so the slice's power and the top's slice share rest on it.
 =====  ====  ===============  =====  ==================================
 Level  Rail  Static drop      Limit  Where
 =====  ====  ===============  =====  ==================================
-slice  VDD   0.24%            0.5%   at ``clkbuf_4_8__f_l0_clk``
-slice  VSS   0.21%            0.5%   at ``clkload301``
+slice  VDD   0.334% (2.34 mV) 0.5%   at ``output299``
+slice  VSS   0.36% (2.52 mV)  0.5%   at ``cts_cell_424``
 top    VDD   10.8% (75.4 mV)  2.5%   at ``u_slice4``
 top    VSS   10.2% (71.4 mV)  2.5%   at ``u_slice0``
 =====  ====  ===============  =====  ==================================
 
 The slice's drop is taken from its own M6 pins with ideal supplies, the top's
-from the bumps above, in ``signoff-idt_slice-4`` and ``signoff-idt_top-2``.
+from the bumps above, in ``signoff-idt_slice-8`` and ``signoff-idt_top-2``.
 Both rest on the estimated macro power. The two levels add up to 11.0% on VDD
 and 10.4% on VSS against the 3% budget (own check ``ir-split``, 49ccc9d).
 
@@ -380,8 +383,9 @@ hold at FF +5.3 ps with both. ``make test-views`` shows the arc check and
 the SDC check failing on damaged copies.
 
 Everything in the views through a table macro rests on its typical view:
-the slice's internal timing into and out of the macros (its hold is at its
-worst at FF, +1.9 ps into a macro data pin, ``signoff-idt_slice-4``) and
+the slice's internal timing into and out of the macros (hold into a macro
+data pin was +1.9 ps at FF in ``signoff-idt_slice-4``; the slice's worst
+hold in ``signoff-idt_slice-8``, +0.14 ps, is on an ingress register) and
 all power. No port arc of either model passes through a macro, because
 the slice registers every port.
 
@@ -396,30 +400,28 @@ Item                      State
 ========================  =======================================================
 top slack                 setup -40.2 ps at SS on the scan ports of slice 1 and
                           hold -12.1 ps at SS and -3.5 ps at FF in
-                          ``signoff-idt_top-2``; on the final slice views the
-                          scan port into slice 1 misses by 82.5 ps after the
-                          tree (``top-cts-5``), since the slice pads that input
-                          with hold buffers; the slice's scan budgets now count
-                          the top's wire (1b204dc) and the slice and top are
-                          being built again
+                          ``signoff-idt_top-2``; rebuilt on the signed-off
+                          slice, with column 1's slices clocked later, the top
+                          meets setup by 35.9 ps and hold by 15.0 ps at global
+                          route (``top-grt-9``); not yet routed
 top electrical            slew over 0.32 ns on 32 pins at SS and 472 ports
                           without a buffer in ``signoff-idt_top-2``; every
                           switching port now has a buffer at its pin and the top
                           has an ECO stage on extracted wires, not yet run on a
                           routed top
 top static drop           10.8% on VDD and 10.2% on VSS in ``signoff-idt_top-2``;
-                          the flow's estimate on the rebuilt placed top is 0.74%
-                          and 0.96% (``top-place-13``)
+                          the flow's estimate on the rebuilt placed top is 1.01%
+                          and 1.08% (``top-place-15``)
 own scan shift, top       chain 16 failed through a race of the simulation,
                           fixed in the check (513e64c), not yet run on a final
                           top
 own flat timing           setup -60.9 ps at SS on 11 endpoints, hold -3.3 ps at
                           FF on one, on the build of 49ccc9d
 own IR split              11.0% on VDD and 10.4% on VSS across both levels on
-                          49ccc9d; the slice's share is now 0.31%
+                          49ccc9d; the slice's share is now 0.36%
 ========================  =======================================================
 
 From 84ac47b every port that switches has a buffer at its pin. The slice's
-hand-off views are built from its final database (``signoff-idt_slice-5``);
+hand-off views are built from its final database (``signoff-idt_slice-8``);
 the top's are not, so the figures of the top that depend on them are
 estimates until the top finishes.
