@@ -457,3 +457,25 @@ before detailed routing) reads 1.01% on VDD and 1.08% on VSS against the
 top's 2.5% share, up from 0.74% and 0.96% at ``top-place-13``; why it rose
 was not looked into. The top's detailed route started at 03:13 on twelve
 threads with nothing else running.
+
+Detailed route of ``top-grt-9`` on twelve threads (``top-route-9``, not finished)
+---------------------------------------------------------------------------------
+
+The stage started at 03:13 with nothing else running. This record was
+written while it ran, in its fifth iteration; the end of the session ends
+the run, and the stage writes its database only at the end, so the route
+starts again from ``5_grt.odb`` in the next session.
+
+=========  =======  =========  ==============  ==============
+Iteration  Markers  Elapsed    On six threads  Peak memory
+                               (top-route-6)
+=========  =======  =========  ==============  ==============
+0          13,583   36 min     53 min          20.1 GB
+1          3,349    37 min     65 min          20.7 GB
+2          3,067    20 min     30 min          20.7 GB
+3          411      16 min     21 min          20.7 GB
+=========  =======  =========  ==============  ==============
+
+Twelve threads took each early iteration in 55 to 75% of the time that six
+took. The markers follow those of ``top-route-6`` on a different top (that
+one had 276 after iteration 3).
