@@ -93,7 +93,7 @@ top-grt-8                 d61efc6  idt_top    global rte   +1.8      0          
 top-place-15              d61efc6  idt_top    placement    -64.1     -799         --     --        --    20,509 cells, 56.3%; slice of slice-eco-8
 top-cts-9                 d61efc6  idt_top    clock tree   -24.2     -107         --     --        --    22,628 cells, 1,047 hold buffers; slice 7 egress
 top-grt-9                 d61efc6  idt_top    global rte   +35.9     0            +15.0  0         --    25,021 cells, 56.6% (top_grt9_ports.csv)
-top-route-9               d61efc6  idt_top    detailed     --        --           --     --        411   not finished: 411 after iteration 3, 1 h 50 min
+top-route-9               d61efc6  idt_top    detailed     --        --           --     --        69    not finished: 69 after iteration 5, 2 h 7 min
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

@@ -462,7 +462,7 @@ Detailed route of ``top-grt-9`` on twelve threads (``top-route-9``, not finished
 ---------------------------------------------------------------------------------
 
 The stage started at 03:13 with nothing else running. This record was
-written while it ran, in its fifth iteration; the end of the session ends
+written while it ran, in its seventh iteration (the first on guide tiles); the end of the session ends
 the run, and the stage writes its database only at the end, so the route
 starts again from ``5_grt.odb`` in the next session.
 
@@ -474,6 +474,8 @@ Iteration  Markers  Elapsed    On six threads  Peak memory
 1          3,349    37 min     65 min          20.7 GB
 2          3,067    20 min     30 min          20.7 GB
 3          411      16 min     21 min          20.7 GB
+4          111      9 min      8 min           20.7 GB
+5          69       8 min      5 min           20.7 GB
 =========  =======  =========  ==============  ==============
 
 Twelve threads took each early iteration in 55 to 75% of the time that six
