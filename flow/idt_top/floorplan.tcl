@@ -271,6 +271,23 @@ proc port_buffered {net} {
     if {[llength $iterms] != 1} { return 0 }
     return [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]
 }
+# A scan output that the RTL ties low stands in for a chain's end until stitching moves the
+# port onto the chain. It does not switch, and a buffer on it would be left driving a net of
+# the port's name, which the written netlist joins to the port as a second driver (scan_out[16]
+# on the top of d61efc6, signoff-idt_top-3).
+proc tied_port {net} {
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} { return 1 }
+        if {![string match BUF* $master]} { return 0 }
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL"} { return 0 }
+        set driver [$input getFirstOutput]
+    }
+    return 0
+}
 proc buffer_port {bterm master} {
     global core_margin
     set box [$bterm getBBox]
@@ -296,6 +313,7 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk_* [$bterm getName]]} continue
     if {[llength [$net getITerms]] == 0 || [port_buffered $net]} continue
+    if {[string match scan_out* [$bterm getName]] && [tied_port $net]} continue
     buffer_port $bterm $repeater_master
     incr port_buffers
 }
@@ -399,5 +417,12 @@ proc stitch_scan_chains {flops chains {port_buffer ""}} {
             buffer_port $in_port $::repeater_master
         }
         incr chain
+    }
+    # No net may keep a port's name once its port has left it
+    foreach bterm [$block getBTerms] {
+        set net [$block findNet [$bterm getName]]
+        if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            utl::error FLW 113 "Net [$net getName] keeps the name of a port that it no longer reaches."
+        }
     }
 }
