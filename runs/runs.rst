@@ -94,6 +94,10 @@ top-place-15              d61efc6  idt_top    placement    -64.1     -799       
 top-cts-9                 d61efc6  idt_top    clock tree   -24.2     -107         --     --        --    22,628 cells, 1,047 hold buffers; slice 7 egress
 top-grt-9                 d61efc6  idt_top    global rte   +35.9     0            +15.0  0         --    25,021 cells, 56.6% (top_grt9_ports.csv)
 top-route-9               d61efc6  idt_top    detailed     --        --           --     --        69    not finished: 69 after iteration 5, 2 h 7 min
+top-route-10              d61efc6  idt_top    detailed     --        --           --     --        0     2 h 22 min on 12 threads; first 6 iterations as top-route-9
+top-eco-10                43c916d  idt_top    ECO          -4.6      -4.6         +10.3  --        0     extracted: -25.1 / +1.3 ps before; 6 slew misses left
+top-final-10              43c916d  idt_top    finishing    -5.5      -5.5         --     --        0     extracted, flow's own figures; egress of slice 7
+own-10                    43c916d  both       own checks   -46.1     --           -1.6   --        --    flat timing and scan shift fail, targets pass
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed
@@ -127,5 +131,10 @@ clock tree and global route stages run by hand from the database of
 ``top-place-14`` (placement has no part in the change), on the slice views
 of ``slice-eco-7``, with the slices of column 1 clocked later
 (``top_route.rst``).
+
+``own-10`` is ``make -k flat-timing targets scan-shift-idt_top`` on the
+final databases of ``top-final-10`` and of the slice of
+``signoff-idt_slice-8``. Its WNS is flat setup at SS, and its hold is flat
+hold at FF (``top_route.rst``).
 
 Function runs (``signoff run --only``) are in ``function.rst``.

@@ -481,3 +481,172 @@ Iteration  Markers  Elapsed    On six threads  Peak memory
 Twelve threads took each early iteration in 55 to 75% of the time that six
 took. The markers follow those of ``top-route-6`` on a different top (that
 one had 276 after iteration 3).
+
+Detailed route of ``top-grt-9`` again (``top-route-10``)
+-------------------------------------------------------
+
+``make build/idt_top/5_route.odb`` ran the stage again from the same
+``5_grt.odb`` on twelve threads at 05:37, with nothing else running. It ended
+at 08:01 with no router marker and no antenna violation: 2 h 22 min of route
+(19 h 5 min of CPU), 1,016,644 um of wire and 357,850 vias, peak 20.6 GB.
+
+The first six iterations left the same marker counts as ``top-route-9``, which
+ran on the same database and thread count the session before: 13,583, 3,349,
+3,067, 411, 111 and 69. The router then needed 26 more iterations on guide
+and stubborn tiles. From iteration 21 on one M3 short was left, and iteration
+32 cleared it.
+
+=========  =======  ==============
+Iteration  Markers  Same in
+                    top-route-9
+=========  =======  ==============
+0          13,583   yes
+1          3,349    yes
+2          3,067    yes
+3          411      yes
+4          111      yes
+5          69       yes
+6 to 20    27 to 2  not reached
+21 to 31   1        not reached
+32         0        not reached
+=========  =======  ==============
+
+ECO, finishing and views of ``top-route-10`` (``top-eco-10``, ``top-final-10``)
+-------------------------------------------------------------------------------
+
+``make build/idt_top/final.ready`` followed at 08:01 (commit 43c916d, whose
+DRT-1231 retry in ``flow/idt_top/eco.tcl`` was not needed). Extraction took
+one minute. The repairs read the extracted wires at SS and FF:
+
+======================  ======================  ===================
+Figure                  Extracted, before ECO   After ECO, extracted
+======================  ======================  ===================
+setup WNS, SS           -25.1 ps (2 endpoints)  -4.6 ps (1)
+setup TNS, SS           -30.0 ps                -4.6 ps
+hold WNS, FF            +1.3 ps                 +10.3 ps
+slew violations         26                      6
+capacitance violations  0                       0
+======================  ======================  ===================
+
+Slew and capacitance repair resized 22 cells and put 21 buffers on 69 nets;
+setup repair resized 6 cells and could not repair the last endpoint
+(RSZ-0062); hold repair added 19 buffers. 127 nets changed, and none of them
+still had a wire to take off (FLW-0302 counted 0). The ECO's detailed route
+took 1 h 28 min on twelve threads at a peak of 25.9 GB: 878 markers after its
+first pass, then 414, 419, 17, 2, 2 and 0. Its first two passes ran over
+the whole die, as a full route does. The finishing stage (fill, the
+extraction at each corner, GDS) and the three view sessions took 11 minutes,
+and ``final.ready`` was written at 09:46.
+
+The two paths that failed before the ECO:
+
+* ``u_slice1`` ``scan_out[1]`` to ``scan_out[3]`` (-25.1 ps): slice 1 is
+  clocked 60 ps later (d61efc6), and its scan output crosses about 380 um
+  to the west edge through five repeaters (76 to 83 ps a stage once
+  extracted). At global route the same path had +38.5 ps. Extraction added
+  44 ps of wire, and the port reference register moved 20 ps closer to the
+  slice's clock pin (from 319 to 300 ps after it). Resizing met it.
+* ``u_slice7`` ``out_hdr[16]`` to ``eg7_hdr[16]`` (-4.9 ps, -4.6 ps after
+  the ECO, and -5.5 ps in the finishing report): slice 7's egress crosses
+  about 550 um to the south edge through six BUFx12f repeaters. This is
+  the far leg of the egress of the slices of rows 3 to 5, which issue 10
+  names.
+
+Slice 7's clock pin has 136.7 ps of slew at SS: the tree's last buffer
+(``cts_cell_191``, BUFx16f) stands 137 um from the pin, which sits at the
+slice's north-west corner next to the die's north edge. A scratch session on
+the final database put a buffer at the clock pin of each slice in column 0
+(0, 2, 5, 6, 7) and timed the new nets from placement. The slew fell to 31
+ps (BUFx4) or 21 ps (BUFx8), but the pins were clocked 10 to 53 ps later, and
+slice 7's egress went from -5.1 to -17.2 (BUFx4) or -10.3 ps (BUFx8), slice
+6's from +22.5 to -16.9 or -10.0 ps. A buffer at the pin is not the fix for
+the egress.
+
+Own checks on the final top of ``top-final-10``
+-----------------------------------------------
+
+``make -k flat-timing targets scan-shift-idt_top`` with the final databases
+of both levels ran beside the top's sign-off (``own-10``).
+
+* Targets: PASS. SLVT 8.6% of 192,189 cells; the finished slice's
+  utilization 51.79% (9,170.4 of 17,707.4 um2 of core); both floorplan
+  checks pass.
+* Scan shift: 17 of 18 chains pass. Chain 16, the top's own ``clk_core``
+  chain (2,422 flops), reads 30 of its 97 compared bits as X, each where a
+  1 is expected. The written netlist drives ``scan_out[16]`` twice: from the
+  chain's port buffer, and from a port buffer that the floorplan had put on
+  the tied-low stand-in of that port, whose net kept the port's name once
+  stitching moved the port onto the chain. A 1 against the tie's 0 reads as
+  X. Sign-off's structure check names the same net. Fixed in the floorplan
+  stage (c022f87): no port buffer on a tied-low scan output, and FLW-0113
+  stops the stage if a net keeps the name of a port that has left it. Run on
+  this top's synthesis netlist, the old stage stops with FLW-0113 and the
+  new one leaves no net of a port's name and no tie cell. The top is not yet
+  rebuilt with it.
+* Flat timing (``flat-timing``, both netlists and their SPEF):
+
+  ==========  =================  =========  ===================================================
+  Mode, run   Worst slack        Failing    Worst endpoint
+  ==========  =================  =========  ===================================================
+  func, SS    -46.1 ps setup     3          ``u_slice7/request_data_reg[51]`` from the engine port
+  func, FF    -1.6 ps hold       4          ``u_slice5/l0_key_reg[32]`` from ``ig5_hdr[92]``
+  shift, SS   +506.0 ps setup    0          --
+  shift, FF   -1.6 ps hold       4          as func, FF
+  ==========  =================  =========  ===================================================
+
+  The setup misses are ``upd_data[51]`` and ``upd_data[43]`` into slice 7
+  (-46.1 and -31.4 ps) and ``ig4_hdr[38]`` into slice 4 (-10.5 ps). The
+  engine port's INVx3 (``_14503_``, at 71, 319 um) drives
+  ``upd_data[51]`` to slice 7's pin without a repeater: 79.6 fF, and 814 ps
+  of slew at the pin at SS. The top's own timing of the same path, through
+  the slice's timing model, gives +227.1 ps, since the model does not carry
+  what that slew does to the slice's input hold buffer (HB4xp67, about 350
+  ps in the flat path). The hold misses are the ingress of slice 5 into
+  ``l0_key`` (-1.6 ps flat, -0.5 ps in the slice's own netlist here), the
+  thin hold that slice sign-off left (+0.14 ps).
+
+Sign-off run on the final top (``signoff-idt_top-3``, not finished)
+-------------------------------------------------------------------
+
+``signoff run signoff/idt_top.toml -j 10 --record`` (the command of ``make
+signoff-idt_top``, without the slice's run again in front of it) started at
+09:46 on the final databases of 43c916d and the slice of
+``signoff-idt_slice-8``. At 11:01 the DRC had judged 236 of its 542 windows,
+at about four a minute, and the session's end stops the run before its
+verdicts on timing, electrical, DRC and the record. What it had decided:
+
+==========  =======  ==============================================================
+Check       Verdict  What it said
+==========  =======  ==============================================================
+structure   FAIL     ``scan_out[16]`` has drivers that can fight (see own checks)
+ir          FAIL     only on the stale pending row ``idt_top:ir``: the drop passes
+lvs         PASS     7 of 7
+grid        PASS     7 of 7
+placement   PASS     4 of 4
+crossings   PASS     8 of 8
+power       PASS     4 of 4
+macros      PASS     7 of 7
+others      PASS     lock, size, design, equiv, coverage, bench, gatesim, mutants, rtl
+==========  =======  ==============================================================
+
+The static drop of its IR analysis is 1.31% on VDD (9.18 mV) and 1.53% on
+VSS (10.7 mV) against the top's 2.5%, from the 1,440 VDD and 684 VSS bump
+points: the redesigned grid meets its share on the routed top (10.8% and
+10.2% on the old grid in ``signoff-idt_top-2``). The row ``idt_top:ir`` is
+gone from ``signoff/pending``.
+
+Its timing reports, read before the verdicts (``timing/MODE/CORNER``):
+
+* func, SS: setup -5.1 ps on ``eg7_hdr[16]`` (slice 7's egress), the one
+  failing endpoint; hold +36.3 ps.
+* func, FF: hold +10.3 ps.
+* shift, FF and TT: no miss; shift, SS had not run.
+* max slew at SS: 6 pins over 0.32 ns, worst 0.339 ns at ``_14636_/Y``.
+  All six are inverters of the engine port (INVx2 and INVx3) that drive
+  the update bus into a slice without a repeater, the same class as the
+  flat setup miss into slice 7. The slices' timing views carry no slew
+  limit on their pins, and the SDC sets none, so repair does not see the
+  slew at the slice's pin (814 ps at ``u_slice7/upd_data[51]``).
+  Capacitance: no miss.
+
+DRC and the port checks of ``electrical`` were not judged on this top.

@@ -10,8 +10,8 @@ reset and scan roots. It is built in ASAP7 for 1.0 GHz at the slow corner.
 
 ![routed top](runs/idt_top_route.png)
 
-The routed top of `signoff-idt_top-2` (commit 49ccc9d, before the power grid
-was redesigned); the rebuilt top has not been routed yet. The routed slice is in `runs/idt_slice_route.png`.
+The routed top of `top-final-10` (commit 43c916d, the redesigned grid on the signed-off slice).
+The routed slice is in `runs/idt_slice_route.png`.
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `design_review.rst`, the fill study and the protocol models).
@@ -27,22 +27,18 @@ makes no pin swaps, which the session timed on the old net's extracted
 wire. The hold figure is thin, and flat timing has read hold inside a
 slice 4 to 6 ps worse than the slice's own run.
 
-The top is not signed off. Its last whole run (`signoff-idt_top-2`, 49ccc9d)
-fails on setup (-40.2 ps), hold (-12.1 ps at SS), slew (32 pins), unbuffered
-ports and static drop (10.8% against 2.5%) (`runs/top_route.rst`). Since
-then the top's grid is sized from the current, the channel rows along the
-slices' edges are cut (158a9c5), every switching port has a buffer, repair
-keeps the planned repeaters, the chains follow clock gate groups, and the top
-has an ECO stage on extracted wires (6c85e56). On the slice of 2e18d29 the
-placed top drops 0.74% on VDD and 0.96% on VSS in the flow's analysis, and
-at global route it misses setup by 81.8 ps on the scan port into slice 1
-(overflow 0). Its detailed route was stopped by the machine's memory with 37
-markers left (`top-route-6`). Built again from its floorplan on the signed-off slice,
-with the slices of column 1 clocked about 60 ps later than the tree leaves
-them (d61efc6; plan, Slice clocks at the top), the top meets setup at
-global route by 35.9 ps with TNS 0, hold by 15.0 ps at FF, and overflow 0
-(`top-grt-9`). It has not yet been routed, extracted or signed off on that
-slice, and its rows in `signoff/pending` stand.
+The top is not signed off. Rebuilt on the signed-off slice and routed to
+GDS (`top-route-10`, `top-eco-10`, `top-final-10`, 43c916d), it reads in
+the timing reports of `signoff-idt_top-3` setup -5.1 ps at SS on slice 7's
+egress, hold +10.3 ps at FF, and slew over 0.32 ns on 6 pins; its static
+drop is 1.31% on VDD and 1.53% on VSS against 2.5%, and LVS, grid,
+crossings, power and macros pass. That run was ended by the session before
+its DRC and its verdicts; it failed structure on a second driver of
+`scan_out[16]`, which also fails scan chain 16, and which the floorplan no
+longer makes (c022f87; the top is not yet rebuilt with it). Flat timing
+misses setup by 46.1 ps on the unbuffered update bus into slice 7 and hold
+by 1.6 ps into slice 5 (`runs/top_route.rst`). The open rows are in
+`signoff/pending`.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit ae3040c. A later change
 to it cites a report, a review finding or a failing test. CI runs the
@@ -67,8 +63,8 @@ coverage check with the benches and mutants at both levels.
 | Slice clock skew | port skew <= 50 ps | 18.5 ps at SS: passes | signoff-idt_slice-8, 63e5450 |
 | Top setup after the clock tree | >= 0 at sign-off | -24.2 ps, TNS -107 ps (egress of slice 7, placement estimates) | top-cts-9, d61efc6 |
 | Top setup after global route and repair | >= 0 at sign-off | +35.9 ps, TNS 0, hold +15.0 ps at FF, overflow 0 | top-grt-9, d61efc6 |
-| Top setup and hold, routed and extracted | >= 0 | setup -40.2 ps at SS (4 endpoints), hold -12.1 ps at SS (12), -3.5 ps at FF (1) | signoff-idt_top-2, 49ccc9d |
-| Flat timing across both levels | >= 0 | setup -60.9 ps at SS (11 endpoints), hold -3.3 ps at FF (1) | own check `make flat-timing` on the build of 49ccc9d |
+| Top setup and hold, routed and extracted | >= 0 | setup -5.1 ps at SS (1 endpoint), hold +36.3 ps at SS, +10.3 ps at FF (timing reports of an unfinished run) | signoff-idt_top-3, 43c916d |
+| Flat timing across both levels | >= 0 | setup -46.1 ps at SS (3 endpoints), hold -1.6 ps at FF (4) | own check `make flat-timing` (own-10), 43c916d |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.334% VDD, 0.36% VSS; top 10.8% VDD, 10.2% VSS (missed, old grid); flow's estimate on the rebuilt placed top 1.01% VDD, 1.08% VSS | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d; top-place-15, d61efc6 |
 | Power on the workload | recorded | slice 53.05 mW at TT; top 438.6 mW (422.9 mW in the slices) | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d |
 | Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.7% and 99.7% (`idt_engine.v` 525 to 526) | `make bench`, 9c9262e |
