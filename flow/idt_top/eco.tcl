@@ -7,8 +7,64 @@
 # up to eco_route_retries times; any other error, or a supply net, stops the stage.
 set eco_route_retries 4
 
+# The route of the changed nets can also hold at a few markers: top-eco-19b went from 5,449
+# markers after its first pass to 108 after its tenth and still had 109 after its 21st (30
+# shorts on M7, spacing on M1 and M2), at about three minutes a pass. Each route therefore
+# stops after eco_route_passes passes; if markers are left, the signal nets that the router's
+# report names lose their wires and the route runs again from their guides, up to
+# eco_marker_rounds times. What is left after that stays in the report for sign-off.
+set eco_route_passes 16
+set eco_marker_rounds 2
+
+# Signal nets named in a router report (lines "srcs: net:NAME inst:NAME ..."), sorted
+proc marker_nets {drc_report} {
+    set names {}
+    set channel [open $drc_report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*srcs:} $line]} {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+                lappend names $name
+            }
+        }
+    }
+    close $channel
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 312 "The router's report $drc_report names net $name, which the block does not have."
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 rename detailed_route detailed_route_plain
 proc detailed_route {args} {
+    set at [lsearch -exact $args -output_drc]
+    if {$at < 0} {
+        utl::error FLW 313 "The ECO's detailed route needs -output_drc to count its markers."
+    }
+    set drc_report [lindex $args [expr {$at + 1}]]
+    for {set round 0} {1} {incr round} {
+        detailed_route_retried {*}$args -droute_end_iter $::eco_route_passes
+        set markers [report_router_violations $drc_report [file rootname $drc_report]_count.txt]
+        if {$markers == 0 || $round >= $::eco_marker_rounds} {
+            return
+        }
+        set nets [marker_nets $drc_report]
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        utl::warn FLW 311 "$markers markers after $::eco_route_passes passes: [llength $nets] signal nets that they name lose their wires, route again ([expr {$round + 1}] of $::eco_marker_rounds)."
+    }
+}
+
+proc detailed_route_retried {args} {
     set log_file build/idt_top/6_eco.log
     for {set round 0} {1} {incr round} {
         set log_start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
