@@ -133,6 +133,11 @@ top-route-19              2190e9e  idt_top    detailed     --        --         
 top-eco-19                2190e9e  idt_top    ECO          -69.5     -111         +10.3  --        --    stopped on DRT-1231; extracted: -93.1 / +1.2 ps before
 top-eco-19b               26756a3  idt_top    ECO          --        --           --     --        108   retry worked; route held at 108 markers, ended
 top-grt-19ra              6ed4eae  idt_top    global rte   +0.1      0            +15.0  0         --    resistance-aware, by hand on top-cts-19
+top-place-20              e097224  idt_top    placement    -64.8     -801         --     --        --    24,373 cells; the -19 input, rebuilt from floorplan
+top-cts-20                e097224  idt_top    clock tree   +2.5      0            +15.0  --        --    25,767 cells, 318 hold buffers
+top-grt-20                e097224  idt_top    global rte   +1.5      0            +15.1  0         --    26,001 cells, 56.6%; resistance-aware
+top-grt-20-ports          e097224  idt_top    report       --        --           --     --        --    global-route wires (top_grt20_ports.csv)
+top-grt-20lane            worktree idt_top    global rte   +0.9      0            +15.2  0         --    26,667 cells; egress lanes for slices 6, 7
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed
