@@ -223,3 +223,8 @@ stages on the other six, passed in 685 s. The top's mutant stage ended
 last (683 s); the slice's ended at 166 s. So CI on a share of the cores
 is now well inside the 20 minutes aimed at; a run on all 15 idle cores was
 not made.
+
+On a clone of efe15dd, the same command pinned to three cores
+(``taskset -c 12-14``, at ``nice 10``) beside the top's detailed route on
+twelve threads passed in 1,475 s; both halves ended at 1,475 s. The landing
+of the session before reported CI passing in 485 s on its own machine.
