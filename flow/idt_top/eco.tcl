@@ -16,6 +16,50 @@ set eco_route_retries 4
 set eco_route_passes 16
 set eco_marker_rounds 2
 
+# Spacing for the long legs of the paths that still fail
+# On the routed top a repeater leg over a slice runs about 107 um on M7, mostly on the next
+# track to a neighbour, and extraction puts that coupling at the leg's far end: on the -19
+# top, halving the coupling of the egress repeater nets took slice 7's worst egress path from
+# -46.3 to +92.5 ps (runs/top_route.rst). So after the repairs, every net longer than
+# eco_spaced_length um on a path still under eco_spaced_slack ps of setup slack at SS gets a
+# rule of three times the minimum spacing on M4 to M7, loses its wire, and is routed again
+# with its neighbours kept a track away.
+set eco_spaced_slack 10.0
+set eco_spaced_length 50.0
+proc space_failing_legs {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set spacing {}
+    foreach name {M4 M5 M6 M7} {
+        lappend spacing $name [expr {3.0 * [[$tech findLayer $name] getSpacing] / $dbu}]
+    }
+    create_ndr -name eco_spaced -spacing $spacing
+    set rule [$block findNonDefaultRule eco_spaced]
+    set nets {}
+    set paths [find_timing_paths -path_delay max -corner SS -slack_max $::eco_spaced_slack \
+        -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set box [$net getTermBBox]
+            if {([$box dx] + [$box dy]) / double($dbu) > $::eco_spaced_length} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        $net setNonDefaultRule $rule
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::info FLW 314 "[dict size $nets] nets over $::eco_spaced_length um on [llength $paths] paths under $::eco_spaced_slack ps take three times the minimum spacing on M4 to M7 and are routed again."
+}
+
 # Signal nets named in a router report (lines "srcs: net:NAME inst:NAME ..."), sorted
 proc marker_nets {drc_report} {
     set names {}
@@ -48,6 +92,7 @@ proc detailed_route {args} {
         utl::error FLW 313 "The ECO's detailed route needs -output_drc to count its markers."
     }
     set drc_report [lindex $args [expr {$at + 1}]]
+    space_failing_legs
     for {set round 0} {1} {incr round} {
         detailed_route_retried {*}$args -droute_end_iter $::eco_route_passes
         set markers [report_router_violations $drc_report [file rootname $drc_report]_count.txt]
