@@ -9,12 +9,14 @@ set eco_route_retries 4
 
 # The route of the changed nets can also hold at a few markers: top-eco-19b went from 5,449
 # markers after its first pass to 108 after its tenth and still had 109 after its 21st (30
-# shorts on M7, spacing on M1 and M2), at about three minutes a pass. Each route therefore
-# stops after eco_route_passes passes; if markers are left, the signal nets that the router's
-# report names lose their wires and the route runs again from their guides, up to
-# eco_marker_rounds times. What is left after that stays in the report for sign-off.
-set eco_route_passes 16
-set eco_marker_rounds 2
+# shorts on M7, spacing on M1 and M2), at about two to three minutes a pass after its first
+# four (15, 15, 6 and 6 minutes). Each route therefore stops after eco_route_passes passes;
+# if markers are left, the signal nets that the router's report names can lose their wires
+# and the route run again from their guides, up to eco_marker_rounds times. Each such round
+# starts with two whole-die passes again (about 30 minutes), so none is run by default; what
+# is left stays in the report for sign-off.
+set eco_route_passes 12
+set eco_marker_rounds 0
 
 # Spacing for the long legs of the paths that still fail
 # On the routed top a repeater leg over a slice runs about 107 um on M7, mostly on the next
