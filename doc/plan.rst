@@ -409,8 +409,34 @@ then reads +9.9 ps on its ingress, +6.0 ps on its scan input, +7.0 ps on
 its update outputs and +66.2 ps on its egress, and slice 7 +28.5 ps or more
 on its inputs and +48.2 ps on its egress. On the extracted wires after the
 ECO, slice 7's egress misses by 69.5 ps (``top-eco-19``): the long egress
-legs read 111 ps slower extracted than on the global routes, and that gap
-is open (``runs/top_route.rst``).
+legs read 111 ps slower extracted than on the global routes
+(``runs/top_route.rst``).
+
+Where that time goes was measured on the same top. The detailed routes
+follow their guides, and extraction's resistance follows the platform's
+layer values (12.5 ohm/um on M7). What the estimate leaves out is the
+coupling: a leg over a slice runs about 107 um of M7 on the next track to
+a neighbour, 12 to 17 of its 21 fF are coupling, and the extraction puts
+all of it at the leg's far end, behind the whole run's resistance. With
+that coupling halved in a copy of the extracted parasitics, slice 7's path
+from pin to port took 327.6 ps instead of 448.6 ps. The egress budget of a
+long slot is therefore a budget of neighbours as much as of length: on the
+extracted wires the six legs took 57 to 122 ps each at SS, with the
+repeater (57 ps all on M7 over slice 2, 122 ps with a detour on M6 over
+slice 5), and 42 to 90 ps with half their coupling. At the slice pins of slices 6 and 7 (26 to 99 um
+into the slot) their egress meets the update buses of the slices above the
+engine slot (52 to 137 um), which fill M7 over slices 5 and 6, while 0 to
+30 and 160 to 190 um carry almost nothing.
+
+Two measures follow. The ECO stage gives every net over 50 um on a path
+still failing after its repairs three times the minimum spacing on M4 to
+M7 and routes it again (09a1c05). And the egress of slices 6 and 7 gets
+lanes of its own between 2 and 50 um into column 0, interleaved about
+three M7 tracks apart in the order of the slice pins, with the repeaters
+and ports on the lanes (``flow/idt_top/floorplan.tcl``). On global routes
+(``top-grt-20lane``) that took the detours of long legs from 51 to 4 and
+slice 7's path from pin to port from 317.2 to 285.6 ps, jog included; its
+gain on extracted wires is to be measured on a routed top.
 
 Floorplan
 ---------
