@@ -430,11 +430,13 @@ engine slot (52 to 137 um), which fill M7 over slices 5 and 6, while 0 to
 
 Two measures follow. The ECO stage gives every net over 50 um on a path
 still failing after its repairs three times the minimum spacing on M4 to
-M7 and routes it again (09a1c05). And the egress of slices 6 and 7 gets
+M7 and routes it again (09a1c05). And the egress of slices 6 and 7 can get
 lanes of its own between 2 and 50 um into column 0, interleaved about
 three M7 tracks apart in the order of the slice pins, with the repeaters
-and ports on the lanes (``flow/idt_top/floorplan.tcl``). On global routes
-(``top-grt-20lane``) that took the detours of long legs from 51 to 4 and
+and ports on the lanes. That change to ``flow/idt_top/floorplan.tcl`` is
+kept as ``runs/egress_lanes.patch`` and is not yet in the flow, so that the
+routed ``-20`` top stays the flow's own. On global routes
+(``top-grt-20lane``) it took the detours of long legs from 51 to 4 and
 slice 7's path from pin to port from 317.2 to 285.6 ps, jog included; its
 gain on extracted wires is to be measured on a routed top.
 
