@@ -138,6 +138,7 @@ top-cts-20                e097224  idt_top    clock tree   +2.5      0          
 top-grt-20                e097224  idt_top    global rte   +1.5      0            +15.1  0         --    26,001 cells, 56.6%; resistance-aware
 top-grt-20-ports          e097224  idt_top    report       --        --           --     --        --    global-route wires (top_grt20_ports.csv)
 top-grt-20lane            57eef20  idt_top    global rte   +0.9      0            +15.2  0         --    26,667 cells; egress_lanes.patch (lanes, slices 6, 7)
+top-route-20              e097224  idt_top    detailed     --        --           --     --        9     3 h 48 min, 64 iterations, held at 9 to 27; 42.0 GB
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed
