@@ -139,6 +139,7 @@ top-grt-20                e097224  idt_top    global rte   +1.5      0          
 top-grt-20-ports          e097224  idt_top    report       --        --           --     --        --    global-route wires (top_grt20_ports.csv)
 top-grt-20lane            57eef20  idt_top    global rte   +0.9      0            +15.2  0         --    26,667 cells; egress_lanes.patch (lanes, slices 6, 7)
 top-route-20              e097224  idt_top    detailed     --        --           --     --        9     3 h 48 min, 64 iterations, held at 9 to 27; 42.0 GB
+top-eco-20                ac2b071  idt_top    ECO          -4.3      -4           +10.3  --        82    after repair; extracted -120.4 / -0.6 before; ended
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

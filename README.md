@@ -41,26 +41,28 @@ the point where it blew up, and the place stage repairs on a fresh
 estimate.
 
 The machine that held `build/` was replaced on 2026-12-25, and both levels
-were built again from an empty `build/`. The top of 2190e9e, with slice 1's
-clock pin 90 ps and slice 7's 20 ps later than the tree leaves them, meets
-setup by 2.6 ps and hold by 15.0 ps at global route with no overflow
-(`top-grt-19`) and routes to 0 markers (`top-route-19`). On its extracted
-wires the ECO stage read -93.1 ps and repaired to -69.5 ps, left on slice
-7's egress (`top-eco-19`): those wires read 111 ps slower extracted than on
-the global routes. The ECO's detailed route of the changed nets then held
-at 108 markers (30 shorts on M7) and ended with the session, so the
-rebuilt top has no finished database yet (`top-eco-19b`). A scratch
-resistance-aware global route of the same
-database read -11.8 ps before repair against -55.5 ps without it; the
-top's global route now takes that option (6ed4eae), and the top rebuilds
-from its floorplan with it. The open rows are in `signoff/pending`.
+were built again from an empty `build/`. The top of 2190e9e routed to 0
+markers (`top-route-19`); on its extracted wires its ECO left -69.5 ps on
+slice 7's egress (`top-eco-19`), and its route of the changed nets held at
+108 markers. The long egress legs lose their time on extracted wires to
+coupling: the router packs them on neighbouring M7 tracks over the slices,
+and extraction puts that coupling at each leg's far end (halved in a copy
+of the parasitics, it gave back 121 ps of slice 7's path;
+`runs/top_route.rst`, `doc/plan.rst`).
+
+The top was rebuilt from its floorplan with a resistance-aware global route
+(stage inputs of e097224, the `-20` rows): +1.5 ps of setup and +15.1 ps of
+hold at global route with no overflow (`top-grt-20`). Its detailed route
+ran all 64 of the router's iterations in 3 h 48 min and left 9 markers
+(`top-route-20`). On its own extraction its ECO read -120.4 ps (the command FIFO's read decode) and repaired to -4.3 ps on one endpoint of slice 7's egress (-69.5 ps on the `-19` top), with hold +10.3 ps; the spacing it then gives the legs of the paths still failing, and its route, had not finished when the session ended, so the rebuilt top has no finished database and no sign-off run yet (`top-eco-20`). The open rows are in
+`signoff/pending`.
 
 Release 1.0 needs one whole `make signoff` from an empty `build/`. On the
 new machine the slice took 1 h 32 min from synthesis to its views and
-470 s to sign off, and the top 16 min from floorplan to global route and
-1 h 41 min of detailed route; the top's ECO, finishing and sign-off were
-not yet timed there, so whether a whole run fits in a working session is
-not known.
+470 s to sign off, and the top 22 min from floorplan to global route; the
+top's detailed route took 1 h 41 min on one build and 3 h 48 min on the
+next, and its ECO about 1 h 15 min. A whole run did not fit in this
+session.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit ae3040c. A later change
 to it cites a report, a review finding or a failing test. CI runs the
@@ -83,9 +85,9 @@ coverage check with the benches and mutants at both levels.
 | Slice setup at SS, routed and extracted | >= 0 | +2.8 ps, TNS 0 | signoff-idt_slice-9, 21c8c61 (slice content of a3fbfb5) |
 | Slice hold at FF, routed | >= 0 | +0.38 ps | signoff-idt_slice-9, 21c8c61 |
 | Slice clock skew | port skew <= 50 ps | 18.6 ps at SS: passes | signoff-idt_slice-9, 21c8c61 |
-| Top setup after the clock tree | >= 0 at sign-off | +2.5 ps, TNS 0, hold +15.0 ps at FF (placement estimates) | top-cts-19, 2190e9e |
-| Top setup after global route and repair | >= 0 at sign-off | +2.6 ps, TNS 0, hold +15.0 ps at FF, overflow 0 | top-grt-19, 2190e9e |
-| Top setup and hold, routed and extracted | >= 0 | setup -5.1 ps at SS (1 endpoint), hold +36.3 ps at SS, +10.3 ps at FF (timing reports of an unfinished run); the rebuilt top's ECO left -69.5 ps (2 endpoints, slice 7's egress) and hold +10.3 ps on its own extraction | signoff-idt_top-3, 43c916d; top-eco-19, 2190e9e |
+| Top setup after the clock tree | >= 0 at sign-off | +2.5 ps, TNS 0, hold +15.0 ps at FF (placement estimates) | top-cts-20, e097224 |
+| Top setup after global route and repair | >= 0 at sign-off | +1.5 ps, TNS 0, hold +15.1 ps at FF, overflow 0 (resistance-aware) | top-grt-20, e097224 |
+| Top setup and hold, routed and extracted | >= 0 | setup -5.1 ps at SS (1 endpoint), hold +36.3 ps at SS, +10.3 ps at FF (timing reports of an unfinished run); the ECO of the rebuilt top repaired its own extraction from -120.4 ps to -4.3 ps (1 endpoint, slice 7's egress, before its route) and hold to +10.3 ps | signoff-idt_top-3, 43c916d; top-eco-20, ac2b071 |
 | Flat timing across both levels | >= 0 | setup -46.1 ps at SS (3 endpoints), hold -1.6 ps at FF (4) | own check `make flat-timing` (own-10), 43c916d |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.334% VDD, 0.360% VSS (signoff-idt_slice-9); top 10.8% VDD, 10.2% VSS (missed, old grid); flow's estimate on the rebuilt placed top 1.01% VDD, 1.08% VSS | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d; top-place-15, d61efc6 |
 | Power on the workload | recorded | slice 53.05 mW at TT; top 438.6 mW (422.9 mW in the slices) | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d |
@@ -109,7 +111,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (685 s for ef5bdfa through `.ci/run` on nine of the 15 cores, beside a slice flow run on the other six, `runs/function.rst`): function checks and mutants at both levels, the slice flow through global placement, early constraint checks, the reset and scan checks and their bad-input tests |
+| `make ci` | the test command (685 s for ef5bdfa through `.ci/run` on nine of the 15 cores, beside a slice flow run on the other six; 1,475 s for efe15dd on three cores beside the top's route; `runs/function.rst`): function checks and mutants at both levels, the slice flow through global placement, early constraint checks, the reset and scan checks and their bad-input tests |
 | `make setup` | the run-time ASAP7 platform under `build/platform`, without the withdrawn 256x128 macro |
 | `make place-idt_slice`, `make place-idt_top` | synthesis, floorplan and placement of one level |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
