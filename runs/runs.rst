@@ -140,6 +140,11 @@ top-grt-20-ports          e097224  idt_top    report       --        --         
 top-grt-20lane            57eef20  idt_top    global rte   +0.9      0            +15.2  0         --    26,667 cells; egress_lanes.patch (lanes, slices 6, 7)
 top-route-20              e097224  idt_top    detailed     --        --           --     --        9     3 h 48 min, 64 iterations, held at 9 to 27; 42.0 GB
 top-eco-20                ac2b071  idt_top    ECO          -4.3      -4           +10.3  --        82    after repair; extracted -120.4 / -0.6 before; ended
+top-eco-20b               9c3fc02  idt_top    ECO          -7.7      -18          +10.4  --        14    extracted after; 13 passes in 2 h 18 min
+top-final-20              9c3fc02  idt_top    finishing    -7.7      -18          --     --        14    26,011 cells; from top-eco-20b
+signoff-idt_top-4         9c3fc02  idt_top    sign-off     -7.7      -17.6        +11.9  --        14    --only, no DRC: FAIL routing, lvs
+own-20                    9c3fc02  both       own checks   -15.0     --           +3.4   --        --    flat timing FAIL; scan, IR split PASS
+top-fix-20                50d6493  idt_top    fix          --        --           --     --        --    flow/fix.tcl on top-eco-20b; in progress
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

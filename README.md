@@ -10,7 +10,7 @@ reset and scan roots. It is built in ASAP7 for 1.0 GHz at the slow corner.
 
 ![routed top](runs/idt_top_route.png)
 
-The routed top of `top-final-10` (commit 43c916d, the redesigned grid on the signed-off slice).
+The routed top of `top-final-20` (run from 9c3fc02, the top rebuilt with a resistance-aware global route on the signed-off slice).
 The routed slice of `signoff-idt_slice-9` is in `runs/idt_slice_route.png`.
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`,
@@ -28,17 +28,14 @@ agree through global route and part from detailed routing on
 (`runs/repeatability.rst`). The hold figure is thin, and flat timing has
 read hold inside a slice 4 to 6 ps worse than the slice's own run.
 
-The top is not signed off. Its last finished build (`top-final-10`,
-43c916d) read in the timing reports of `signoff-idt_top-3` setup -5.1 ps at
-SS on slice 7's egress, hold +10.3 ps at FF, slew over 0.32 ns on 6 pins and
-a static drop of 1.31% on VDD and 1.53% on VSS against 2.5%; flat timing
-missed setup by 46.1 ps and hold by 1.6 ps (`runs/top_route.rst`). The
-causes found there are addressed in the flow: the slice models limit their
-inputs to 320 ps of slew, the top's hold checks at the slice pins take
-20 ps more margin and keep the clock's setup uncertainty, the floorplan no
-longer buffers the tied-low scan output, global placement stops short of
-the point where it blew up, and the place stage repairs on a fresh
-estimate.
+The top is not signed off. Before the machine was replaced, its last
+finished build (`top-final-10`, 43c916d) read setup -5.1 ps at SS on slice
+7's egress, slew over 0.32 ns on 6 pins and a second driver on
+`scan_out[16]` (`signoff-idt_top-3`); the causes found there are addressed
+in the flow (slice models limited to 320 ps of input slew, 20 ps more hold
+margin at the slice pins, no floorplan buffer on the tied-low scan output,
+a place stage that repairs on a fresh estimate), and the rebuilt top below
+no longer shows the second driver or the egress miss.
 
 The machine that held `build/` was replaced on 2026-12-25, and both levels
 were built again from an empty `build/`. The top of 2190e9e routed to 0
@@ -54,15 +51,29 @@ The top was rebuilt from its floorplan with a resistance-aware global route
 (stage inputs of e097224, the `-20` rows): +1.5 ps of setup and +15.1 ps of
 hold at global route with no overflow (`top-grt-20`). Its detailed route
 ran all 64 of the router's iterations in 3 h 48 min and left 9 markers
-(`top-route-20`). On its own extraction its ECO read -120.4 ps (the command FIFO's read decode) and repaired to -4.3 ps on one endpoint of slice 7's egress (-69.5 ps on the `-19` top), with hold +10.3 ps; the spacing it then gives the legs of the paths still failing, and its route, had not finished when the session ended, so the rebuilt top has no finished database and no sign-off run yet (`top-eco-20`). The open rows are in
-`signoff/pending`.
+(`top-route-20`). Its ECO, run again in full (`top-eco-20b`, 2 h 18 min of
+routing), and its finishing (`top-final-20`) gave the first finished
+rebuilt top. Sign-off of it without the DRC (`signoff-idt_top-4`, 9c3fc02)
+reads setup -7.7 ps at SS on 3 of 9,857 endpoints (the command FIFO's read
+decode and the engine, top logic), hold +11.9 ps at FF, slew 0.329 ns on 2
+pins against 0.32, static drop 1.294% on VDD and 1.515% on VSS against
+2.5%, and 14 router markers, 4 of them shorts to the rails on M3 that LVS
+fails; slice 7's egress meets (+40.6 ps in a scratch session on the same
+database). The own checks on it (`own-20`) pass scan shift through all 18
+chains, the IR split, the targets and the reset check; flat timing misses
+setup by 15.0 ps on 12 endpoints and passes hold (+3.4 ps). A fix stage
+after the ECO (`flow/fix.tcl`) repairs those paths again and routes the
+marked nets with wider spacing; its first run (`top-fix-20`) had not
+finished when this was written, and the DRC of `top-final-20` was running
+(`runs/top_route.rst`). The open rows are in `signoff/pending`.
 
 Release 1.0 needs one whole `make signoff` from an empty `build/`. On the
 new machine the slice took 1 h 32 min from synthesis to its views and
 470 s to sign off, and the top 22 min from floorplan to global route; the
 top's detailed route took 1 h 41 min on one build and 3 h 48 min on the
-next, and its ECO about 1 h 15 min. A whole run did not fit in this
-session.
+next, its ECO 2 h 20 min (`top-eco-20b`), finishing and views 5 min, and
+its sign-off without the DRC 53 min. A whole run does not fit one working
+session on this machine.
 
 RTL freeze: the RTL in `rtl/` is frozen at commit ae3040c. A later change
 to it cites a report, a review finding or a failing test. CI runs the
@@ -78,7 +89,7 @@ coverage check with the benches and mutants at both levels.
 | Slice setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | +1.4 ps, TNS 0 | slice-place-ingress700, ea7e51f |
 | Top setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | -44.3 ps, TNS -702 ps (estimate on the placed slice's views) | top-place-10, a0d0ce1 |
 | SLVT share | <= 32% | 8.7% slice, 6.8% top, 8.5% of all 194,109 cells | own check `make targets` on the build of 49ccc9d |
-| Scan shift through every chain | passes | top: 17 of 18 chains pass on the final top of 49ccc9d (chain 16 fails 53 of 97 bits, a simulation race); all 18 pass with the fixed check on a tree-stage top with early slice views | own check `make scan-shift-idt_top`, 49ccc9d and 513e64c |
+| Scan shift through every chain | passes | all 18 chains pass on the finished top | own check `make scan-shift-idt_top` (own-20) on top-final-20, 9c3fc02 |
 | Slice utilization | 52% | 51.71% finished (fill left out) | own check `checks/targets/targets.tcl` on the final slice of 2e18d29 |
 | Die area | slice <= 18,100 um2, top bounding box <= 265,200 um2 | slice 18,058 um2 (190.08 x 95 um); top 264,635 um2 (404.514 x 654.21 um) | floorplans of 2e18d29 and 84ac47b |
 | Channels between slices | <= 12 um | 12 um (floorplan setting) | top-place-10, a0d0ce1 |
@@ -87,13 +98,13 @@ coverage check with the benches and mutants at both levels.
 | Slice clock skew | port skew <= 50 ps | 18.6 ps at SS: passes | signoff-idt_slice-9, 21c8c61 |
 | Top setup after the clock tree | >= 0 at sign-off | +2.5 ps, TNS 0, hold +15.0 ps at FF (placement estimates) | top-cts-20, e097224 |
 | Top setup after global route and repair | >= 0 at sign-off | +1.5 ps, TNS 0, hold +15.1 ps at FF, overflow 0 (resistance-aware) | top-grt-20, e097224 |
-| Top setup and hold, routed and extracted | >= 0 | setup -5.1 ps at SS (1 endpoint), hold +36.3 ps at SS, +10.3 ps at FF (timing reports of an unfinished run); the ECO of the rebuilt top repaired its own extraction from -120.4 ps to -4.3 ps (1 endpoint, slice 7's egress, before its route) and hold to +10.3 ps | signoff-idt_top-3, 43c916d; top-eco-20, ac2b071 |
-| Flat timing across both levels | >= 0 | setup -46.1 ps at SS (3 endpoints), hold -1.6 ps at FF (4) | own check `make flat-timing` (own-10), 43c916d |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.334% VDD, 0.360% VSS (signoff-idt_slice-9); top 10.8% VDD, 10.2% VSS (missed, old grid); flow's estimate on the rebuilt placed top 1.01% VDD, 1.08% VSS | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d; top-place-15, d61efc6 |
-| Power on the workload | recorded | slice 53.05 mW at TT; top 438.6 mW (422.9 mW in the slices) | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d |
+| Top setup and hold, routed and extracted | >= 0 | setup -7.7 ps at SS (3 endpoints, TNS -17.6 ps), hold +11.9 ps at FF | signoff-idt_top-4 (`--only`, no DRC) on top-final-20, 9c3fc02 |
+| Flat timing across both levels | >= 0 | setup -15.0 ps at SS (12 endpoints), hold +3.4 ps at FF; shift mode passes | own check `make flat-timing` (own-20) on top-final-20, 9c3fc02 |
+| Static IR drop | 0.5% slice, 2.5% top, 3% across both | slice 0.334% VDD, 0.360% VSS; top 1.294% VDD, 1.515% VSS; both levels 1.628% VDD, 1.874% VSS | signoff-idt_slice-9, 21c8c61; signoff-idt_top-4, 9c3fc02; own check `ir_split.tcl` on both reports |
+| Power on the workload | recorded | slice 53.05 mW at TT; top 442.7 mW (424.4 mW in the slices) | signoff-idt_slice-9, 21c8c61; signoff-idt_top-4, 9c3fc02 |
 | Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.7% and 99.7% (`idt_engine.v` 525 to 526) | `make bench`, 9c9262e |
 | Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | `make bench`, 9c9262e; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
-| DRC, LVS | clean | slice passes (signoff-idt_slice-8); top passed on 49ccc9d (its DRC on 542 of its 2,706 windows), not yet on the rebuilt top | signoff-idt_slice-8, 63e5450; signoff-idt_top-2, 49ccc9d |
+| DRC, LVS | clean | slice passes (signoff-idt_slice-9); top: LVS fails on 4 shorts to the rails on M3 and the router's check on 14 markers (signoff-idt_top-4), its DRC not yet finished | signoff-idt_slice-9, 21c8c61; signoff-idt_top-4, 9c3fc02 |
 
 Placed sizes: 17,217 cells a slice (stash 30) and 19,725 at the top, of
 which 3,734 are repeaters planned in the channels, against the 24,000 and
