@@ -18,13 +18,14 @@ machine with the same stage inputs, which is signed off too
 (``signoff-idt_slice-9``, slice content of a3fbfb5); the figures of the
 slice below are of that build where they name it. The top is not signed
 off: its last whole sign-off run (``signoff-idt_top-2``) failed setup,
-hold, slew, unbuffered ports and static drop. Rebuilt on the signed-off
-slice and routed (``top-final-10``, 43c916d), it read setup -5.1 ps and
-its static drop 1.31% and 1.53% in a sign-off run that the session ended
-(``signoff-idt_top-3``). Built again with the fixes of that run's findings,
-it routes to 0 markers (``top-route-19``, 2190e9e), and its ECO stage reads
-slice 7's egress 69.5 ps short on its own extraction (``top-eco-19``); that
-stage's detailed route did not finish (``top-eco-19b``). Its open items are
+hold, slew, unbuffered ports and static drop. The top rebuilt on the
+signed-off slice with the fixes of those findings and a resistance-aware
+global route (the ``-20`` rows) is routed, repaired on its own extraction
+and finished (``top-final-20``, run from 9c3fc02). Sign-off without the DRC
+(``signoff-idt_top-4``) reads setup -7.7 ps at SS on 3 endpoints of top
+logic, hold +11.9 ps at FF, slew 0.329 ns on 2 pins and 14 router markers
+(4 of them shorts to the rails, which LVS fails); its static drop and every
+port, clock, constraint and structure check pass. Its open items are
 listed at the end.
 
 
@@ -162,12 +163,13 @@ records hold:
 ==============================================  ========================  ============================
 Figure                                          Value                     Run
 ==============================================  ========================  ============================
-tree sinks at SS, earliest (``u_slice0``)       350 ps                    ``top-cts-5`` (placement)
-top registers at SS, latest                     803 ps                    ``top-cts-5`` (placement)
-reference register of the budgets at SS         769 ps                    ``top-cts-5`` (placement)
-slice 1's clock pin at SS                       334 ps                    ``top-cts-5`` (placement)
+top registers at SS                             659.7 to 802.7 ps         own check ``flat-timing`` (own-20)
+reference register of the budgets at SS         755.0 ps                  ``signoff-idt_top-4``
+slices' registers and macros at SS, flat        576.9 to 776.1 ps         own check ``flat-timing`` (own-20)
+top clock skew at SS                            140.9 ps                  ``signoff-idt_top-4``
+top port skew at SS                             15.2 ps (limit 50)        ``signoff-idt_top-4``
 slice port skew at SS                           18.6 ps (limit 50)        ``signoff-idt_slice-9``
-skew across the slices' ports, flat, SS         -125.8 to +14.4 ps        own check ``flat-timing``, 49ccc9d
+skew across the slices' ports, flat, SS         -192.0 to +31.6 ps        own check ``flat-timing`` (own-20)
 ==============================================  ========================  ============================
 
 The slice's hand-off model gives the insertion delay behind its clock pin
@@ -301,8 +303,9 @@ takes 24.2 us. The kit's scan flop has only an inverted output, so each
 flop inverts and a chain of odd length returns its input inverted (chains
 2N and 17).
 
-The project's scan shift check passes 17 of the 18 chains on the final top
-of 49ccc9d. Chain 16 fails (see Open items).
+The project's scan shift check passes all 18 chains on the finished top of
+``top-final-20`` (``own-20``: chain 16 2,422 flops, chain 17 1,613); the
+two chain lengths of the top agree with the table.
 
 Power and static drop
 ---------------------
@@ -314,7 +317,7 @@ TT (0.7 V), on the final netlists with extracted parasitics.
 Level  Power        Of which                           Run
 =====  ===========  =================================  ======================
 slice  53.05 mW     not split in this run              ``signoff-idt_slice-9``
-top    438.6 mW     422.9 mW in the eight slices       ``signoff-idt_top-2``
+top    442.7 mW     424.4 mW in the eight slices       ``signoff-idt_top-4``
 =====  ===========  =================================  ======================
 
 The macro figures are estimates. The macro has a typical Liberty view only,
@@ -326,14 +329,15 @@ Level  Rail  Static drop      Limit  Where
 =====  ====  ===============  =====  ==================================
 slice  VDD   0.334% (2.34 mV) 0.5%   at ``output299``
 slice  VSS   0.360% (2.52 mV) 0.5%   at ``cts_cell_424``
-top    VDD   10.8% (75.4 mV)  2.5%   at ``u_slice4``
-top    VSS   10.2% (71.4 mV)  2.5%   at ``u_slice0``
+top    VDD   1.294% (9.06 mV) 2.5%   at ``egress_repeater_1986``
+top    VSS   1.515% (10.6 mV) 2.5%   at ``egress_repeater_1790``
 =====  ====  ===============  =====  ==================================
 
 The slice's drop is taken from its own M6 pins with ideal supplies, the top's
-from the bumps above, in ``signoff-idt_slice-9`` and ``signoff-idt_top-2``.
-Both rest on the estimated macro power. The two levels add up to 11.0% on VDD
-and 10.4% on VSS against the 3% budget (own check ``ir-split``, 49ccc9d).
+from the bumps above, in ``signoff-idt_slice-9`` and ``signoff-idt_top-4``.
+Both rest on the estimated macro power. The two levels add up to 1.628% on
+VDD and 1.874% on VSS against the 3% budget (own check ``ir-split`` on the
+two reports).
 
 Views
 -----
@@ -419,30 +423,23 @@ in ``runs/top_route.rst``.
 ========================  =======================================================
 Item                      State
 ========================  =======================================================
-top slack                 setup -5.1 ps at SS on slice 7's egress and hold
-                          +10.3 ps at FF on the routed top of 43c916d
-                          (``signoff-idt_top-3``, timing reports of a run the
-                          session ended); the rebuilt top meets setup by
-                          4.2 ps and hold by 15.0 ps at global route
-                          (``top-grt-17``), not yet routed
-top electrical            slew over 0.32 ns on 6 pins at SS on 43c916d, the
-                          update bus driven into the slices unbuffered; the
-                          slice models now limit their inputs to 320 ps and
-                          the rebuilt top has no slice input over it at global
-                          route
-top structure             ``scan_out[16]`` driven twice on 43c916d; fixed in
-                          the floorplan (c022f87), in the rebuilt top
-own scan shift, top       chain 16 fails on that second driver on 43c916d;
-                          the other 17 pass
-own flat timing           setup -46.1 ps at SS and hold -1.6 ps at FF on
-                          43c916d (``own-10``), at the slew and hold causes
-                          above
-own IR split              inside 3% by the figures of ``signoff-idt_top-3``
-                          (top 1.31% and 1.53%, slice 0.334% and 0.36%), but
-                          not from a whole sign-off run
+top slack                 setup -7.7 ps at SS on 3 endpoints of the command
+                          FIFO's read decode and the engine, hold +11.9 ps at
+                          FF (``signoff-idt_top-4``); slice 7's egress meets
+top electrical            slew 0.329 and 0.323 ns on 2 pins at SS against
+                          0.32 (``signoff-idt_top-4``)
+top routing               14 router markers: M7 spacing to the straps and M6
+                          shorts at slice 5's edge on update buses, M3 shorts
+                          to the rails on 4 nets (``signoff-idt_top-4``)
+top LVS                   the 4 M3 shorts to the rails
+top DRC                   not yet judged on a finished rebuilt top
+own flat timing           setup -15.0 ps at SS on 12 endpoints (command FIFO,
+                          slice 1's ingress, the engine port into slice 7),
+                          hold +3.4 ps at FF (``own-20``)
 ========================  =======================================================
 
 From 84ac47b every port that switches has a buffer at its pin. The slice's
 hand-off views are built from its final database (``signoff-idt_slice-8``);
-the top's are not, so the figures of the top that depend on them are
-estimates until the top finishes.
+the top's flow views were built from the finished database of
+``top-final-20``, which is not signed off, so the figures of the top that
+depend on them hold for that database only.
