@@ -143,6 +143,7 @@ top-eco-20                ac2b071  idt_top    ECO          -4.3      -4         
 top-eco-20b               9c3fc02  idt_top    ECO          -7.7      -18          +10.4  --        14    extracted after; 13 passes in 2 h 18 min
 top-final-20              9c3fc02  idt_top    finishing    -7.7      -18          --     --        14    26,011 cells; from top-eco-20b
 signoff-idt_top-4         9c3fc02  idt_top    sign-off     -7.7      -17.6        +11.9  --        14    --only, no DRC: FAIL routing, lvs
+signoff-idt_top-4-drc     9c3fc02  idt_top    sign-off     --        --           --     --        --    --only drc: PASS, 542 of 2,706 windows, 82 min
 own-20                    9c3fc02  both       own checks   -15.0     --           +3.4   --        --    flat timing FAIL; scan, IR split PASS
 top-fix-20                50d6493  idt_top    fix          --        --           --     --        --    flow/fix.tcl on top-eco-20b; in progress
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================

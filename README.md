@@ -64,8 +64,8 @@ chains, the IR split, the targets and the reset check; flat timing misses
 setup by 15.0 ps on 12 endpoints and passes hold (+3.4 ps). A fix stage
 after the ECO (`flow/fix.tcl`) repairs those paths again and routes the
 marked nets with wider spacing; its first run (`top-fix-20`) had not
-finished when this was written, and the DRC of `top-final-20` was running
-(`runs/top_route.rst`). The open rows are in `signoff/pending`.
+finished when this was written. The DRC of `top-final-20` passes on the
+windows that the tool samples (`signoff-idt_top-4-drc`; `runs/top_route.rst`). The open rows are in `signoff/pending`.
 
 Release 1.0 needs one whole `make signoff` from an empty `build/`. On the
 new machine the slice took 1 h 32 min from synthesis to its views and
@@ -104,7 +104,7 @@ coverage check with the benches and mutants at both levels.
 | Power on the workload | recorded | slice 53.05 mW at TT; top 442.7 mW (424.4 mW in the slices) | signoff-idt_slice-9, 21c8c61; signoff-idt_top-4, 9c3fc02 |
 | Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.7% and 99.7% (`idt_engine.v` 525 to 526) | `make bench`, 9c9262e |
 | Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | `make bench`, 9c9262e; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
-| DRC, LVS | clean | slice passes (signoff-idt_slice-9); top: LVS fails on 4 shorts to the rails on M3 and the router's check on 14 markers (signoff-idt_top-4), its DRC not yet finished | signoff-idt_slice-9, 21c8c61; signoff-idt_top-4, 9c3fc02 |
+| DRC, LVS | clean | slice passes (signoff-idt_slice-9); top: DRC passes on the 542 windows that the tool samples of 2,706; LVS fails on 4 shorts to the rails on M3 and the router's check on 14 markers | signoff-idt_slice-9, 21c8c61; signoff-idt_top-4 and signoff-idt_top-4-drc, 9c3fc02 |
 
 Placed sizes: 17,217 cells a slice (stash 30) and 19,725 at the top, of
 which 3,734 are repeaters planned in the channels, against the 24,000 and
