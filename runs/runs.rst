@@ -145,7 +145,7 @@ top-final-20              9c3fc02  idt_top    finishing    -7.7      -18        
 signoff-idt_top-4         9c3fc02  idt_top    sign-off     -7.7      -17.6        +11.9  --        14    --only, no DRC: FAIL routing, lvs
 signoff-idt_top-4-drc     9c3fc02  idt_top    sign-off     --        --           --     --        --    --only drc: PASS, 542 of 2,706 windows, 82 min
 own-20                    9c3fc02  both       own checks   -15.0     --           +3.4   --        --    flat timing FAIL; scan, IR split PASS
-top-fix-20                50d6493  idt_top    fix          --        --           --     --        --    flow/fix.tcl on top-eco-20b; in progress
+top-fix-20                50d6493  idt_top    fix          --        --           --     --        56    flow/fix.tcl on top-eco-20b; ended in pass 10
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed
