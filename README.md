@@ -63,8 +63,7 @@ database). The own checks on it (`own-20`) pass scan shift through all 18
 chains, the IR split, the targets and the reset check; flat timing misses
 setup by 15.0 ps on 12 endpoints and passes hold (+3.4 ps). A fix stage
 after the ECO (`flow/fix.tcl`) repairs those paths again and routes the
-marked nets with wider spacing; its first run (`top-fix-20`) was at 56
-markers in the eleventh of its 13 route passes when this was written, and
+marked nets with wider spacing; its first run (`top-fix-20`) held at 56 markers from its ninth to its eleventh route pass when this was written, and
 ends with the session. The DRC of `top-final-20` passes on the
 windows that the tool samples (`signoff-idt_top-4-drc`; `runs/top_route.rst`). The open rows are in `signoff/pending`.
 
