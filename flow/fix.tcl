@@ -4,6 +4,16 @@
 # read decode and the engine, two slew violations, 14 markers); this stage starts from that
 # database instead of routing the whole ECO again.
 #
+# Over a slice the top routes on M7 alone (M6 is closed there and M7 runs one way), so a leg
+# cannot change track between the slice's pin bands. The M7 straps are 0.544 um wide, and the
+# spacing table wants 0.072 um beside a wire over 0.033 um wide against 0.032 at minimum
+# width; the track next to a strap can therefore lie 0.032 to 0.072 um from it. Track
+# assignment put four legs on such tracks (the M7 spacing markers of top-route-20 and
+# top-eco-20, each 80 um long), and the router, which repairs a window at a time, cannot move
+# a leg that has no jog anywhere along the slice. This stage closes those tracks over the
+# slices with routing obstructions for the length of its route, so that the legs it routes
+# again take another track, and removes them before the database is written.
+#
 # Inputs: build/DESIGN/6_eco.odb, 6_eco_after.spef and 6_eco_drc.rpt. Output: 6_fix.odb with
 # 6_fix_after.spef, 6_fix_paths.txt, 6_fix_figures.txt and 6_fix_drc.rpt.
 set design $::env(DESIGN)
@@ -38,6 +48,45 @@ proc create_ndr {args} {
         return
     }
     create_ndr_plain {*}$args
+}
+
+# Routing obstructions, one wire wide, on every track of layer_name that a supply strap over a
+# slice leaves open but closer than the spacing table allows for the strap's width. Returns
+# the obstructions.
+proc guard_strap_tracks {layer_name} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set half [expr {[$layer getWidth] / 2}]
+    set xs [lsort -integer [[$block findTrackGrid $layer] getGridX]]
+    set slices {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            lappend slices [$inst getBBox]
+        }
+    }
+    set guards {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                set wide [$layer getSpacing [$box getDX] 0]
+                if {$wide <= [$layer getSpacing]} continue
+                foreach slice $slices {
+                    if {[$box xMin] < [$slice xMin] || [$box xMax] > [$slice xMax]} continue
+                    set y0 [expr {max([$box yMin], [$slice yMin])}]
+                    set y1 [expr {min([$box yMax], [$slice yMax])}]
+                    if {$y1 <= $y0} continue
+                    foreach x $xs {
+                        if {$x + $half <= [$box xMin] - $wide || $x - $half >= [$box xMax] + $wide} continue
+                        if {$x + $half > [$box xMin] && $x - $half < [$box xMax]} continue
+                        lappend guards [odb::dbObstruction_create $block $layer \
+                            [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
+                    }
+                }
+            }
+        }
+    }
+    return $guards
 }
 
 # Twelve threads, as in the ECO stage
@@ -78,21 +127,15 @@ set changed [changed_nets $before]
 utl::info FLW 322 "[llength $changed] nets changed by the fix stage."
 global_route -end_incremental
 
-# The signal nets that the ECO's route left markers on lose their wires and take the wider
-# spacing: the markers of top-route-20 and top-eco-20 are M7 wires beside the supply straps,
-# M6 wires into a slice's obstruction and M3 wires on the rails, which the router had not
-# moved in 64 and 12 passes with their neighbours at minimum spacing.
+# The signal nets that the ECO's route left markers on lose their wires, and the tracks beside
+# the straps over the slices close. The markers of top-route-20 and top-eco-20 are M7 legs
+# on those tracks, M6 jogs of one of them into a slice's obstruction, and M3 wires on the
+# rails' via stacks in the engine slot. Their nets keep their rules: top-fix-20 gave them
+# three times the minimum spacing on M3 to M7 as well, and its route held at 56 markers, 38
+# of them shorts and spacing on M3, the layer of the four engine-slot nets.
 set marked [marker_nets $out_dir/6_eco_drc.rpt]
-set block [ord::get_db_block]
-create_ndr -name fix_spaced -spacing [concat {*}[lmap name {M3 M4 M5 M6 M7} {
-    list $name [expr {3.0 * [[[ord::get_db_tech] findLayer $name] getSpacing] / double([$block getDbUnitsPerMicron])}]
-}]]
-set rule [$block findNonDefaultRule fix_spaced]
-foreach net $marked {
-    if {[$net getNonDefaultRule] eq "NULL"} {
-        $net setNonDefaultRule $rule
-    }
-}
+set guards [guard_strap_tracks M7]
+utl::info FLW 324 "[llength $guards] M7 tracks beside the straps over the slices closed for the route."
 set destroyed 0
 foreach net [concat $changed $marked] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -103,6 +146,9 @@ foreach net [concat $changed $marked] {
 }
 utl::info FLW 323 "[llength $marked] nets named by the ECO's markers; took the wires of $destroyed nets off for routing again."
 detailed_route -output_drc $out_dir/6_fix_drc.rpt -verbose 1
+foreach guard $guards {
+    odb::dbObstruction_destroy $guard
+}
 stage_names $stage_before fix
 
 global_connect
