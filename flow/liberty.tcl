@@ -30,3 +30,201 @@ proc add_input_slew_limit {lib_file limit_ps} {
     close $channel
     return $count
 }
+
+# Setup and hold at a model's inputs, measured on the block
+# write_timing_model gives each input's setup and hold against its clock as single values,
+# taken at an ideal data and clock edge and without the SDC's on-chip derates: on the slice
+# of 9c3fc02 its values equal, to 0.01 ps, those of the same session with the derates unset
+# and every slew ideal (upd_valid: setup 10.8 ps written and measured so, 25.3 ps with the
+# derates, 36.3 ps with them and a 40 ps data edge). The level above reads such a check as it
+# stands, so every input of a slice looked up to 30 ps better in the top's run than in flat
+# timing of both levels (own-20: upd_valid_reg[7] into slice 7's request clock gate, +8.3 ps
+# against -15.0 ps). The views session therefore measures the checks itself and writes them
+# as tables over the data edge and the clock edge at the pin.
+#
+# With every input delayed 0 from its clock's edge at the block's clock port and no clock
+# uncertainty, an input's setup is the clock's period less its worst max slack for that data
+# edge, and its hold the negative of its worst min slack.
+set view_data_slews_ps {5 40 80 160 320}
+set view_clock_slews_ps {5 40 80}
+
+# The input checks of a Liberty file written by write_timing_model, which puts each pin group
+# at four spaces, its timing groups at six and their constraints at eight. Returns a dict from
+# pin name to a dict from "TYPE CLOCK EDGE" (TYPE setup_rising or hold_rising, EDGE rise or
+# fall) to the written value. Only scalar checks on a rising clock are expected; any other
+# check stops.
+proc model_input_checks {text} {
+    set checks {}
+    set pin ""
+    set related ""
+    set type ""
+    foreach line [split $text \n] {
+        if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^    \}$} $line]} {
+            set pin ""
+        } elseif {$pin ne "" && [regexp {^        related_pin : "([^"]+)";$} $line -> name]} {
+            set related $name
+        } elseif {$pin ne "" && [regexp {^        timing_type : (\w+);$} $line -> name]} {
+            set type $name
+            if {$type ni {setup_rising hold_rising rising_edge falling_edge combinational max_clock_tree_path min_clock_tree_path}} {
+                utl::error FLW 624 "Pin $pin has a $type check, which the measured checks do not cover."
+            }
+        } elseif {$pin ne "" && [regexp {^        (rise|fall)_constraint\((\w+)\) \{$} $line -> edge template]} {
+            if {$type ni {setup_rising hold_rising} || $template ne "scalar"} {
+                utl::error FLW 625 "Pin $pin: a $type ${edge}_constraint of template $template, not a scalar setup or hold check."
+            }
+            set pending "$type $related $edge"
+        } elseif {[info exists pending] && [regexp {^          values\("([-0-9.eE+]+)"\);$} $line -> value]} {
+            dict set checks $pin $pending $value
+            unset pending
+        }
+    }
+    return $checks
+}
+
+# Measures the checks of model_input_checks in the session, at data slews data_slews and clock
+# slews clock_slews (ps). Returns a dict from pin name to a dict from "TYPE CLOCK EDGE" to the
+# values, data slew major. Changes the session's input delays, slews and clock uncertainty.
+proc measure_input_checks {checks data_slews clock_slews} {
+    set by_clock {}
+    dict for {pin pin_checks} $checks {
+        foreach key [dict keys $pin_checks] {
+            dict set by_clock [lindex $key 1] $pin 1
+        }
+    }
+    set measured {}
+    dict for {clock pins} $by_clock {
+        set clock_object [get_clocks $clock]
+        set period [get_property $clock_object period]
+        set clock_port [get_ports [lmap source [get_property $clock_object sources] {get_full_name $source}]]
+        set_clock_uncertainty -setup 0 $clock_object
+        set_clock_uncertainty -hold 0 $clock_object
+        set ports [get_ports [dict keys $pins]]
+        set_input_delay 0 -clock $clock $ports
+        foreach data_slew $data_slews {
+            set_input_transition $data_slew $ports
+            foreach clock_slew $clock_slews {
+                set_input_transition $clock_slew $clock_port
+                foreach pin [dict keys $pins] {
+                    set port [get_ports $pin]
+                    foreach edge {rise fall} {
+                        set setup_slack [get_property $port slack_max_$edge]
+                        set hold_slack [get_property $port slack_min_$edge]
+                        foreach type {setup_rising hold_rising} slack [list $setup_slack $hold_slack] {
+                            set key "$type $clock $edge"
+                            if {![dict exists $checks $pin $key]} continue
+                            if {![string is double -strict $slack] || abs($slack) > 1e6} {
+                                utl::error FLW 626 "Pin $pin has no [lindex [split $type _] 0] slack against $clock for a $edge edge."
+                            }
+                            set value [expr {$type eq "setup_rising" ? $period - $slack : -$slack}]
+                            set values [expr {[dict exists $measured $pin $key] ? [dict get $measured $pin $key] : {}}]
+                            dict set measured $pin $key [linsert $values end [format %.4f $value]]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $measured
+}
+
+# Checks that the measured values at an ideal edge and without derates repeat the written
+# ones within tolerance_ps: the measurement then times what the model writer timed. Returns the
+# number of checks compared.
+proc compare_input_checks {checks measured tolerance_ps} {
+    set compared 0
+    dict for {pin pin_checks} $checks {
+        dict for {key written} $pin_checks {
+            if {![dict exists $measured $pin $key]} {
+                utl::error FLW 627 "Pin $pin: $key was not measured."
+            }
+            set value [lindex [dict get $measured $pin $key] 0]
+            if {abs($value - $written) > $tolerance_ps} {
+                utl::error FLW 628 "Pin $pin: $key measured [format %.2f $value] ps at an ideal edge without derates, written [format %.2f $written] ps."
+            }
+            incr compared
+        }
+    }
+    return $compared
+}
+
+# Writes the measured checks into the Liberty file as tables over the data slew at the pin
+# (index_1) and the clock slew at the clock pin (index_2), in place of the scalars that
+# model_input_checks read. Returns the number of constraints written.
+proc write_input_check_tables {lib_file measured data_slews clock_slews} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {time_unit\s*:\s*"1ps"\s*;} $text]} {
+        utl::error FLW 620 "$lib_file does not give its time in ps."
+    }
+    if {[string first "lu_table_template(input_check_slews)" $text] >= 0} {
+        utl::error FLW 629 "$lib_file already has measured input checks."
+    }
+    set columns [llength $clock_slews]
+    set lines {}
+    set pin ""
+    set written 0
+    set templated 0
+    set done {}
+    foreach line [split $text \n] {
+        if {!$templated && [regexp {^  cell \(} $line]} {
+            lappend lines "  lu_table_template(input_check_slews) \{" \
+                "    variable_1 : constrained_pin_transition;" \
+                "    variable_2 : related_pin_transition;" \
+                "    index_1(\"[join [lmap s $data_slews {format %.1f $s}] {, }]\");" \
+                "    index_2(\"[join [lmap s $clock_slews {format %.1f $s}] {, }]\");" \
+                "  \}"
+            set templated 1
+        }
+        if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^    \}$} $line]} {
+            set pin ""
+        } elseif {$pin ne "" && [regexp {^        related_pin : "([^"]+)";$} $line -> name]} {
+            set related $name
+        } elseif {$pin ne "" && [regexp {^        timing_type : (\w+);$} $line -> name]} {
+            set type $name
+        } elseif {$pin ne "" && [regexp {^        (rise|fall)_constraint\(scalar\) \{$} $line -> edge]} {
+            set key "$type $related $edge"
+            if {[dict exists $measured $pin $key]} {
+                set values [dict get $measured $pin $key]
+                if {[llength $values] != [llength $data_slews] * $columns} {
+                    utl::error FLW 632 "Pin $pin: $key has [llength $values] values for a [llength $data_slews] by $columns table."
+                }
+                set replacing $key
+                dict set done $pin $key 1
+                lappend lines "        ${edge}_constraint(input_check_slews) \{"
+                continue
+            }
+        } elseif {[info exists replacing]} {
+            if {![regexp {^          values\("[^"]*"\);$} $line]} {
+                utl::error FLW 633 "Pin $pin: the scalar $replacing constraint is followed by '$line'."
+            }
+            set rows {}
+            for {set row 0} {$row < [llength $data_slews]} {incr row} {
+                lappend rows "\"[join [lrange $values [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]] {, }]\""
+            }
+            lappend lines "          values([join $rows ", \\\n                 "]);"
+            unset replacing
+            incr written
+            continue
+        }
+        lappend lines $line
+    }
+    if {!$templated} {
+        utl::error FLW 630 "$lib_file has no cell group."
+    }
+    dict for {pin pin_checks} $measured {
+        foreach key [dict keys $pin_checks] {
+            if {![dict exists $done $pin $key]} {
+                utl::error FLW 631 "$lib_file has no scalar $key constraint on pin $pin."
+            }
+        }
+    }
+    set channel [open $lib_file w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
+    return $written
+}
