@@ -10,9 +10,10 @@
 # width; the track next to a strap can therefore lie 0.032 to 0.072 um from it. Track
 # assignment put four legs on such tracks (the M7 spacing markers of top-route-20 and
 # top-eco-20, each 80 um long), and the router, which repairs a window at a time, cannot move
-# a leg that has no jog anywhere along the slice. This stage closes those tracks over the
-# slices with routing obstructions for the length of its route, so that the legs it routes
-# again take another track, and removes them before the database is written.
+# a leg that has no jog anywhere along the slice. The floorplan now closes those tracks over
+# the slices (flow/idt_top/guards.tcl); on a database from before that, this stage closes
+# them for the length of its route, so that the legs it routes again take another track, and
+# removes what it added before the database is written.
 #
 # Inputs: build/DESIGN/6_eco.odb, 6_eco_after.spef and 6_eco_drc.rpt. Output: 6_fix.odb with
 # 6_fix_after.spef, 6_fix_paths.txt, 6_fix_figures.txt and 6_fix_drc.rpt.
@@ -50,44 +51,7 @@ proc create_ndr {args} {
     create_ndr_plain {*}$args
 }
 
-# Routing obstructions, one wire wide, on every track of layer_name that a supply strap over a
-# slice leaves open but closer than the spacing table allows for the strap's width. Returns
-# the obstructions.
-proc guard_strap_tracks {layer_name} {
-    set block [ord::get_db_block]
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    set half [expr {[$layer getWidth] / 2}]
-    set xs [lsort -integer [[$block findTrackGrid $layer] getGridX]]
-    set slices {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "BLOCK"} {
-            lappend slices [$inst getBBox]
-        }
-    }
-    set guards {}
-    foreach name {VDD VSS} {
-        foreach swire [[$block findNet $name] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-                set wide [$layer getSpacing [$box getDX] 0]
-                if {$wide <= [$layer getSpacing]} continue
-                foreach slice $slices {
-                    if {[$box xMin] < [$slice xMin] || [$box xMax] > [$slice xMax]} continue
-                    set y0 [expr {max([$box yMin], [$slice yMin])}]
-                    set y1 [expr {min([$box yMax], [$slice yMax])}]
-                    if {$y1 <= $y0} continue
-                    foreach x $xs {
-                        if {$x + $half <= [$box xMin] - $wide || $x - $half >= [$box xMax] + $wide} continue
-                        if {$x + $half > [$box xMin] && $x - $half < [$box xMax]} continue
-                        lappend guards [odb::dbObstruction_create $block $layer \
-                            [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
-                    }
-                }
-            }
-        }
-    }
-    return $guards
-}
+source flow/idt_top/guards.tcl
 
 # Twelve threads, as in the ECO stage
 set_thread_count 12

@@ -396,6 +396,10 @@ foreach slice $slices {
     odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# M7 beside the straps over the slices (flow/idt_top/guards.tcl)
+source flow/idt_top/guards.tcl
+utl::info FLW 114 "[llength [guard_strap_tracks M7]] M7 tracks beside the straps over the slices closed."
+
 # Scan port buffers
 # The shared stitching names each port buffer by its chain's place in the call, and the top
 # stitches one call a clock, so the second call would reuse the first one's name. Each buffer
