@@ -47,6 +47,12 @@ proc add_input_slew_limit {lib_file limit_ps} {
 # edge, and its hold the negative of its worst min slack.
 set view_data_slews_ps {5 40 80 160 320}
 set view_clock_slews_ps {5 40 80}
+# Inputs whose checks count from an exception rather than the clock edge keep the written
+# values; a level's setup.tcl names them (the top's pin resets, under set_max_delay
+# -ignore_clock_latency, where the model writes -694.8 ps and the measurement 45.1 ps).
+if {![info exists view_kept_check_pins]} {
+    set view_kept_check_pins {}
+}
 
 # The input checks of a Liberty file written by write_timing_model, which puts each pin group
 # at four spaces, its timing groups at six and their constraints at eight. Returns a dict from
@@ -83,12 +89,28 @@ proc model_input_checks {text} {
     return $checks
 }
 
+# The pins of model_input_checks that keep the written values: those named in listed, and
+# those checked against more than one clock. OpenSTA stopped (ORD-2018, then a crash) when the
+# input delays of such a pin were replaced (the top's scan_en, which the hand-off model leaves
+# free in both clocks).
+proc kept_input_pins {checks listed} {
+    set pins {}
+    dict for {pin pin_checks} $checks {
+        if {$pin in $listed || [llength [lsort -unique [lmap key [dict keys $pin_checks] {lindex $key 1}]]] > 1} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
 # Measures the checks of model_input_checks in the session, at data slews data_slews and clock
-# slews clock_slews (ps). Returns a dict from pin name to a dict from "TYPE CLOCK EDGE" to the
-# values, data slew major. Changes the session's input delays, slews and clock uncertainty.
-proc measure_input_checks {checks data_slews clock_slews} {
+# slews clock_slews (ps), except on the pins in kept. Returns a dict from pin name
+# to a dict from "TYPE CLOCK EDGE" to the values, data slew major. Changes the session's input
+# delays, slews and clock uncertainty.
+proc measure_input_checks {checks kept data_slews clock_slews} {
     set by_clock {}
     dict for {pin pin_checks} $checks {
+        if {$pin in $kept} continue
         foreach key [dict keys $pin_checks] {
             dict set by_clock [lindex $key 1] $pin 1
         }
@@ -101,6 +123,9 @@ proc measure_input_checks {checks data_slews clock_slews} {
         set_clock_uncertainty -setup 0 $clock_object
         set_clock_uncertainty -hold 0 $clock_object
         set ports [get_ports [dict keys $pins]]
+        # Delays that count from a reference pin are taken off first: replaced in place on the
+        # top, they stopped OpenSTA in its arrival search (ORD-2018).
+        unset_input_delay $ports
         set_input_delay 0 -clock $clock $ports
         foreach data_slew $data_slews {
             set_input_transition $data_slew $ports
@@ -130,11 +155,12 @@ proc measure_input_checks {checks data_slews clock_slews} {
 }
 
 # Checks that the measured values at an ideal edge and without derates repeat the written
-# ones within tolerance_ps: the measurement then times what the model writer timed. Returns the
-# number of checks compared.
-proc compare_input_checks {checks measured tolerance_ps} {
+# ones within tolerance_ps, on every pin but those in kept: the measurement then times what
+# the model writer timed. Returns the number of checks compared.
+proc compare_input_checks {checks kept measured tolerance_ps} {
     set compared 0
     dict for {pin pin_checks} $checks {
+        if {$pin in $kept} continue
         dict for {key written} $pin_checks {
             if {![dict exists $measured $pin $key]} {
                 utl::error FLW 627 "Pin $pin: $key was not measured."

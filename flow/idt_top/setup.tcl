@@ -79,3 +79,7 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 10
+
+# The pin resets are timed by set_max_delay -ignore_clock_latency, not from the clock edge, so
+# their models keep write_timing_model's checks (flow/liberty.tcl)
+set view_kept_check_pins {rst_core_n rst_ring_n}

@@ -131,14 +131,28 @@ set repeated {}
 dict for {key value} [dict get $checks in_hdr\[0\]] {
     dict set repeated in_hdr\[0\] $key [expr {$value + 0.01}]
 }
-expect "a repeating measurement compares 4 checks" {[compare_input_checks $checks $repeated 0.05] == 4}
+expect "a repeating measurement compares 4 checks" {[compare_input_checks $checks {} $repeated 0.05] == 4}
 set differing $repeated
 dict set differing in_hdr\[0\] "setup_rising clk_core rise" 25.28
-if {![catch {compare_input_checks $checks $differing 0.05} message]} {
+if {![catch {compare_input_checks $checks {} $differing 0.05} message]} {
     puts "FAIL: a measurement 14 ps off the model is accepted"
     incr failures
 } elseif {![string match "FLW-628 *" $message]} {
     puts "FAIL: a differing measurement gives '$message', not FLW-628"
+    incr failures
+}
+
+# A pin checked against two clocks, and a pin named, keep their written values and are not
+# compared
+set two_clocks $checks
+dict set two_clocks scan_en "setup_rising clk_core rise" 1.0
+dict set two_clocks scan_en "setup_rising clk_ring rise" 2.0
+dict set two_clocks rst_n "setup_rising clk_core rise" -694.8
+set kept [kept_input_pins $two_clocks rst_n]
+expect "scan_en and rst_n are kept (got $kept)" {[lsort $kept] eq {rst_n scan_en}}
+expect "the kept pins are not compared" {[compare_input_checks $two_clocks $kept $repeated 0.05] == 4}
+if {![catch {compare_input_checks $two_clocks scan_en $repeated 0.05}]} {
+    puts "FAIL: an unmeasured pin that is not kept is accepted"
     incr failures
 }
 
