@@ -376,11 +376,16 @@ top is built and signed off, are the same but for ``scan_en``.
 
 Each model gives every input pin, the clock pins too, a ``max_transition``
 of 320 ps, the kit's limit for a cell pin (``flow/liberty.tcl``). The
-model's setup and hold values at an input are single numbers taken with an
-ideal edge at the pin, so they hold only for an edge that the switch keeps
-fast: the top is built to that limit at its slices' pins, and the switch
-must drive the top's inputs within it. The plan's section *Slice models at
-the top* gives the figures behind it.
+setup and hold checks at each input are tables over the data slew at the
+pin (5 to 320 ps) and the clock slew at the clock pin (5 to 80 ps),
+measured on the block with the SDC's on-chip derates; ``write_timing_model``
+alone gives single values at an ideal edge and without the derates, up to
+23 ps optimistic at a slice input. Three pins of the top keep those single
+values: ``scan_en``, which is checked against both clocks, and the pin
+resets ``rst_core_n`` and ``rst_ring_n``, which their ``set_max_delay``
+times. The plan's section *Slice models at the top* gives the figures
+behind both. Views built before this change (up to the ``-20`` top) have
+the single values.
 
 The build checks that the top's model has its ingress, egress, ring, scan
 and reset arcs (``flow/handoff_arcs.tcl``), and the slice's its ingress,

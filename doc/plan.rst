@@ -351,6 +351,32 @@ the clock (``flow/idt_top/clock.tcl``), which covers the 13.4 ps with 6.6 ps
 to spare. That margin is the flow's; sign-off and the flat check keep the
 SDC's.
 
+The single values had a second fault. ``write_timing_model`` leaves the
+SDC's on-chip derates out of them: on the slice of 9c3fc02 every one of the
+868 checks of the SS model equals, within 0.05 ps, the same check measured
+on the slice with the derates unset, and models written with the derates
+unset or swapped are identical to the stock one. With the derates, the
+setup at ``upd_valid`` is 25.3 ps against the 10.8 ps written, and 36.3 ps
+at a 40 ps edge; the hold values rise by about 20 ps as well. The finished
+top of 9c3fc02 read the path from the engine port into slice 7's request
+clock gate at +8.3 ps through the model and -15.0 ps flat (``own-20``,
+``runs/top_route.rst``).
+
+So the views session now measures each input's setup and hold on the block
+(``flow/liberty.tcl``, ``flow/views.tcl``): every input delayed 0 from its
+clock's edge at the clock port, no clock uncertainty, the SDC's derates, and
+the check read as the period less the worst max slack, or as the negative
+of the worst min slack, for each data edge. It does so over data slews of 5,
+40, 80, 160 and 320 ps at the pin and clock slews of 5, 40 and 80 ps at the
+clock pin, and writes the results as tables in place of the single values.
+Measured again at an ideal edge without derates, every check must repeat the
+written value within 0.05 ps, or the session stops. With the new SS model the
+top of 9c3fc02 reads ``upd_valid`` into slice 7 at -13.1 ps and ``in_hdr[5]``
+into slice 1 at -0.8 ps, against -15.0 and -3.9 ps flat. The hand-off models
+are written the same way; pins checked against two clocks (the top's
+``scan_en``) and the top's pin resets, which count from a
+``set_max_delay -ignore_clock_latency``, keep the written values.
+
 Slice clocks at the top
 -----------------------
 
