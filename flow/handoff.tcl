@@ -141,14 +141,8 @@ if {$step eq "model"} {
     close $channel
 
     # The inputs' setup and hold, measured with the SDC's derates over a table of data and
-    # clock slews in place of the model's single values, as in the flow's views (flow/views.tcl)
-    set checks [model_input_checks $text]
-    set kept_pins [kept_input_pins $checks $view_kept_check_pins]
-    set measured [measure_input_checks $checks $kept_pins $view_data_slews_ps $view_clock_slews_ps]
-    unset_timing_derate
-    set compared [compare_input_checks $checks $kept_pins [measure_input_checks $checks $kept_pins 0 0] 0.05]
-    set written [write_input_check_tables $lib_file $measured $view_data_slews_ps $view_clock_slews_ps]
-    utl::info FLW 607 "$written input checks of the $corner model measured over [llength $view_data_slews_ps] data and [llength $view_clock_slews_ps] clock slews; $compared repeat the written values at an ideal edge without derates; [llength $kept_pins] pins keep the written values ($kept_pins)."
+    # clock slews in place of the model's single values, as in the flow's views
+    utl::info FLW 607 "$corner model: [measure_model_inputs $lib_file]"
     add_input_slew_limit $lib_file $view_input_slew_limit_ps
 }
 

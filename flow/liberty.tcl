@@ -31,25 +31,15 @@ proc add_input_slew_limit {lib_file limit_ps} {
     return $count
 }
 
-# Setup and hold at a model's inputs, measured on the block
-# write_timing_model gives each input's setup and hold against its clock as single values,
-# taken at an ideal data and clock edge and without the SDC's on-chip derates: on the slice
-# of 9c3fc02 its values equal, to 0.01 ps, those of the same session with the derates unset
-# and every slew ideal (upd_valid: setup 10.8 ps written and measured so, 25.3 ps with the
-# derates, 36.3 ps with them and a 40 ps data edge). The level above reads such a check as it
-# stands, so every input of a slice looked up to 30 ps better in the top's run than in flat
-# timing of both levels (own-20: upd_valid_reg[7] into slice 7's request clock gate, +8.3 ps
-# against -15.0 ps). The views session therefore measures the checks itself and writes them
-# as tables over the data edge and the clock edge at the pin.
-#
-# With every input delayed 0 from its clock's edge at the block's clock port and no clock
-# uncertainty, an input's setup is the clock's period less its worst max slack for that data
-# edge, and its hold the negative of its worst min slack.
+# Measured input checks
+# write_timing_model gives each input check as one value at an ideal edge and without the
+# SDC's derates, up to 23 ps optimistic at a slice input (doc/plan.rst). We measure the checks
+# on the block instead, with every input delayed 0 from its clock's edge and no uncertainty:
+# setup is the period less the worst max slack, hold the negative of the worst min slack.
 set view_data_slews_ps {5 40 80 160 320}
 set view_clock_slews_ps {5 40 80}
-# Inputs whose checks count from an exception rather than the clock edge keep the written
-# values; a level's setup.tcl names them (the top's pin resets, under set_max_delay
-# -ignore_clock_latency, where the model writes -694.8 ps and the measurement 45.1 ps).
+# Inputs timed by an exception rather than from the clock edge keep the written values; a
+# level's setup.tcl names them.
 if {![info exists view_kept_check_pins]} {
     set view_kept_check_pins {}
 }
@@ -89,10 +79,8 @@ proc model_input_checks {text} {
     return $checks
 }
 
-# The pins of model_input_checks that keep the written values: those named in listed, and
-# those checked against more than one clock. OpenSTA stopped (ORD-2018, then a crash) when the
-# input delays of such a pin were replaced (the top's scan_en, which the hand-off model leaves
-# free in both clocks).
+# Pins that keep the written values: those listed, and those checked against two clocks, since
+# replacing the input delays of such a pin crashed OpenSTA (ORD-2018 on the top's scan_en).
 proc kept_input_pins {checks listed} {
     set pins {}
     dict for {pin pin_checks} $checks {
@@ -123,8 +111,6 @@ proc measure_input_checks {checks kept data_slews clock_slews} {
         set_clock_uncertainty -setup 0 $clock_object
         set_clock_uncertainty -hold 0 $clock_object
         set ports [get_ports [dict keys $pins]]
-        # Delays that count from a reference pin are taken off first: replaced in place on the
-        # top, they stopped OpenSTA in its arrival search (ORD-2018).
         unset_input_delay $ports
         set_input_delay 0 -clock $clock $ports
         foreach data_slew $data_slews {
@@ -253,4 +239,21 @@ proc write_input_check_tables {lib_file measured data_slews clock_slews} {
     puts -nonewline $channel [join $lines \n]
     close $channel
     return $written
+}
+
+# Replaces the single input checks of a model written in this session by checks measured with
+# the SDC's derates over the view's data and clock slews, after checking that the measurement
+# repeats the written values at an ideal edge without derates. Unsets the session's derates.
+# Returns a line for the log.
+proc measure_model_inputs {lib_file} {
+    global view_kept_check_pins view_data_slews_ps view_clock_slews_ps
+    set channel [open $lib_file]
+    set checks [model_input_checks [read $channel]]
+    close $channel
+    set kept [kept_input_pins $checks $view_kept_check_pins]
+    set measured [measure_input_checks $checks $kept $view_data_slews_ps $view_clock_slews_ps]
+    unset_timing_derate
+    set compared [compare_input_checks $checks $kept [measure_input_checks $checks $kept 0 0] 0.05]
+    set written [write_input_check_tables $lib_file $measured $view_data_slews_ps $view_clock_slews_ps]
+    return "$written input checks measured over [llength $view_data_slews_ps] data and [llength $view_clock_slews_ps] clock slews; $compared repeat the written values at an ideal edge without derates; [llength $kept] pins keep the written values ([join $kept {, }])."
 }

@@ -24,17 +24,8 @@ set lib_file $view_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
 
 # The inputs' setup and hold, measured with the SDC's derates over a table of data and clock
-# slews, replace the model's single values (flow/liberty.tcl). Measured again at an ideal edge
-# without derates, they must repeat the model's own values.
-set channel [open $lib_file]
-set checks [model_input_checks [read $channel]]
-close $channel
-set kept_pins [kept_input_pins $checks $view_kept_check_pins]
-set measured [measure_input_checks $checks $kept_pins $view_data_slews_ps $view_clock_slews_ps]
-unset_timing_derate
-set compared [compare_input_checks $checks $kept_pins [measure_input_checks $checks $kept_pins 0 0] 0.05]
-set written [write_input_check_tables $lib_file $measured $view_data_slews_ps $view_clock_slews_ps]
-utl::info FLW 634 "$written input checks of the $corner model measured over [llength $view_data_slews_ps] data and [llength $view_clock_slews_ps] clock slews; $compared repeat the written values at an ideal edge without derates; [llength $kept_pins] pins keep the written values ($kept_pins)."
+# slews, replace the model's single values (flow/liberty.tcl)
+utl::info FLW 634 "$corner model: [measure_model_inputs $lib_file]"
 set limited [add_input_slew_limit $lib_file $view_input_slew_limit_ps]
 utl::info FLW 623 "$limited input pins of the $corner model limited to $view_input_slew_limit_ps ps of slew."
 
