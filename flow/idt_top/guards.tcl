@@ -1,14 +1,16 @@
 # idt_top: the M7 tracks beside the supply straps over the slices
 #
 # Over a slice the top routes on M7 alone (M6 is closed there and M7 runs one way), so a leg
-# cannot change track between the slice's pin bands. The M7 straps are 0.544 um wide, and the
+# cannot change track anywhere over a slice. The M7 straps are 0.544 um wide, and the
 # spacing table wants 0.072 um beside a wire over 0.033 um wide against 0.032 at minimum
 # width; the track next to a strap can therefore lie 0.032 to 0.072 um from it. Track
 # assignment put four legs on such tracks (the M7 spacing markers of top-route-20 and
 # top-eco-20, each 80 um long), and the router, which repairs a window at a time, cannot move
 # a leg that has no jog anywhere along the slice. The floorplan therefore closes those tracks
 # with routing obstructions, which stay in the database as the M6 blockage over the slices
-# does; no wire may lie on them in any case.
+# does. Each covers the slice's whole height, since a leg that reaches a strap's end on such
+# a track has nowhere to jog before it (top-fix-21: place_net_843 dropped to M6 inside slice 5
+# where the strap begins, 6.7 um above the slice's edge).
 
 # Routing obstructions, one wire wide, on every track of layer_name that a supply strap over a
 # slice leaves open but closer than the spacing table allows for the strap's width. Returns
@@ -40,13 +42,15 @@ proc guard_strap_tracks {layer_name} {
                 if {$wide <= [$layer getSpacing]} continue
                 foreach slice $slices {
                     if {[$box xMin] < [$slice xMin] || [$box xMax] > [$slice xMax]} continue
-                    set y0 [expr {max([$box yMin], [$slice yMin])}]
-                    set y1 [expr {min([$box yMax], [$slice yMax])}]
-                    if {$y1 <= $y0} continue
+                    if {[$box yMax] <= [$slice yMin] || [$box yMin] >= [$slice yMax]} continue
+                    set y0 [$slice yMin]
+                    set y1 [$slice yMax]
                     foreach x $xs {
                         if {$x + $half <= [$box xMin] - $wide || $x - $half >= [$box xMax] + $wide} continue
                         if {$x + $half > [$box xMin] && $x - $half < [$box xMax]} continue
-                        if {[dict exists $existing [list [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]]} continue
+                        set rectangle [list [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
+                        if {[dict exists $existing $rectangle]} continue
+                        dict set existing $rectangle 1
                         lappend guards [odb::dbObstruction_create $block $layer \
                             [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
                     }
