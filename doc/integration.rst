@@ -431,16 +431,23 @@ Item                      State
 ========================  =======================================================
 top slack                 setup -7.7 ps at SS on 3 endpoints of the command
                           FIFO's read decode and the engine, hold +11.9 ps at
-                          FF (``signoff-idt_top-4``); slice 7's egress meets
+                          FF (``signoff-idt_top-4``, ``top-final-20``); -5.1
+                          ps on ``top-final-21`` (``signoff-idt_top-5``)
 top electrical            slew 0.329 and 0.323 ns on 2 pins at SS against
-                          0.32 (``signoff-idt_top-4``)
-top routing               14 router markers: M7 spacing to the straps and M6
-                          shorts at slice 5's edge on update buses, M3 shorts
-                          to the rails on 4 nets (``signoff-idt_top-4``)
-top LVS                   the 4 M3 shorts to the rails
-own flat timing           setup -15.0 ps at SS on 12 endpoints (command FIFO,
-                          slice 1's ingress, the engine port into slice 7),
-                          hold +3.4 ps at FF (``own-20``)
+                          0.32, on both finished tops
+top routing               14 router markers on ``top-final-20``: M7 spacing to
+                          the straps and M6 shorts at slice 5's edge on update
+                          buses, M3 shorts to the rails on 4 nets; 41 on
+                          ``top-final-21``, 30 of them M3 shorts on the supply
+                          via stacks in the engine slot
+top LVS                   the 4 M3 shorts to the rails on ``top-final-20``;
+                          the rails joined through two clock nets on
+                          ``top-final-21``
+own flat timing           setup -15.0 ps at SS on 12 endpoints on
+                          ``top-final-20`` (``own-20``: the engine port into
+                          slice 7's request clock gate, the command FIFO,
+                          slice 1's ingress); -5.1 ps on 11 endpoints on
+                          ``top-final-21`` (``own-21``); hold +3.4 ps at FF
 ========================  =======================================================
 
 From 84ac47b every port that switches has a buffer at its pin. The slice's

@@ -146,6 +146,10 @@ signoff-idt_top-4         9c3fc02  idt_top    sign-off     -7.7      -17.6      
 signoff-idt_top-4-drc     9c3fc02  idt_top    sign-off     --        --           --     --        --    --only drc: PASS, 542 of 2,706 windows, 82 min
 own-20                    9c3fc02  both       own checks   -15.0     --           +3.4   --        --    flat timing FAIL; scan, IR split PASS
 top-fix-20                50d6493  idt_top    fix          --        --           --     --        56    flow/fix.tcl on top-eco-20b; ended in pass 10
+top-fix-21                7e4ddf0  idt_top    fix          -5.1      -6           +10.4  --        41    guarded M7 tracks; 12 passes in 1 h 52 min
+top-final-21              7e4ddf0  idt_top    finishing    -5.1      -6           --     --        41    from top-fix-21
+signoff-idt_top-5         7e4ddf0  idt_top    sign-off     -5.1      -6.2         +11.8  --        41    --only, no DRC: routing, lvs (rails joined) open
+own-21                    7e4ddf0  both       own checks   -5.1      --           +3.4   --        --    flat timing FAIL; scan, targets, reset PASS
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

@@ -61,11 +61,32 @@ pins against 0.32, static drop 1.294% on VDD and 1.515% on VSS against
 fails; slice 7's egress meets (+40.6 ps in a scratch session on the same
 database). The own checks on it (`own-20`) pass scan shift through all 18
 chains, the IR split, the targets and the reset check; flat timing misses
-setup by 15.0 ps on 12 endpoints and passes hold (+3.4 ps). A fix stage
-after the ECO (`flow/fix.tcl`) repairs those paths again and routes the
-marked nets with wider spacing; its first run (`top-fix-20`) held at 56 markers from its ninth to its eleventh route pass when this was written, and
-ends with the session. The DRC of `top-final-20` passes on the
-windows that the tool samples (`signoff-idt_top-4-drc`; `runs/top_route.rst`). The open rows are in `signoff/pending`.
+setup by 15.0 ps on 12 endpoints and passes hold (+3.4 ps). The DRC of
+`top-final-20` passes on the windows that the tool samples
+(`signoff-idt_top-4-drc`).
+
+A fix stage after the ECO (`flow/fix.tcl`) repairs the failing paths again
+on the ECO's extraction and routes the changed and marked nets once more.
+Its second run (`top-fix-21`, 7e4ddf0) closed the M7 tracks that lie
+closer to a strap than the spacing table allows over the slices, where a
+leg cannot jog; three of the four long legs left them. It finished as
+`top-final-21`: sign-off without the DRC (`signoff-idt_top-5`) reads setup
+-5.1 ps on 3 endpoints, hold +11.8 ps, the same 2 slew pins, but 41 router
+markers, 30 of them M3 shorts on the supply via stacks under the straps in
+the engine slot, and LVS finds the rails joined through two clock nets.
+`top-final-20` therefore stays the best routed database. Flat timing on
+`top-final-21` (`own-21`) misses by 5.1 ps on 11 endpoints; scan shift,
+the targets and the reset check pass (`runs/top_route.rst`).
+
+The paths that missed only in flat timing end inside a slice. The slice's
+timing model gave each input one setup and one hold value, at an ideal edge
+and without the SDC's 5% derates, up to 23 ps optimistic. From d088633 the
+models carry those checks measured with the derates over data and clock
+slews, and from 6f81701 the floorplan closes the tracks beside the straps
+over each slice's whole height. Both take effect with the next build of
+the top, which must also move the signal wires off the via stacks' M3
+pads through a change to the power grid (`doc/plan.rst`). The open rows
+are in `signoff/pending`.
 
 Release 1.0 needs one whole `make signoff` from an empty `build/`. On the
 new machine the slice took 1 h 32 min from synthesis to its views and
@@ -89,7 +110,7 @@ coverage check with the benches and mutants at both levels.
 | Slice setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | +1.4 ps, TNS 0 | slice-place-ingress700, ea7e51f |
 | Top setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | -44.3 ps, TNS -702 ps (estimate on the placed slice's views) | top-place-10, a0d0ce1 |
 | SLVT share | <= 32% | 8.7% slice, 6.8% top, 8.5% of all 194,109 cells | own check `make targets` on the build of 49ccc9d |
-| Scan shift through every chain | passes | all 18 chains pass on the finished top | own check `make scan-shift-idt_top` (own-20) on top-final-20, 9c3fc02 |
+| Scan shift through every chain | passes | all 18 chains pass on both finished tops | own check `make scan-shift-idt_top` (own-20 on top-final-20, 9c3fc02; own-21 on top-final-21, 7e4ddf0) |
 | Slice utilization | 52% | 51.71% finished (fill left out) | own check `checks/targets/targets.tcl` on the final slice of 2e18d29 |
 | Die area | slice <= 18,100 um2, top bounding box <= 265,200 um2 | slice 18,058 um2 (190.08 x 95 um); top 264,635 um2 (404.514 x 654.21 um) | floorplans of 2e18d29 and 84ac47b |
 | Channels between slices | <= 12 um | 12 um (floorplan setting) | top-place-10, a0d0ce1 |
@@ -98,13 +119,13 @@ coverage check with the benches and mutants at both levels.
 | Slice clock skew | port skew <= 50 ps | 18.6 ps at SS: passes | signoff-idt_slice-9, 21c8c61 |
 | Top setup after the clock tree | >= 0 at sign-off | +2.5 ps, TNS 0, hold +15.0 ps at FF (placement estimates) | top-cts-20, e097224 |
 | Top setup after global route and repair | >= 0 at sign-off | +1.5 ps, TNS 0, hold +15.1 ps at FF, overflow 0 (resistance-aware) | top-grt-20, e097224 |
-| Top setup and hold, routed and extracted | >= 0 | setup -7.7 ps at SS (3 endpoints, TNS -17.6 ps), hold +11.9 ps at FF | signoff-idt_top-4 (`--only`, no DRC) on top-final-20, 9c3fc02 |
-| Flat timing across both levels | >= 0 | setup -15.0 ps at SS (12 endpoints), hold +3.4 ps at FF; shift mode passes | own check `make flat-timing` (own-20) on top-final-20, 9c3fc02 |
+| Top setup and hold, routed and extracted | >= 0 | setup -5.1 ps at SS (3 endpoints, TNS -6.2 ps), hold +11.8 ps at FF; -7.7 ps and +11.9 ps on top-final-20 | signoff-idt_top-5 (`--only`, no DRC) on top-final-21, 7e4ddf0; signoff-idt_top-4 on top-final-20, 9c3fc02 |
+| Flat timing across both levels | >= 0 | setup -5.1 ps at SS (11 endpoints), hold +3.4 ps at FF, shift mode passes; -15.0 ps on top-final-20 | own check `make flat-timing` (own-21) on top-final-21, 7e4ddf0; own-20 on top-final-20, 9c3fc02 |
 | Static IR drop | 0.5% slice, 2.5% top, 3% across both | slice 0.334% VDD, 0.360% VSS; top 1.294% VDD, 1.515% VSS; both levels 1.628% VDD, 1.874% VSS | signoff-idt_slice-9, 21c8c61; signoff-idt_top-4, 9c3fc02; own check `ir_split.tcl` on both reports |
 | Power on the workload | recorded | slice 53.05 mW at TT; top 442.7 mW (424.4 mW in the slices) | signoff-idt_slice-9, 21c8c61; signoff-idt_top-4, 9c3fc02 |
 | Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.7% and 99.7% (`idt_engine.v` 525 to 526) | `make bench`, 9c9262e |
 | Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | `make bench`, 9c9262e; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
-| DRC, LVS | clean | slice passes (signoff-idt_slice-9); top: DRC passes on the 542 windows that the tool samples of 2,706; LVS fails on 4 shorts to the rails on M3 and the router's check on 14 markers | signoff-idt_slice-9, 21c8c61; signoff-idt_top-4 and signoff-idt_top-4-drc, 9c3fc02 |
+| DRC, LVS | clean | slice passes (signoff-idt_slice-9); top-final-20: DRC passes on the 542 windows that the tool samples of 2,706, LVS fails on 4 shorts to the rails on M3, the router's check on 14 markers; top-final-21: LVS finds the rails joined through two clock nets, 41 markers | signoff-idt_slice-9, 21c8c61; signoff-idt_top-4 and signoff-idt_top-4-drc, 9c3fc02; signoff-idt_top-5, 7e4ddf0 |
 
 Placed sizes: 17,217 cells a slice (stash 30) and 19,725 at the top, of
 which 3,734 are repeaters planned in the channels, against the 24,000 and
