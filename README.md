@@ -84,9 +84,10 @@ and without the SDC's 5% derates, up to 23 ps optimistic. From d088633 the
 models carry those checks measured with the derates over data and clock
 slews, and from 6f81701 the floorplan closes the tracks beside the straps
 over each slice's whole height. Both take effect with the next build of
-the top, which must also move the signal wires off the via stacks' M3
-pads through a change to the power grid (`doc/plan.rst`). The open rows
-are in `signoff/pending`.
+the top. The M3 shorts come from routing changed nets again in the dense
+engine slot (the full route of `top-route-20` left none there), so the
+next top must need less repair after routing there, or its power grid
+fewer cuts under the straps. The open rows are in `signoff/pending`.
 
 Release 1.0 needs one whole `make signoff` from an empty `build/`. On the
 new machine the slice took 1 h 32 min from synthesis to its views and
