@@ -150,6 +150,8 @@ top-fix-21                7e4ddf0  idt_top    fix          -5.1      -6         
 top-final-21              7e4ddf0  idt_top    finishing    -5.1      -6           --     --        41    from top-fix-21
 signoff-idt_top-5         7e4ddf0  idt_top    sign-off     -5.1      -6.2         +11.8  --        41    --only, no DRC: routing, lvs (rails joined) open
 own-21                    7e4ddf0  both       own checks   -5.1      --           +3.4   --        --    flat timing FAIL; scan, targets, reset PASS
+signoff-idt_top-5-drc     7e4ddf0  idt_top    sign-off     --        --           --     --        --    --only drc: PASS, 542 of 2,706 windows
+signoff-idt_top-5-views   72e0463  idt_top    sign-off     -5.1      -9.8         +11.8  --        --    --only slack, slice views of d088633: 6 endpoints
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed
