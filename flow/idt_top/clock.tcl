@@ -114,40 +114,6 @@ if {[info commands clock_tree_synthesis_plain] eq ""} {
     }
 }
 
-# Hold margin at the slice pins
-# A slice's model gives each input pin one hold value, taken with an ideal clock at the
-# slice's clock pin, while the top's tree brings that pin slews of up to 137 ps. On the final
-# top of 43c916d the flat analysis read hold into slice 5's l0_key 13.4 ps worse at FF than
-# the top's own analysis through the model (-1.6 against +11.8 ps from ig5_hdr[92]). The hold
-# checks at the slice pins therefore take 20 ps more uncertainty than the SDC gives the clock.
-# An uncertainty set on a pin replaces the clock's for both checks: set for hold alone, it left
-# setup at those pins with none, 30 ps short in every stage of top-gpl-17 to top-grt-17. So the
-# pins get the SDC's setup uncertainty as well. Each reading of the constraints sets the
-# clock's uncertainty again, so this follows it.
-set slice_hold_margin 20
-proc apply_slice_hold_margin {} {
-    set channel [open constraints/idt_top/func.sdc]
-    set text [read $channel]
-    close $channel
-    if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk_core\]} $text -> hold]} {
-        utl::error FLW 503 "No hold uncertainty for clk_core in constraints/idt_top/func.sdc."
-    }
-    if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks clk_core\]} $text -> setup]} {
-        utl::error FLW 504 "No setup uncertainty for clk_core in constraints/idt_top/func.sdc."
-    }
-    set pins [get_pins u_slice*/clk_core]
-    set_clock_uncertainty -setup $setup $pins
-    set_clock_uncertainty -hold [expr {$hold + $::slice_hold_margin}] $pins
-}
-apply_slice_hold_margin
-if {[info commands read_constraints_plain] eq ""} {
-    rename read_constraints read_constraints_plain
-    proc read_constraints {file} {
-        read_constraints_plain $file
-        apply_slice_hold_margin
-    }
-}
-
 # Resistance-aware global routing
 # Global route lays long top nets on M2 and M3 (46 and 36 ohm/um in the platform's values,
 # against the 32 ohm/um that placement assumes): slice 1's scan input read +6.4 ps with
