@@ -345,11 +345,10 @@ So the models carry ``max_transition`` 320 ps on every input pin
 (``flow/liberty.tcl``), the library's own limit for a cell pin, which the
 top's repairs keep and sign-off checks; on that top's global placement the
 place stage's repair then found 312 slew misses instead of 118 and inserted
-647 buffers instead of 57, at the same worst slack (-65.3 ps). And the top's
-hold checks at the slice pins take 20 ps more uncertainty than the SDC gives
-the clock (``flow/idt_top/clock.tcl``), which covers the 13.4 ps with 6.6 ps
-to spare. That margin is the flow's; sign-off and the flat check keep the
-SDC's.
+647 buffers instead of 57, at the same worst slack (-65.3 ps). The top's
+hold checks at the slice pins took 20 ps more uncertainty than the SDC gives
+the clock, to cover the 13.4 ps, until the models carried measured checks
+(below).
 
 The single values had a second fault. ``write_timing_model`` leaves the
 SDC's on-chip derates out of them: on the slice of 9c3fc02 every one of the
@@ -375,7 +374,12 @@ top of 9c3fc02 reads ``upd_valid`` into slice 7 at -13.1 ps and ``in_hdr[5]``
 into slice 1 at -0.8 ps, against -15.0 and -3.9 ps flat. The hand-off models
 are written the same way; pins checked against two clocks (the top's
 ``scan_en``) and the top's pin resets, which count from a
-``set_max_delay -ignore_clock_latency``, keep the written values.
+``set_max_delay -ignore_clock_latency``, keep the written values. Hold
+agrees as well: from ``ig5_hdr[0]`` into slice 5 the FF model reads +20.3 ps
+and flat timing +20.8 ps (+32.0 ps through the old model), so the extra
+20 ps of hold uncertainty at the slice pins was taken out. Kept, it gave
+the top's clock tree stage 1,427 hold buffers on the new models against 318
+on the old ones (``top-cts-22``, ``top-cts-20``).
 
 Slice clocks at the top
 -----------------------

@@ -152,6 +152,11 @@ signoff-idt_top-5         7e4ddf0  idt_top    sign-off     -5.1      -6.2       
 own-21                    7e4ddf0  both       own checks   -5.1      --           +3.4   --        --    flat timing FAIL; scan, targets, reset PASS
 signoff-idt_top-5-drc     7e4ddf0  idt_top    sign-off     --        --           --     --        --    --only drc: PASS, 542 of 2,706 windows
 signoff-idt_top-5-views   72e0463  idt_top    sign-off     -5.1      -9.8         +11.8  --        --    --only slack, slice views of d088633: 6 endpoints
+top-place-22              72e0463  idt_top    placement    -64.6     -801         --     --        --    24,419 cells; slice views of d088633, guards
+top-cts-22                72e0463  idt_top    clock tree   -60.6     -587         +15.0  --        --    26,922 cells, 1,427 hold buffers; eg7_hdr[15]
+top-grt-22                72e0463  idt_top    global rte   +1.0      0            +14.9  0         --    27,385 cells, 56.7%
+top-cts-23                e9340bf  idt_top    clock tree   -60.6     -587         +15.0  --        --    26,136 cells, 641 hold buffers; no slice-pin margin
+top-grt-23                e9340bf  idt_top    global rte   +0.8      0            +15.0  0         --    26,409 cells, 56.7%
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed
