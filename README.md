@@ -87,7 +87,15 @@ over each slice's whole height. Both take effect with the next build of
 the top. The M3 shorts come from routing changed nets again in the dense
 engine slot (the full route of `top-route-20` left none there), so the
 next top must need less repair after routing there, or its power grid
-fewer cuts under the straps. The open rows are in `signoff/pending`.
+fewer cuts under the straps.
+
+On the new models sign-off's slack group finds the flat check's endpoints
+on `top-final-21` (`signoff-idt_top-5-views`), and hold into a slice reads
+as flat does (+20.3 against +20.8 ps), so the flow's extra 20 ps of hold
+uncertainty at the slice pins was taken out (e9340bf). The top was then
+built again from its floorplan to global route in 26 min (`top-grt-23`):
+setup +0.8 ps, hold +15.0 ps, no overflow, 26,409 cells. Its detailed
+route is the next step. The open rows are in `signoff/pending`.
 
 Release 1.0 needs one whole `make signoff` from an empty `build/`. On the
 new machine the slice took 1 h 32 min from synthesis to its views and
@@ -118,8 +126,8 @@ coverage check with the benches and mutants at both levels.
 | Slice setup at SS, routed and extracted | >= 0 | +2.8 ps, TNS 0 | signoff-idt_slice-9, 21c8c61 (slice content of a3fbfb5) |
 | Slice hold at FF, routed | >= 0 | +0.38 ps | signoff-idt_slice-9, 21c8c61 |
 | Slice clock skew | port skew <= 50 ps | 18.6 ps at SS: passes | signoff-idt_slice-9, 21c8c61 |
-| Top setup after the clock tree | >= 0 at sign-off | +2.5 ps, TNS 0, hold +15.0 ps at FF (placement estimates) | top-cts-20, e097224 |
-| Top setup after global route and repair | >= 0 at sign-off | +1.5 ps, TNS 0, hold +15.1 ps at FF, overflow 0 (resistance-aware) | top-grt-20, e097224 |
+| Top setup after the clock tree | >= 0 at sign-off | -60.6 ps on slice 7's egress (closed at global route), hold +15.0 ps at FF, on the measured slice models; +2.5 ps on the old ones (placement estimates) | top-cts-23, e9340bf; top-cts-20, e097224 |
+| Top setup after global route and repair | >= 0 at sign-off | +0.8 ps, TNS 0, hold +15.0 ps at FF, overflow 0, on the measured slice models; +1.5 ps and +15.1 ps on the old ones | top-grt-23, e9340bf; top-grt-20, e097224 |
 | Top setup and hold, routed and extracted | >= 0 | setup -5.1 ps at SS (3 endpoints, TNS -6.2 ps), hold +11.8 ps at FF; -7.7 ps and +11.9 ps on top-final-20 | signoff-idt_top-5 (`--only`, no DRC) on top-final-21, 7e4ddf0; signoff-idt_top-4 on top-final-20, 9c3fc02 |
 | Flat timing across both levels | >= 0 | setup -5.1 ps at SS (11 endpoints), hold +3.4 ps at FF, shift mode passes; -15.0 ps on top-final-20 | own check `make flat-timing` (own-21) on top-final-21, 7e4ddf0; own-20 on top-final-20, 9c3fc02 |
 | Static IR drop | 0.5% slice, 2.5% top, 3% across both | slice 0.334% VDD, 0.360% VSS; top 1.294% VDD, 1.515% VSS; both levels 1.628% VDD, 1.874% VSS | signoff-idt_slice-9, 21c8c61; signoff-idt_top-4, 9c3fc02; own check `ir_split.tcl` on both reports |
