@@ -92,10 +92,12 @@ module idt_ring_node (
     // Command launch
     wire [1:0] command_code = write_data[1:0];
     wire go = write_request & hit_command_go;
+    // Sequence numbers count modulo 256, so at most 255 results may be owed at once.
+    wire owed_full = (next_sequence + 8'd1) == deliver_sequence;
     wire go_refused = (command_code == 2'd0) | ~port_open;
-    wire go_busy = ~go_refused & command_full;
+    wire go_busy = ~go_refused & (command_full | owed_full);
 
-    assign command_push = go & ~go_refused & ~command_full;
+    assign command_push = go & ~go_refused & ~go_busy;
     assign command_data = {next_sequence, kick_limit, inject, write_data[6:4], command_code, command_argument, command_key};
 
     // Result delivery
@@ -120,7 +122,10 @@ module idt_ring_node (
     assign result_peek_offset = scanned[3:0] + {3'd0, scan_step};
 
     // Register reads
-    wire [31:0] status_word = {8'd0, next_sequence, 3'd0, waiting_shown, 4'd0, result_waiting, command_full, tables_cleared, ~port_open};
+    // The FIFO's full flag compares pointers that the reset handshake clears one side at a
+    // time, so it is shown only while the port is open.
+    wire [31:0] status_word = {8'd0, next_sequence, 3'd0, waiting_shown, 4'd0, result_waiting,
+                               command_full & port_open, tables_cleared, ~port_open};
     wire [31:0] error_word = {error_set, 8'd0, error_location, 9'd0};
     reg [31:0] read_word;
 
