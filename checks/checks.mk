@@ -13,7 +13,7 @@ checks_views = TOP_NETLIST=$(call checks_netlist,idt_top) SLICE_NETLIST=$(call c
 
 .PHONY: flat-timing ir-split targets test-checks-signoff
 
-# Flat timing: setup at SS and hold at FF in both modes, one sta session each
+# Flat timing: setup and hold at SS and FF in both modes, one sta session each
 CHECKS_FLAT := $(addprefix flat-timing-,func-SS func-FF shift-SS shift-FF)
 .PHONY: $(CHECKS_FLAT)
 flat-timing: $(CHECKS_FLAT)

@@ -30,10 +30,6 @@ if {$mode ni {func shift} || $corner ni {SS FF}} {
     fail "MODE must be func or shift, and CORNER SS or FF"
 }
 
-# Setup is judged at the slow corner and hold at the fast one
-set check [expr {$corner eq "SS" ? "setup" : "hold"}]
-set side [expr {$corner eq "SS" ? "max" : "min"}]
-
 set top_netlist [setting TOP_NETLIST build/idt_top/final/idt_top.v]
 set slice_netlist [setting SLICE_NETLIST build/idt_slice/final/idt_slice.v]
 set top_spef [setting TOP_SPEF build/idt_top/6_final_$corner.spef]
@@ -121,17 +117,15 @@ foreach library $libraries {
 # Slice alone
 # Its own hold is kept for comparison, because flat timing reads hold inside a block a few
 # ps worse than the block alone.
-if {$check eq "hold"} {
-    run read_verilog $slice_netlist
-    run link_design idt_slice
-    require_timing_views
-    run read_spef $slice_spef
-    require_parasitics
-    set ::clock_tree_built 1
-    run read_constraints $slice_sdc
-    set_propagated_clock [all_clocks]
-    set alone_hold [worst_hold */*]
-}
+run read_verilog $slice_netlist
+run link_design idt_slice
+require_timing_views
+run read_spef $slice_spef
+require_parasitics
+set ::clock_tree_built 1
+run read_constraints $slice_sdc
+set_propagated_clock [all_clocks]
+set alone_hold [worst_hold */*]
 
 # Both levels, flat
 run read_verilog $slice_netlist
@@ -165,15 +159,22 @@ foreach line $lines {
 if {[llength $faults]} { fail [join $faults "; "] }
 
 # Slack
-set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-set violations [sta::endpoint_violation_count $side]
-report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded -digits 1 > $work_dir/paths.txt
-figure "$check worst slack [format %.1f $worst] ps"
-figure "$check violating endpoints $violations"
-if {$check eq "hold"} {
-    set flat_hold [worst_hold u_slice*/*]
-    figure "hold inside the slices [format %.1f $flat_hold] ps flat, [format %.1f $alone_hold] ps alone"
+# Setup and hold are both judged at each corner. Hold at SS matters across the slice
+# boundary, where the skew between the two levels' trees is largest.
+set misses {}
+foreach check {setup hold} side {max min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    set violations [sta::endpoint_violation_count $side]
+    report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded -digits 1 \
+        > $work_dir/paths_$check.txt
+    figure "$check worst slack [format %.1f $worst] ps"
+    figure "$check violating endpoints $violations"
+    if {$worst < 0} {
+        lappend misses "$violations endpoints miss $check, see $work_dir/paths_$check.txt"
+    }
 }
+set flat_hold [worst_hold u_slice*/*]
+figure "hold inside the slices [format %.1f $flat_hold] ps flat, [format %.1f $alone_hold] ps alone"
 
 # Insertion delay of clk_core at every register and macro clock pin, midway between early and late
 set clock_pins [all_registers -clock_pins -clock clk_core]
@@ -247,7 +248,7 @@ figure [format "flat skew across slice ports %.1f ps (%s) to %.1f ps (%s), %d re
     $low $low_pin $high $high_pin [llength $skews]]
 
 set seconds [expr {[clock seconds] - $start}]
-if {$worst < 0} {
-    fail "$violations endpoints miss $check, see $work_dir/paths.txt ($seconds s)"
+if {[llength $misses]} {
+    fail "[join $misses {; }] ($seconds s)"
 }
 puts "$label: PASS ($seconds s)"

@@ -49,7 +49,7 @@ foreach {mode corner} {func SS func FF} {
 set paths {}
 set found ""
 set data_path 0
-foreach line [split [read_file $work_dir/clean_func_SS/paths.txt] \n] {
+foreach line [split [read_file $work_dir/clean_func_SS/paths_setup.txt] \n] {
     if {[string match Startpoint:* $line]} {
         set found ""
         set data_path 0
@@ -99,12 +99,82 @@ if {$buffer eq ""} {
         regexp {setup worst slack (\S+) ps} $output(SS) -> clean_slack
         regexp {setup worst slack (\S+) ps} $damaged_output -> damaged_slack
         if {!$failed || ![string is double -strict $clean_slack] || ![string is double -strict $damaged_slack]
-            || $damaged_slack > $clean_slack || ![file isfile $run_dir/paths.txt]
-            || [string first $buffer [read_file $run_dir/paths.txt]] < 0} {
+            || $damaged_slack > $clean_slack || ![file isfile $run_dir/paths_setup.txt]
+            || [string first $buffer [read_file $run_dir/paths_setup.txt]] < 0} {
             puts "FAIL: the check does not catch $buffer slowed down\n$damaged_output"
             incr failures
         } else {
             puts "ok: $buffer slowed down is caught (worst setup slack $clean_slack ps undamaged, $damaged_slack ps damaged)"
+        }
+    }
+}
+
+# Late capture clock at SS: on the worst hold path, the last buffer of the capture clock that
+# the launch clock does not share becomes a hold delay cell, so the capture edge comes later.
+set launch {}
+set capture {}
+set section none
+set candidate ""
+foreach line [split [read_file $work_dir/clean_func_SS/paths_hold.txt] \n] {
+    if {[string match Startpoint:* $line]} {
+        if {$candidate ne ""} break
+        set launch {}
+        set capture {}
+        set section launch
+    }
+    if {$section eq "launch" && [regexp {/(CLK|clk) \(} $line]} { set section data }
+    if {[string match "*data arrival time*" $line]} { set section capture }
+    if {[regexp {^\s*[-0-9.]+\s+[-0-9.]+ [v^] (\S+)/Y \((BUFx\w+_ASAP7_75t_\w+)\)} $line -> name cell]} {
+        if {$section eq "launch"} { lappend launch $name }
+        if {$section eq "capture" && $name ni $launch} { set capture [list $name $cell] }
+    }
+    if {$section eq "capture" && [string match "*data required time*" $line]} {
+        set candidate $capture
+        set section none
+    }
+}
+lassign $candidate clock_buffer clock_master
+if {$clock_buffer eq ""} {
+    puts "FAIL: the worst hold path at SS has no capture clock buffer of its own to slow down"
+    incr failures
+} else {
+    if {[regexp {^(u_slice\d+)/(.+)$} $clock_buffer -> slice instance]} {
+        set netlist [setting SLICE_NETLIST build/idt_slice/final/idt_slice.v]
+        set variable SLICE_NETLIST
+    } else {
+        set instance $clock_buffer
+        set netlist [setting TOP_NETLIST build/idt_top/final/idt_top.v]
+        set variable TOP_NETLIST
+    }
+    set text [read_file $netlist]
+    set damaged ""
+    foreach written [list $instance "\\$instance"] {
+        set pattern "$clock_master $written ("
+        set position [string first $pattern $text]
+        if {$position >= 0} {
+            set damaged [string replace $text $position [expr {$position + [string length $clock_master] - 1}] HB4xp67_ASAP7_75t_R]
+            break
+        }
+    }
+    if {$damaged eq ""} {
+        puts "FAIL: $netlist has no instance $instance of $clock_master"
+        incr failures
+    } else {
+        set damaged_file $work_dir/late_clock/[file tail $netlist]
+        file mkdir [file dirname $damaged_file]
+        write_file $damaged_file $damaged
+        set run_dir $work_dir/late_clock/run
+        lassign [run_check func SS $run_dir [list $variable $damaged_file]] failed damaged_output
+        set clean_slack ""
+        set damaged_slack ""
+        regexp {hold worst slack (\S+) ps} $output(SS) -> clean_slack
+        regexp {hold worst slack (\S+) ps} $damaged_output -> damaged_slack
+        if {!$failed || ![string is double -strict $clean_slack] || ![string is double -strict $damaged_slack]
+            || $damaged_slack >= 0 || [string first "miss hold" $damaged_output] < 0} {
+            puts "FAIL: the check does not catch hold at SS behind $clock_buffer slowed down\n$damaged_output"
+            incr failures
+        } else {
+            puts "ok: $clock_buffer slowed down is caught at SS (worst hold slack $clean_slack ps undamaged, $damaged_slack ps damaged)"
         }
     }
 }
