@@ -242,8 +242,11 @@ lasts until its handshake with the other side is done, however short the
 pulse was.
 
 Within 6 edges of its own clock after a pin reset is first sampled low, the
-ingress stops accepting headers (``rst_core_n``) or the ring stops
-forwarding flits (``rst_ring_n``).
+ingress stops accepting headers and ``egN_valid`` falls (``rst_core_n``), or
+the ring stops forwarding flits (``rst_ring_n``). ``igN_ready`` rises within
+256 ``clk_core`` cycles plus 10 ``clk_ring`` cycles after ``rst_core_n``
+rises, and the ring forwards again within 20 ``clk_ring`` cycles after
+``rst_ring_n`` rises, whatever the other reset does.
 
 =============  ================================================================
 Reset alone    What it does
@@ -251,11 +254,11 @@ Reset alone    What it does
 core           Every slice is reset and writes zero through its tables in a
                256-cycle walk. ``igN_ready`` and ``egN_valid`` stay low and
                the engine stops at once. Both crossing FIFOs are emptied. The
-               ring node answers ``CMD_GO`` with error, sets ``STATUS[1]``,
-               and owes a ``FAILED`` result for every accepted command whose
-               result it has not delivered. Register access on the ring goes
-               on. The core counts as in reset for about 270 ``clk_core``
-               cycles after its pin rises.
+               ring node answers ``CMD_GO`` with error while ``STATUS[0]``
+               reads 1, sets ``STATUS[1]``, and owes a ``FAILED`` result for
+               every accepted command whose result it has not delivered.
+               Register access on the ring goes on, and the other ring
+               registers keep their values.
 ring           The ring registers return to their reset values, sequence
                numbers restart at 0, and the ring forwards nothing during
                the reset. Both FIFOs are emptied and queued commands are
@@ -265,8 +268,8 @@ ring           The ring registers return to their reset values, sequence
 =============  ================================================================
 
 With both together, both of the above happen. After any reset the first
-command written once the ring is out of reset and the core has finished its
-walk is executed. The interface specification (``doc/interface.rst``,
+command written once ``STATUS[0]`` reads 0 is executed, provided fewer than
+255 results are owed. The interface specification (``doc/interface.rst``,
 Resets) gives the handshake.
 
 Scan
@@ -325,14 +328,14 @@ The macro figures are estimates. The macro has a typical Liberty view only,
 and each macro counts 3 mW on top of it (the plan's allowance for one access
 a cycle), so the slice's power and the top's slice share rest on it.
 
-=====  ====  ===============  =====  ==================================
-Level  Rail  Static drop      Limit  Where
-=====  ====  ===============  =====  ==================================
-slice  VDD   0.334% (2.34 mV) 0.5%   at ``output299``
-slice  VSS   0.360% (2.52 mV) 0.5%   at ``cts_cell_424``
-top    VDD   1.294% (9.06 mV) 2.5%   at ``egress_repeater_1986``
-top    VSS   1.515% (10.6 mV) 2.5%   at ``egress_repeater_1790``
-=====  ====  ===============  =====  ==================================
+=====  ====  ================  =====  ==================================
+Level  Rail  Static drop       Limit  Where
+=====  ====  ================  =====  ==================================
+slice  VDD   0.334% (2.34 mV)  0.5%   at ``output299``
+slice  VSS   0.360% (2.52 mV)  0.5%   at ``cts_cell_424``
+top    VDD   1.294% (9.06 mV)  2.5%   at ``egress_repeater_1986``
+top    VSS   1.515% (10.6 mV)  2.5%   at ``egress_repeater_1790``
+=====  ====  ================  =====  ==================================
 
 The slice's drop is taken from its own M6 pins with ideal supplies, the top's
 from the bumps above, in ``signoff-idt_slice-9`` and ``signoff-idt_top-4``.

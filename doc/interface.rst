@@ -165,8 +165,11 @@ a ``stash_read`` there, has no effect and returns zero.
 The response strobe comes after the operation has taken effect: a ``write``
 is in the macro, and a stash or remap write is in its register, before the
 edge at which ``upd_rsp_valid`` is first sampled high. So an operation issued
-after a response always sees the earlier one. A ``probe`` samples the stash
-and both ways at one edge, exactly as a lookup does.
+after a response always sees the earlier one. ``upd_rsp_valid`` is sampled
+high 2 edges after the transfer for operations 3 to 7, and 2 edges (write) or
+4 edges (probe, read) after the edge at which the operation takes a header's
+place in L0. A ``probe`` samples the stash and both ways at one edge, exactly
+as a lookup does.
 
 Response data:
 
@@ -228,8 +231,9 @@ The ring node sits on a unidirectional ring of 64-bit flits in ``clk_ring``.
 Each flit that arrives on ``ring_in`` leaves on ``ring_out`` exactly one
 cycle later. A request flit addressed to this node leaves as this node's
 answer in that same slot; every other flit, and every answer flit, passes
-unchanged. A node in ring reset forwards nothing (``ring_out_valid`` low) and
-drops what arrives.
+unchanged. A flit addressed to this node with an opcode other than 9 to 12
+is a request. A node in ring reset forwards nothing (``ring_out_valid`` low)
+and drops what arrives.
 
 Flit format:
 
@@ -252,49 +256,55 @@ tag and register address of the request.
 Registers
 ~~~~~~~~~
 
-=======  ==============  ====  ================================================
-Address  Name            Kind  Fields
-=======  ==============  ====  ================================================
-0x00     ``ID``          R     32'h1D7_0001
-0x04     ``CMD_KEY``     RW    key bits 31:0
-0x08     ``CMD_ARG``     RW    [3:0] key bits 35:32, [23:4] translated PASID,
-                               [29:24] remap index
-0x0C     ``CMD_GO``      W     [1:0] command: 1 insert, 2 delete, 3 remap
-                               write; [6:4] slice. Queues the command.
-0x10     ``KICK_LIMIT``  RW    [7:0] kick limit
-0x14     ``INJECT``      RW    [0] insert entries with inverted parity
-0x18     ``STATUS``      R/W1C [0] core in reset, [1] tables cleared (sticky,
-                               write 1 to clear), [2] command FIFO full,
-                               [3] result waiting, [12:8] results waiting,
-                               [23:16] next sequence number
-0x1C     ``RESULT``      R     pops the oldest result: [7:0] sequence,
-                               [11:8] code, [19:12] kicks, [31] valid
-0x20     ``ERROR``       R/W1C first parity-failing slot overwritten: [31] set,
-                               [22:20] slice, [19] way, [18:10] bucket,
-                               [9] slot. Write 1 to bit 31 to clear.
-=======  ==============  ====  ================================================
+=======  ==============  =====  ================================================
+Address  Name            Kind   Fields
+=======  ==============  =====  ================================================
+0x00     ``ID``          R      32'h1D7_0001
+0x04     ``CMD_KEY``     RW     key bits 31:0
+0x08     ``CMD_ARG``     RW     [3:0] key bits 35:32, [23:4] translated PASID,
+                                [29:24] remap index
+0x0C     ``CMD_GO``      W      [1:0] command: 1 insert, 2 delete, 3 remap
+                                write; [6:4] slice. Queues the command.
+0x10     ``KICK_LIMIT``  RW     [7:0] kick limit
+0x14     ``INJECT``      RW     [0] insert entries with inverted parity
+0x18     ``STATUS``      R/W1C  [0] core in reset, [1] tables cleared (sticky,
+                                write 1 to clear), [2] command FIFO full
+                                (reads 0 while [0] reads 1), [3] result
+                                waiting, [12:8] results waiting, [23:16] next
+                                sequence number
+0x1C     ``RESULT``      R      pops the oldest result: [7:0] sequence,
+                                [11:8] code, [19:12] kicks (of an ``INSERTED``
+                                or ``PARKED`` insert, else 0), [31] valid
+0x20     ``ERROR``       R/W1C  the slot described under Engine: [31] set,
+                                [22:20] slice, [19] way, [18:10] bucket,
+                                [9] slot. Bits 22:9 are meaningful only while
+                                bit 31 is set. Write 1 to bit 31 to clear.
+=======  ==============  =====  ================================================
 
 A write to ``ID`` or ``RESULT`` is answered write done and has no effect,
-and a read of ``CMD_GO`` returns 0. ``STATUS[12:8]`` counts up to 31 and
-stays there while more results are owed. ``KICK_LIMIT`` and ``INJECT`` are
-sampled when ``CMD_GO`` is written. Write-done, busy and error answers carry
-data 0, except the answer to ``CMD_GO``.
+and a read of ``CMD_GO`` returns 0. Bits outside the fields read 0.
+``STATUS[12:8]`` counts up to 31 and stays there while more results are
+waiting. ``KICK_LIMIT`` and ``INJECT`` are sampled when ``CMD_GO`` is
+written. Write-done, busy and error answers carry data 0, except the answer
+to ``CMD_GO``.
 
 A command takes at most three register writes: ``CMD_KEY``, ``CMD_ARG`` and
 ``CMD_GO``. For a remap write, ``CMD_KEY[15:0]`` is the remap word and
-``CMD_ARG[29:24]`` its index. The answer to ``CMD_GO`` is:
+``CMD_ARG[29:24]`` its index. The answer to ``CMD_GO`` is the first of
+these that applies:
 
-- opcode 9 with data ``[7:0]`` = the command's sequence number, when the
-  command was queued;
-- opcode 11 (busy) when the command FIFO is full; nothing is queued and the
-  sequence number is not used;
-- opcode 12 (error) while the core is in reset, or for a command code of 0;
-  nothing is queued.
+- opcode 12 (error) while ``STATUS[0]`` reads 1, or for a command code of 0;
+  nothing is queued;
+- opcode 11 (busy) when the command FIFO is full or 255 results are owed;
+  nothing is queued and the sequence number is not used;
+- opcode 9 with data ``[7:0]`` = the command's sequence number, and the
+  command is queued.
 
 Sequence numbers count from 0 after a ring reset, by one for every queued
 command, modulo 256. Results come out of ``RESULT`` in sequence order, one
-per queued command. A read of ``RESULT`` with none waiting returns bit 31
-low and pops nothing.
+per queued command, and a command's result is owed from the answer that
+queues it until it is read from ``RESULT``. A read of ``RESULT`` with none
+waiting returns bit 31 low and pops nothing.
 
 Result codes:
 
@@ -327,15 +337,18 @@ gives the hashes, the victim LFSR and the default kick limit. In short:
 3. The entry moves to a free slot of either candidate bucket, or kicks a
    victim. A kick needs a second free stash slot for the victim. Without
    one, or at the kick limit, the entry in flight stays parked (``PARKED``).
-   A victim that fails parity is never copied: its slot counts as free and
-   its location goes to ``ERROR``.
+   A table slot that fails parity counts as free, so a victim that fails
+   parity is never copied. Free slots are taken in the order way 0 slot 0,
+   way 0 slot 1, way 1 slot 0, way 1 slot 1, and a victim takes slot 0 of
+   its other bucket before slot 1.
 4. Every move writes the new location before it clears the old one.
 5. A delete clears every copy of its key, in the ways and the stash, good or
    bad parity, then runs the drain pass if anything is parked.
 
 The drain pass tries every parked stash entry once against its two buckets
-and moves it into a free slot if one exists. It is what lets a slice that has
-parked entries take inserts again after deletes.
+and moves it into a free slot if one exists, in the same order as step 3.
+It is what lets a slice that has parked entries take inserts again after
+deletes.
 
 With ``INJECT[0]`` set when ``CMD_GO`` is written, that insert's entry is
 written with bit 63 inverted everywhere it is placed. Because a slot that
@@ -344,11 +357,12 @@ bucket that holds the injected entry and overwrite it. The result still reads
 ``INSERTED``, the key then misses without ``perr``, and ``ERROR`` holds the
 location.
 
-``ERROR`` keeps the first location at which the engine overwrote a slot that
-failed parity, whether in a kick walk or in the drain pass, until bit 31 is
-written with 1. A stash slot counts as free only when its valid bit is 0, so a
-parked entry that fails parity stays where it is and its lookups keep
-reporting ``perr`` until it is deleted. An insert of a key found in more than
+``ERROR`` keeps the first table slot that the engine wrote over because it
+failed parity and counted as free (placement, kick walk or drain pass), until
+bit 31 is written with 1. An insert that rewrites a failing copy of its own
+key, and a delete, leave it unchanged. A stash slot counts as free only when
+its valid bit is 0, so a parked entry that fails parity stays where it is and
+its lookups keep reporting ``perr`` until it is deleted. An insert of a key found in more than
 one place rewrites the first in probe order and clears the others.
 
 Ordering
@@ -363,9 +377,10 @@ Ordering
   when a delete starts, because commands run one at a time.
 - Remap write against lookup: a header sees the word if it was written at
   or before its edge A+3.
-- A command to a full command FIFO is answered busy and not queued.
-- Commands during a core reset are answered error; during a ring reset they
-  are not seen at all.
+- A command written while the command FIFO is full or 255 results are owed
+  is answered busy and not queued.
+- Commands written while ``STATUS[0]`` reads 1 are answered error; during a
+  ring reset they are not seen at all.
 
 Resets
 ------
@@ -403,20 +418,25 @@ acknowledgement low and then high. A command that is running in the engine
 when the core's FIFO ports close has its result dropped, even if the ports
 have reopened by the time it finishes.
 
-The ingress stops accepting headers, and the ring stops forwarding flits,
-within 6 edges of their own clock after the pin reset is first sampled low.
+The ingress stops accepting headers and ``egN_valid`` falls, and the ring
+stops forwarding flits, within 6 edges of their own clock after the pin reset
+is first sampled low. ``igN_ready`` rises within 256 ``clk_core`` cycles plus
+10 ``clk_ring`` cycles after ``rst_core_n`` rises, and the ring forwards again
+within 20 ``clk_ring`` cycles after ``rst_ring_n`` rises, whatever the other
+reset does.
 
 Core reset alone (``rst_core_n``):
 
 - every slice is reset and runs its clearing walk; the core counts as in
-  reset until every slice has finished it (about 270 clk_core cycles);
+  reset until every slice has finished it;
 - ``igN_ready`` is low, ``egN_valid`` low, and the engine stops at once;
 - both FIFOs are emptied;
-- the ring node answers ``CMD_GO`` with error while the core is in reset,
+- the ring node answers ``CMD_GO`` with error while ``STATUS[0]`` reads 1,
   sets ``STATUS[1]`` (tables cleared), and queues a ``FAILED`` result for
   every accepted sequence number whose result it has not yet delivered,
   whether that command had finished, was running or was still queued;
-- register access on the ring goes on.
+- register access on the ring goes on, and the other ring registers,
+  ``ERROR`` included, keep their values.
 
 Ring reset alone (``rst_ring_n``):
 
@@ -428,11 +448,13 @@ Ring reset alone (``rst_ring_n``):
 - lookups go on without a break.
 
 Both together: as both above. After any reset sequence both sides reopen,
-and the first command written after the ring is out of reset, and the core
-has finished its walk, is executed.
+and the first command written once ``STATUS[0]`` reads 0 is executed,
+provided fewer than 255 results are owed.
 
-Reset values: ``KICK_LIMIT`` is the default from the fill study, ``INJECT``
-is 0 and ``ERROR`` is 0. ``STATUS[1]`` leaves a ring reset as 1 if the ring
-side saw the core in reset at any time during that ring reset, and as 0
-otherwise. Out of reset it is set whenever the ring side sees the core in
-reset, so after a power-up with both resets it reads 1.
+Reset values: ``KICK_LIMIT`` is the default from the fill study, and
+``CMD_KEY``, ``CMD_ARG``, ``INJECT`` and ``ERROR`` are 0. ``STATUS[1]`` leaves
+a ring reset as 1 if the ring side saw the core in reset at any time during
+that ring reset, and as 0 otherwise. Out of reset it is set whenever the ring
+side sees the core in reset, so after a power-up it reads 0 if the core left
+reset before ``rst_ring_n`` fell, and 1 if the core was still in reset 3
+``clk_ring`` cycles after ``rst_ring_n`` fell.

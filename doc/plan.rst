@@ -155,7 +155,10 @@ victim: its slot counts as free, and its location is kept in the sticky
 An insert on a loaded slice takes at least 128 ns: a probe and a write each
 wait up to 32 cycles for a slot, and stash operations take a few cycles each.
 The ring can write a command every 30 ns, so the 16-entry command FIFO can
-fill, and a command written then is answered busy.
+fill, and a command written then is answered busy. A command is also answered
+busy while 255 results are owed. Sequence numbers count modulo 256, so with
+256 owed the next sequence number would equal the oldest undelivered one,
+which the ring node cannot tell from none owed.
 
 Clocks and crossings
 --------------------
@@ -201,8 +204,9 @@ The pin minimum is the two synchronizer registers plus a cycle of margin for
 a pulse that just misses an edge. Everything longer (the handshake across
 the crossing, 3 to 5 cycles of the other clock, and the clearing walk) is
 held by the design itself, so a pulse of the minimum length clears every
-clock, pipeline and handshake that it must. The core counts as in reset for
-about 270 ``clk_core`` cycles after its pin rises.
+clock, pipeline and handshake that it must. The core counts as in reset
+until the handshake and the walk are done, and ``igN_ready`` is back within
+256 ``clk_core`` cycles plus 10 ``clk_ring`` cycles after its pin rises.
 
 Port budgets
 ------------
@@ -321,6 +325,13 @@ clock pins while it reads the top's constraints. Where the slices'
 registers are clocked apart from the top's, flat timing shows it as slack on
 the paths through the slice ports.
 
+The flat check judges setup and hold at SS and at FF, in both modes. Hold
+out of a slice needs the flat view at both corners, because sign-off reads
+it through the model's clock-to-output tables, which give one delay for early
+and late paths alike. From slice 0 to ``eg0_hdr[1]`` they read hold at FF
+17 ps better than flat timing (``own-21``), and the skew across the slice
+ports is largest at SS (-192.0 ps flat, ``own-20``).
+
 Slice models at the top
 -----------------------
 
@@ -394,19 +405,19 @@ pins, read on the database of ``top-grt-7`` with placement estimates
 (``top-grt-7-ports``; ``flow/check/slice_ports.tcl``), in ps, setup at SS
 and hold at FF:
 
-=====  ====  ========  =======  =======  ========  ========  =========  =======
-Slice  Slot  Clock     Ingress  Egress   Update    Update    Scan in    Ingress
-             pin (SS)  setup    setup    in setup  out setup setup      hold
-=====  ====  ========  =======  =======  ========  ========  =========  =======
-0      c0r0  392.0     +149.1   +334.9   +239.3    +163.4    +77.1      +31.5
-1      c1r0  376.5     -19.4    +158.3   +192.6    +60.9     -37.6      +144.4
-2      c0r1  421.2     +175.6   +234.7   +385.9    +362.1    +180.0     +24.5
-3      c1r1  399.2     -23.0    +132.8   +282.5    +181.8    +16.9      +148.4
-4      c1r2  385.5     +22.2    +186.8   +274.7    +94.0     +88.6      +132.5
-5      c0r3  362.7     +122.8   +137.9   +261.6    +274.8    +170.9     +40.2
-6      c0r4  381.6     +140.2   +23.3    +214.9    +141.1    +110.5     +27.2
-7      c0r5  394.1     +128.4   -55.0    +84.5     +0.2      +45.4      +24.5
-=====  ====  ========  =======  =======  ========  ========  =========  =======
+=====  ====  ========  =======  =======  ========  =========  =========  =======
+Slice  Slot  Clock     Ingress  Egress   Update    Update     Scan in    Ingress
+             pin (SS)  setup    setup    in setup  out setup  setup      hold
+=====  ====  ========  =======  =======  ========  =========  =========  =======
+0      c0r0  392.0     +149.1   +334.9   +239.3    +163.4     +77.1      +31.5
+1      c1r0  376.5     -19.4    +158.3   +192.6    +60.9      -37.6      +144.4
+2      c0r1  421.2     +175.6   +234.7   +385.9    +362.1     +180.0     +24.5
+3      c1r1  399.2     -23.0    +132.8   +282.5    +181.8     +16.9      +148.4
+4      c1r2  385.5     +22.2    +186.8   +274.7    +94.0      +88.6      +132.5
+5      c0r3  362.7     +122.8   +137.9   +261.6    +274.8     +170.9     +40.2
+6      c0r4  381.6     +140.2   +23.3    +214.9    +141.1     +110.5     +27.2
+7      c0r5  394.1     +128.4   -55.0    +84.5     +0.2       +45.4      +24.5
+=====  ====  ========  =======  =======  ========  =========  =========  =======
 
 Column 1's ingress runs about 390 um and misses; its egress is short and
 keeps 61 ps or more on every group of outputs. Column 0's ingress is short
