@@ -21,34 +21,71 @@ the two cannot disagree.
 ===  =================  =================
 Row  ``h0``             ``h1``
 ===  =================  =================
-0    ``36'h4AD914839``  ``36'h74E64F13D``
-1    ``36'hC9B1FFC4D``  ``36'hCD4FF5DB0``
-2    ``36'h1822D10B8``  ``36'hE61448928``
-3    ``36'hBBDF00837``  ``36'h002161506``
-4    ``36'h06FCA22B9``  ``36'h8D432F3BA``
-5    ``36'h5598F37CB``  ``36'hBB3906D14``
-6    ``36'hA1B8C01EA``  ``36'h3EFC58C09``
-7    ``36'hA6D145F5F``  ``36'h742E65B31``
-8    ``36'h8F818827D``  ``36'hE413D28DF``
+0    ``36'h1CD5B48A4``  ``36'h8D2B426DF``
+1    ``36'h0FA65CCF9``  ``36'h66DBA16F3``
+2    ``36'h85EFB3E47``  ``36'h86F20E66B``
+3    ``36'hD42B79A0A``  ``36'h0EE17A128``
+4    ``36'hCC8B8A9E9``  ``36'hCFCD52CC5``
+5    ``36'h0EAF250BF``  ``36'hF72AC95CC``
+6    ``36'hF95BE96C5``  ``36'h7431E4B77``
+7    ``36'h91E1B2C84``  ``36'h9F2541C29``
+8    ``36'hE551817FD``  ``36'hD7B0F49DD``
 ===  =================  =================
 
 For example, key ``36'h030012345`` (requester ID 0x0300, PASID 0x12345)
-goes to bucket 0x065 of way 0 (bank 0, address 0x65) and bucket 0x1E2 of
-way 1 (bank 1, address 0xE2).
+goes to bucket 0x066 of way 0 (bank 0, address 0x66) and bucket 0x1F4 of
+way 1 (bank 1, address 0xF4).
 
-The script draws rows from a fixed seed (0x1D7) and keeps the first pair
-that passes two checks. The first is the rank rule of the table section:
-the nine columns of PASID bits 8:0 (key bits 8:0) and the nine of
-requester-ID bits 8:0 (key bits 28:20) are full rank over GF(2) in each
-matrix. The model checks this whenever it loads the matrices and stops with
-an error if it fails.
+A switch meets key sets that are a run of requester IDs times a run of
+PASIDs: the functions of a bus with a few PASIDs each, function 0 of every
+device, a few buses, or one field in steps under a fixed other. With a
+linear hash an aligned set of this kind is a subspace of the keys, and full
+rank of a whole matrix says nothing about how it spreads, so the rank rule
+names the sets. We take requester IDs in steps of 1, 2, 4, 8, 16, 32 or 256 (functions,
+devices, virtual functions and buses) and PASIDs in steps of 1, 2, 4 or 8.
+An aligned run of 2^a requester IDs in steps of 2^r covers requester-ID bits
+r+a-1:r, and likewise for PASIDs. For every pair of such runs with 11 bits
+in all, so 2,048 keys, the size of a slice, each matrix must have rank 9 on
+those 11 columns. Each bucket of each way then takes exactly four keys of
+the set. Among them are these:
+
+=========================================  =================  ==========
+Key set                                    Requester-ID bits  PASID bits
+=========================================  =================  ==========
+256 requester IDs with 8 PASIDs each       7:0                2:0
+128 requester IDs with 16 PASIDs each      6:0                3:0
+function 0 of 64 devices, 32 PASIDs each   8:3                4:0
+8 buses, 256 PASIDs each                   10:8               7:0
+2,048 PASIDs in steps of 8                 none               13:3
+2,048 requester IDs in steps of 16         14:4               none
+2,048 requester IDs in steps of 32         15:5               none
+=========================================  =================  ==========
+
+The rule also keeps the nine columns of PASID bits 8:0, and the nine of
+requester-ID bits 8:0, full rank in each matrix, so an aligned run of 512
+in one field maps one to one onto the buckets of each way. In all that is
+282 sets of 11 columns and two of 9, which ``idt::hash_faults`` checks in
+about 7 ms whenever the model loads the matrices. The model stops with an
+error if any of them fails.
 
 The second check is our own. Two keys that share both their buckets can
 only ever use those four slots, and with a linear hash the keys that do so
 form whole cosets. We therefore stack ``h0`` over ``h1`` and require rank 18
-on PASID bits 17:0 and rank 16 on the requester-ID bits. Two keys that
-differ only in those bits then never share both buckets. Every column is
-also nonzero in both matrices. The chosen pair was the 397th draw.
+on PASID bits 17:0, rank 16 on the requester-ID bits and rank 11 on each of
+the 282 sets. Two keys that differ only in those bits then never share both
+buckets. Each set of the rank rule then forms a graph with the 1,024
+buckets as nodes and its keys as edges, four at each node and no two on
+the same pair of nodes. Because every node has even degree, such a graph
+can always be filled with two keys in every bucket. Every column is also nonzero in both matrices, and no
+row has more than 22 ones, so each bucket bit stays one XOR tree of at most
+22 inputs in the hash stage.
+
+Random pairs almost never pass every set, so ``model/choose_hash.tcl``
+draws one pair from a fixed seed (0x1D7) and then repairs it. It flips one
+bit at a time, at a place drawn from the same seed, and keeps a flip when
+it leaves no more faults than before against the rank rule, the pair rule,
+the nonzero columns and the row weight. The chosen pair took 2,118 trial
+flips, and the script runs in about 30 s.
 
 Victim LFSR
 ~~~~~~~~~~~
@@ -75,17 +112,18 @@ of ``KICK_LIMIT``). We chose it from random keys, the hardest pattern, over
 =====  =====  =======  ======  =======
 Stash  Limit  Minimum  Median  Maximum
 =====  =====  =======  ======  =======
-16     64     1,744    1,824   1,875
-30     64     1,797    1,861   1,903
-16     128    1,771    1,843   1,885
-30     128    1,814    1,873   1,915
+16     64     1,784    1,829   1,868
+30     64     1,832    1,866   1,904
+16     128    1,803    1,848   1,880
+30     128    1,831    1,879   1,913
 =====  =====  =======  ======  =======
 
 The figures are entries at the first refusal (``tclsh model/fill_study.tcl
-spread``, seeds 101 to 200). A limit of 64 leaves three entries of margin at
-a stash of 16, and the kick table below shows a limit of 8 falling short
-even at a stash of 30. A limit of 128 keeps 30 entries of margin at every depth the
-architects accept, and doubles only the rare worst case.
+spread``, seeds 101 to 200). Over these seeds a limit of 64 leaves 43
+entries of margin at a stash of 16, and the kick table below shows a limit
+of 8 falling short even at a stash of 30. A limit of 128 keeps at least 62
+entries of margin at every depth the architects accept, and doubles only
+the rare worst case.
 
 Every insert starts with a probe and a ``stash_write``. Each kick is then a
 ``stash_write`` of the victim, a ``write`` over it, a ``stash_clear`` of
@@ -115,7 +153,7 @@ Fill results
 
 ``tclsh model/fill_study.tcl`` runs every group below and exits non-zero if
 any run that must reach 1,741 entries does not. The whole study takes
-161 s in one process. The groups (``main``, ``depth``, ``kick``,
+292 s in one process. The groups (``main``, ``mixed``, ``depth``, ``kick``,
 ``spread``, ``bad``) can be named on the command line to run them side by
 side. Every run except the spread checks, after every update operation,
 that each entry being moved is still found by a lookup. At the end of each
@@ -130,22 +168,22 @@ there. At the first refusal the stash is full by definition.
 ==========================  =======  =====  ==========  =========  =========  ======  =====
 Run                         Entries  Fill   Mean kicks  p99 kicks  Max kicks  Parked  Stash
 ==========================  =======  =====  ==========  =========  =========  ======  =====
-Random keys, seed 1         1,888    92.2%  0.89        24         86         0       0
-Random keys, seed 2         1,901    92.8%  0.62        14         41         0       0
-Random keys, seed 3         1,870    91.3%  0.89        20         128        1       1
-Random keys, seed 4         1,861    90.9%  0.98        24         74         0       0
+Random keys, seed 1         1,879    91.7%  0.62        12         60         0       0
+Random keys, seed 2         1,884    92.0%  0.62        14         72         0       0
+Random keys, seed 3         1,853    90.5%  0.99        21         128        1       1
+Random keys, seed 4         1,883    91.9%  0.89        25         92         0       0
 PASIDs from 0x00000         2,078    101%   0           0          0          0       0
 PASIDs from 0x00400         2,078    101%   0           0          0          0       0
-PASIDs from 0x12345         2,078    101%   0           0          0          0       0
+PASIDs from 0x12345         2,073    101%   0           0          0          0       0
 PASIDs from 0x7FF00         2,078    101%   0           0          0          0       0
 Requester IDs from 0x0000   2,078    101%   0           0          0          0       0
-Requester IDs from 0x0123   2,076    101%   0           0          0          0       0
+Requester IDs from 0x0123   2,043    99.8%  0           0          0          0       0
 Requester IDs from 0x8000   2,078    101%   0           0          0          0       0
 Requester IDs from 0xFF80   2,078    101%   0           0          0          0       0
-Random keys, seed 5         1,880    91.8%  0.75        15         115        0       0
-... after 1,000 deletes     1,862    90.9%  1.53        24         50         0       2
+Random keys, seed 5         1,878    91.7%  0.71        16         66         0       0
+... after 1,000 deletes     1,883    91.9%  1.40        23         86         0       0
 PASIDs from 0x00400         2,078    101%   0           0          0          0       0
-... after 1,000 deletes     1,941    94.8%  0.54        11         29         0       3
+... after 1,000 deletes     1,901    92.8%  1.82        128        128        7       11
 ==========================  =======  =====  ==========  =========  =========  ======  =====
 
 (``tclsh model/fill_study.tcl main``.) Sequential PASIDs run under
@@ -156,25 +194,64 @@ show 2,078 entries (101%). Sequential keys need no kick up to 1,741 entries,
 and only the last few hundred inserts before a full table kick. A run of 512
 values that starts on a multiple of 512 maps one to one onto the buckets of
 each way, and the pair check keeps two values from sharing both buckets. A
-run that starts elsewhere is two pieces of aligned blocks and can reach
-fewer buckets (512 PASIDs from 0x7FF00 reach 256 in each way), but 2,048
-consecutive values still fill the table.
+run that starts elsewhere is made of pieces of aligned blocks and can reach
+fewer buckets (512 requester IDs from 0x0123 reach 291 in each way), but
+2,048 consecutive values still come within 35 entries of a full table.
 
 The last four rows are the refill pattern. The slice is filled to its first
 refusal, 1,000 table-resident keys chosen at random are deleted, and the
 refused key and then new keys are inserted until the next refusal. The
-refill reaches 1,862 and 1,941 live entries. Without the drain pass the
+refill reaches 1,883 and 1,901 live entries. Without the drain pass the
 parked entries would never leave the full stash, so every insert after the
 deletes would be refused.
 
-Stash depth, with random keys (``tclsh model/fill_study.tcl depth``):
+The ``mixed`` group (``tclsh model/fill_study.tcl mixed``) fills the slice
+with requester IDs that have a few PASIDs each, and with runs in steps.
+Key n of a set has requester ID
+R0 + (n / P) S and PASID P0 + (n mod P) T for P PASIDs per requester ID
+and steps S and T, so requester IDs are the outer loop. A set whose
+requester IDs wrap moves on to the next PASID. The figures are entries at
+the first refusal, with kick limit 128:
+
+==========================================  ======  =======  ========  ========
+Set                                         R0      P0       Stash 16  Stash 30
+==========================================  ======  =======  ========  ========
+256 requester IDs, 8 PASIDs each            0x0000  0x00000  2,064     2,078
+256 requester IDs, 8 PASIDs each            0x0000  0x00001  2,064     2,078
+256 requester IDs, 8 PASIDs each            0x1200  0x00401  2,064     2,078
+256 requester IDs, 8 PASIDs each            0xFF00  0xFFC01  2,064     2,078
+128 requester IDs, 16 PASIDs each           0x0000  0x00000  2,064     2,078
+128 requester IDs, 16 PASIDs each           0x0000  0x00001  2,064     2,078
+128 requester IDs, 16 PASIDs each           0x4500  0x02C01  2,064     2,078
+function 0 of 64 devices, 32 PASIDs each    0x0000  0x00000  2,064     2,078
+function 0 of 64 devices, 32 PASIDs each    0x3100  0x00401  1,952     1,984
+8 buses, 256 PASIDs each                    0x0000  0x00000  2,064     2,078
+8 buses, 256 PASIDs each                    0x0800  0x00001  2,057     2,074
+PASIDs in steps of 8                        0x0300  0x00000  2,064     2,078
+PASIDs in steps of 8                        0x0300  0x00001  2,064     2,078
+requester IDs in steps of 16                0x0000  0x00001  2,064     2,078
+requester IDs in steps of 16                0x0301  0x00000  2,064     2,078
+requester IDs in steps of 32                0x0000  0x00001  2,064     2,078
+requester IDs in steps of 32                0x0301  0x00000  2,064     2,078
+==========================================  ======  =======  ========  ========
+
+A full table and a full stash of 16 show 2,064 entries. Up to 1,741 entries
+no insert of these sets parks and none takes more than 10 kicks. A start
+of the form 1 + 1024k makes the PASIDs of each requester ID straddle a
+multiple of 8 or 16, so the set is a few aligned pieces rather than one,
+and it still fills the table. The lowest figure comes from the set aligned
+in neither field, where the requester IDs from 0x3100 in steps of 8 cross
+a multiple of 512 and the PASIDs start at 0x00401.
+
+Stash depth, with random keys (``tclsh model/fill_study.tcl depth``, and
+``main`` for a stash of 30):
 
 =====  ======  ======  ======  ======
 Stash  Seed 1  Seed 2  Seed 3  Seed 4
 =====  ======  ======  ======  ======
-16     1,857   1,882   1,844   1,831
-24     1,873   1,892   1,860   1,849
-30     1,888   1,901   1,870   1,861
+16     1,857   1,855   1,823   1,852
+24     1,872   1,877   1,841   1,867
+30     1,879   1,884   1,853   1,883
 =====  ======  ======  ======  ======
 
 Kick limit, with random keys and a stash of 30
@@ -183,11 +260,11 @@ Kick limit, with random keys and a stash of 30
 =====  ======  ======  ======  ======  =================
 Limit  Seed 1  Seed 2  Seed 3  Seed 4  Worst insert (ops)
 =====  ======  ======  ======  ======  =================
-8      1,719   1,727   1,722   1,704   37
-16     1,803   1,804   1,793   1,767   69
-32     1,858   1,870   1,842   1,807   133
-64     1,873   1,885   1,856   1,834   261
-128    1,888   1,901   1,870   1,861   517
+8      1,732   1,717   1,743   1,739   37
+16     1,797   1,796   1,777   1,794   69
+32     1,849   1,836   1,816   1,843   133
+64     1,867   1,875   1,853   1,867   261
+128    1,879   1,884   1,853   1,883   517
 =====  ======  ======  ======  ======  =================
 
 The worst insert column is 4L + 5 and leaves out the drain.
@@ -196,13 +273,19 @@ Why the rank rule matters
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``bad`` group clears the PASID bits 10:0 from row 8 of ``h0``, giving
-``36'h8F8188000``. The matrix keeps rank 9 over all 36 columns but has rank 8
+``36'hE55181000``. The matrix keeps rank 9 over all 36 columns but has rank 8
 on PASID bits 8:0. Sequential PASIDs then never change the bank bit of
 way 0, so 2,048 of them reach only 256 buckets (512 slots) of way 0. From
 0x00400 under requester ID 0x0300 the first insert is refused at 1,566
 entries (76%): 512 in way 0, 1,024 in way 1 and 30 in the stash. The study
 fails if this pair ever reaches 1,741, because the rule would then no longer
 be shown to matter. Random keys do not expose the fault.
+
+A pair can meet the rule on PASID bits 8:0 and requester-ID bits 8:0 and
+still fail on runs of both fields. ``model/model_test.tcl`` keeps one such
+pair, whose ``h1`` has rank 8 on requester-ID bits 7:0 with PASID bits 2:0.
+The 2,048 keys of 256 requester IDs with 8 PASIDs each then reach only 256
+buckets of way 1, and the test expects the model to refuse the pair.
 
 Decisions in the engine
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,7 +321,8 @@ follows. The RTL must do the same.
 ``tclsh model/model_test.tcl`` runs the directed cases: hit, miss, update,
 delete, perr in a way and in the stash, overwrite of a failing slot, park at
 the limit and with one stash slot left, refusal with nothing changed, the
-drain, the operation order of a kick, the rank check and the hash vectors.
+drain, the operation order of a kick, the rank check on single fields and
+on runs of both, and the hash vectors.
 
 Test case files
 ~~~~~~~~~~~~~~~
@@ -247,17 +331,20 @@ The scripts write these files to ``tests/cases/``. Every field is
 hexadecimal, one line per item, so ``$readmemh`` reads each line as
 successive words and ``$fscanf`` reads it directly.
 
-===========================  ====================================================
-File                         Content
-===========================  ====================================================
-``hash_vectors.hex``         320 lines of ``KEY H0 H1`` (9, 3 and 3 digits)
-``fill_random_s1.hex``       random keys, seed 1
-``fill_pasid_<start>.hex``   sequential PASIDs under requester ID 0x0300
-``fill_rid_<start>.hex``     sequential requester IDs under PASID 0x00001
-``fill_refill_random.hex``   fill, 1,000 deletes and refill, random keys
-``fill_refill_pasid.hex``    the same with PASIDs from 0x00400
-``fill_expected.txt``        the model's results for each fill file
-===========================  ====================================================
+==================================  ===========================================================
+File                                Content
+==================================  ===========================================================
+``hash_vectors.hex``                320 lines of ``KEY H0 H1`` (9, 3 and 3 digits)
+``fill_random_s1.hex``              random keys, seed 1
+``fill_pasid_<start>.hex``          sequential PASIDs under requester ID 0x0300
+``fill_rid_<start>.hex``            sequential requester IDs under PASID 0x00001
+``fill_refill_random.hex``          fill, 1,000 deletes and refill, random keys
+``fill_refill_pasid.hex``           the same with PASIDs from 0x00400
+``fill_r256p8_1200_00401.hex``      256 requester IDs from 0x1200, 8 PASIDs each from 0x00401
+``fill_r128p16_0000_00001.hex``     128 requester IDs from 0x0000, 16 PASIDs each from 0x00001
+``fill_d64p32_0000_00000.hex``      function 0 of 64 devices from 0x0000, 32 PASIDs each from 0
+``fill_expected.txt``               the model's results for each fill file
+==================================  ===========================================================
 
 The fill files have lines of ``OP KEY TRANSLATION``. OP is 1 for an insert
 and 2 for a delete. KEY has 9 digits. TRANSLATION has 7 digits and is entry
@@ -268,10 +355,11 @@ after the first refusal, because a refused insert changes nothing. The
 refill files stop at the first refusal, then delete, then insert 2,112
 more.
 
-``fill_expected.txt`` has one line per file with these columns: file name,
-stash depth, kick limit, line of the first refusal, live entries there, and
-for the refill files the live entries after the deletes, the line of the
-second refusal and the live entries there. The ``-write_cases`` option of
+``fill_expected.txt`` has one line per file and stash depth, at a stash of
+30 for every file and also at 16 for the ``mixed`` files. The columns are
+file name, stash depth, kick limit, line of the first refusal, live entries
+there, and for the refill files the live entries after the deletes, the
+line of the second refusal and the live entries there. The ``-write_cases`` option of
 ``model/fill_study.tcl`` rewrites the fill files and ``model/choose_hash.tcl``
 the hash vectors.
 
@@ -282,8 +370,9 @@ The model runs one command at a time with no lookups. Timing of lookups
 against update operations, resets and the ring are covered by the protocol
 models and the benches. The model does not cover inserts spread over
 several slices through the shared LFSR, parity faults other than injection
-on insert, nor key patterns beyond those above (for example, strides other
-than 1, or PASID runs under many requester IDs at once). Random-key figures
+on insert, nor key sets beyond those above (for example, requester IDs in
+steps of 64 or 128, PASIDs in steps of 16 or more, or several of the sets
+above sharing one slice). Random-key figures
 come from at most 100 seeds per setting and are a sample, not a bound. Operation counts
 are given, not cycles, because the cycles per update operation belong to
 the RTL.

@@ -11,9 +11,11 @@ set kick_limit_default 128
 
 # Pair rule
 # Beyond the rank rule, two keys that differ only in PASID bits 17:0, or only
-# in requester-ID bits, must never share both buckets. That holds when the
-# 18 stacked rows are full rank on those columns. Every column must also be
-# nonzero in each matrix, so every key bit moves both hashes.
+# in requester-ID bits, or only within one run set of the rank rule, must
+# never share both buckets. That holds when the 18 stacked rows are full rank
+# on those columns. Every column must also be nonzero in each matrix, so
+# every key bit moves both hashes. A row may have at most 22 ones, because
+# each bucket bit is one XOR tree in the single-cycle hash stage.
 proc pair_faults {rows0 rows1} {
     set faults {}
     set stacked [concat $rows0 $rows1]
@@ -25,33 +27,67 @@ proc pair_faults {rows0 rows1} {
     if {$rank != 16} {
         lappend faults "pair rank $rank on requester-ID bits"
     }
+    set key_columns [idt::columns $stacked [idt::bit_range 0 35]]
+    foreach set [idt::run_sets] {
+        lassign $set label bits
+        set rank [idt::gf2_rank [lmap bit $bits {lindex $key_columns $bit}]]
+        if {$rank != 11} {
+            lappend faults "pair rank $rank on $label"
+        }
+    }
     foreach rows [list $rows0 $rows1] {
         if {0 in [idt::columns $rows [idt::bit_range 0 35]]} {
             lappend faults "zero column"
+        }
+        foreach row $rows {
+            set weight [string length [string map {0 {}} [format %b $row]]]
+            if {$weight > $::max_row_weight} {
+                lappend faults "row weight $weight"
+            }
         }
     }
     return $faults
 }
 
-# Draw until both rules pass
+proc fault_count {matrices} {
+    expr {[llength [idt::hash_faults {*}$matrices]] + [llength [pair_faults {*}$matrices]]}
+}
+
+# One draw, then repair
+# Random pairs almost never pass the rank rule on every run set, so we draw
+# one pair and then flip single bits, keeping a flip whenever it leaves no
+# more faults than before.
+set max_row_weight 22
+set flip_limit 20000
 idt::rng_seed hash $seed
-set attempts 0
-while {1} {
-    incr attempts
-    set matrices {}
-    foreach way {0 1} {
-        set rows {}
-        for {set row 0} {$row < 9} {incr row} {
-            lappend rows [idt::rng_bits hash 36]
-        }
-        lappend matrices $rows
+set matrices {}
+foreach way {0 1} {
+    set rows {}
+    for {set row 0} {$row < 9} {incr row} {
+        lappend rows [idt::rng_bits hash 36]
     }
-    if {[llength [idt::hash_faults {*}$matrices]] == 0 && [llength [pair_faults {*}$matrices]] == 0} {
-        break
+    lappend matrices $rows
+}
+set faults [fault_count $matrices]
+set flips 0
+while {$faults > 0} {
+    if {$flips == $flip_limit} {
+        error "$faults faults left after $flips flips from seed $seed"
+    }
+    incr flips
+    set way [idt::rng_below hash 2]
+    set row [idt::rng_below hash 9]
+    set bit [idt::rng_below hash 36]
+    set trial $matrices
+    lset trial $way $row [expr {[lindex $trial $way $row] ^ (1 << $bit)}]
+    set trial_faults [fault_count $trial]
+    if {$trial_faults <= $faults} {
+        set matrices $trial
+        set faults $trial_faults
     }
 }
 idt::set_hashes {*}$matrices
-puts "matrices found after $attempts draws from seed $seed"
+puts "matrices found after $flips trial flips from seed $seed"
 
 # LFSR
 set idt::lfsr_taps $lfsr_taps

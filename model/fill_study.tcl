@@ -16,15 +16,15 @@ set write_cases 0
 foreach argument $argv {
     switch -- $argument {
         -write_cases {set write_cases 1}
-        main - depth - kick - spread - bad {lappend groups $argument}
+        main - mixed - depth - kick - spread - bad {lappend groups $argument}
         default {
-            puts stderr "usage: tclsh model/fill_study.tcl ?main? ?depth? ?kick? ?spread? ?bad? ?-write_cases?"
+            puts stderr "usage: tclsh model/fill_study.tcl ?main? ?mixed? ?depth? ?kick? ?spread? ?bad? ?-write_cases?"
             exit 2
         }
     }
 }
 if {[llength $groups] == 0} {
-    set groups {main depth kick spread bad}
+    set groups {main mixed depth kick spread bad}
 }
 
 idt::load_params
@@ -47,6 +47,32 @@ foreach start {0x0000 0x0123 0x8000 0xFF80} {
 }
 lappend runs [list refill_random main random 5 1 $depth_default $default_limit fill_refill_random]
 lappend runs [list refill_pasid main pasid 0x00400 1 $depth_default $default_limit fill_refill_pasid]
+
+# Runs of requester IDs with a few PASIDs each, and strided runs. Shape:
+# PASIDs per requester ID, requester-ID stride, PASID stride. Start: first
+# requester ID and first PASID.
+set mixed_runs {
+    r256p8   {8 1 1}        {{0x0000 0x00000} {0x0000 0x00001} {0x1200 0x00401} {0xFF00 0xFFC01}}
+    r128p16  {16 1 1}       {{0x0000 0x00000} {0x0000 0x00001} {0x4500 0x02C01}}
+    d64p32   {32 8 1}       {{0x0000 0x00000} {0x3100 0x00401}}
+    b8p256   {256 256 1}    {{0x0000 0x00000} {0x0800 0x00001}}
+    pstep8   {0x100000 1 8} {{0x0300 0x00000} {0x0300 0x00001}}
+    rstep16  {1 16 1}       {{0x0000 0x00001} {0x0301 0x00000}}
+    rstep32  {1 32 1}       {{0x0000 0x00001} {0x0301 0x00000}}
+}
+set mixed_cases {r256p8_1200_00401 r128p16_0000_00001 d64p32_0000_00000}
+foreach {shape_name shape starts} $mixed_runs {
+    foreach start $starts {
+        lassign $start requester pasid
+        set label [format "%s_%04x_%05x" $shape_name $requester $pasid]
+        foreach depth {16 30} {
+            set case [expr {$label in $mixed_cases ? "fill_$label" : ""}]
+            lappend runs [list ${label}_d$depth mixed [list grid {*}$shape] \
+                [expr {($requester << 20) | $pasid}] 0 $depth $default_limit $case]
+        }
+    }
+}
+
 foreach depth {16 24} {
     foreach seed {1 2 3 4} {
         lappend runs [list random_s${seed}_d$depth depth random $seed 0 $depth $default_limit ""]
@@ -70,7 +96,7 @@ lappend runs [list bad_pasid_00400 bad pasid 0x00400 0 $depth_default $default_l
 
 proc next_key {pattern value count} {
     global fixed_requester fixed_pasid used_keys
-    switch -- $pattern {
+    switch -- [lindex $pattern 0] {
         random {
             while {1} {
                 set key [idt::rng_bits keys 36]
@@ -85,6 +111,14 @@ proc next_key {pattern value count} {
         }
         rid {
             return [expr {((($value + $count) & 0xFFFF) << 20) | $fixed_pasid}]
+        }
+        grid {
+            # The PASID moves on by one each time the requester IDs wrap, so
+            # a run of 2,048 requester IDs in steps of 32 can go on without repeats
+            lassign $pattern kind per requester_stride pasid_stride
+            set requester [expr {($value >> 20) + $count / $per * $requester_stride}]
+            set pasid [expr {($value & 0xFFFFF) + $count % $per * $pasid_stride + ($requester >> 16)}]
+            return [expr {(($requester & 0xFFFF) << 20) | ($pasid & 0xFFFFF)}]
         }
     }
 }
@@ -270,7 +304,8 @@ foreach spec $runs {
         set low [idt::gf2_rank [idt::columns [lindex $matrices 0] [idt::bit_range 0 8]]]
         puts [format "bad h0 row 8 = 36'h%09X, rank %d over all 36 columns, %d over PASID bits 8:0" \
             [lindex $matrices 0 8] $full $low]
-        puts "rank rule on the bad pair: [join [idt::hash_faults {*}$matrices] {, }]"
+        set faults [idt::hash_faults {*}$matrices]
+        puts "rank rule on the bad pair: [llength $faults] faults, [lindex $faults 0] first"
         idt::set_hashes {*}$matrices 0
     }
 
@@ -297,7 +332,7 @@ foreach spec $runs {
         } else {
             dict lappend tables $group [row $label $depth $limit $stats]
         }
-        set required [expr {$group in {main depth} || ($group in {kick spread} && $limit >= $default_limit)}]
+        set required [expr {$group in {main mixed depth} || ($group in {kick spread} && $limit >= $default_limit)}]
         if {$group eq "bad"} {
             if {$entries >= $target} {
                 puts "$name: FAIL, the bad pair reached $entries entries"
@@ -322,7 +357,7 @@ foreach spec $runs {
         set channel [open [file join $root tests cases $case.hex] w]
         puts $channel [join $lines \n]
         close $channel
-        set record [format "%-22s %5d %5d %5d %7d" $case.hex $depth $limit \
+        set record [format "%-28s %5d %5d %5d %7d" $case.hex $depth $limit \
             [dict get $summary first line] [dict get $summary first entries]]
         if {$refill} {
             append record [format " %7d %5d %7d" [dict get $summary after_delete] \

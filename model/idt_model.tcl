@@ -13,6 +13,9 @@ namespace eval ::idt {
     variable key_mask 0xFFFFFFFFF
     variable pasid_bits {0 1 2 3 4 5 6 7 8}
     variable requester_bits {20 21 22 23 24 25 26 27 28}
+    variable requester_strides {1 2 4 8 16 32 256}
+    variable pasid_strides {1 2 4 8}
+    variable run_set_list {}
 }
 
 # Random numbers (splitmix64)
@@ -44,7 +47,9 @@ proc ::idt::gf2_rank {vectors} {
     set basis {}
     foreach vector $vectors {
         foreach pivot $basis {
-            set vector [expr {min($vector, $vector ^ $pivot)}]
+            if {($vector ^ $pivot) < $vector} {
+                set vector [expr {$vector ^ $pivot}]
+            }
         }
         if {$vector != 0} {
             lappend basis $vector
@@ -78,6 +83,53 @@ proc ::idt::bit_range {low high} {
 
 # Rank rule
 
+proc ::idt::field_label {field bits} {
+    if {[llength $bits] == 1} {
+        return "$field bit $bits"
+    }
+    format "%s bits %d:%d" $field [lindex $bits end] [lindex $bits 0]
+}
+
+# Runs of 2,048 keys that a switch meets: requester IDs at one stride times
+# PASIDs at another, 11 bits of the two fields in all. Each is a list of the
+# label and the key bits.
+proc ::idt::run_sets {} {
+    variable requester_strides
+    variable pasid_strides
+    variable run_set_list
+    if {[llength $run_set_list]} {
+        return $run_set_list
+    }
+    set sets [dict create]
+    foreach requester_stride $requester_strides {
+        set requester_low [expr {int(log($requester_stride) / log(2) + 0.5)}]
+        foreach pasid_stride $pasid_strides {
+            set pasid_low [expr {int(log($pasid_stride) / log(2) + 0.5)}]
+            for {set width 0} {$width <= 11} {incr width} {
+                set requester_high [expr {$requester_low + $width - 1}]
+                set pasid_high [expr {$pasid_low + 10 - $width}]
+                if {$requester_high > 15 || $pasid_high > 19} {
+                    continue
+                }
+                set requester [bit_range $requester_low $requester_high]
+                set pasid [bit_range $pasid_low $pasid_high]
+                set bits [concat $pasid [lmap bit $requester {expr {$bit + 20}}]]
+                set labels {}
+                foreach field {requester-ID PASID} field_bits [list $requester $pasid] {
+                    if {[llength $field_bits]} {
+                        lappend labels [field_label $field $field_bits]
+                    }
+                }
+                dict set sets $bits [join $labels " with "]
+            }
+        }
+    }
+    dict for {bits label} $sets {
+        lappend run_set_list [list $label $bits]
+    }
+    return $run_set_list
+}
+
 proc ::idt::hash_faults {rows0 rows1} {
     variable pasid_bits
     variable requester_bits
@@ -91,6 +143,14 @@ proc ::idt::hash_faults {rows0 rows1} {
             set rank [gf2_rank [columns $rows $bits]]
             if {$rank != 9} {
                 lappend faults "$name has rank $rank on $field bits 8:0"
+            }
+        }
+        set key_columns [columns $rows [bit_range 0 35]]
+        foreach set [run_sets] {
+            lassign $set label bits
+            set rank [gf2_rank [lmap bit $bits {lindex $key_columns $bit}]]
+            if {$rank != 9} {
+                lappend faults "$name has rank $rank on $label"
             }
         }
     }

@@ -209,6 +209,44 @@ set rows1 [lindex $idt::rows 1]
 lset rows1 3 [expr {[lindex $rows1 3] & ~(0x1FF << 20)}]
 expect "matrix blind to requester-ID bits 8:0 is refused" [catch {idt::set_hashes [lindex $idt::rows 0] $rows1}] 1
 
+# Runs of both fields, and a pair that passes on single fields only
+set single_rows0 {0x4AD914839 0xC9B1FFC4D 0x1822D10B8 0xBBDF00837 0x06FCA22B9 0x5598F37CB 0xA1B8C01EA 0xA6D145F5F 0x8F818827D}
+set single_rows1 {0x74E64F13D 0xCD4FF5DB0 0xE61448928 0x002161506 0x8D432F3BA 0xBB3906D14 0x3EFC58C09 0x742E65B31 0xE413D28DF}
+set wanted {}
+for {set width 0} {$width <= 11} {incr width} {
+    lappend wanted [concat [idt::bit_range 0 [expr {10 - $width}]] [idt::bit_range 20 [expr {19 + $width}]]]
+}
+lappend wanted [concat [idt::bit_range 0 4] [idt::bit_range 23 28]] [concat [idt::bit_range 0 7] [idt::bit_range 28 30]]
+lappend wanted [idt::bit_range 3 13] [idt::bit_range 24 34] [idt::bit_range 25 35]
+set covered [lmap set [idt::run_sets] {lindex $set 1}]
+set missing 0
+foreach bits $wanted {
+    if {[lsort -integer $bits] ni $covered} {
+        incr missing
+    }
+}
+expect "run sets cover the switch patterns" $missing 0
+
+set single_faults [idt::hash_faults $single_rows0 $single_rows1]
+expect "single-field pair fails on 256 requester IDs of 8 PASIDs" \
+    [expr {"h1 has rank 8 on requester-ID bits 7:0 with PASID bits 2:0" in $single_faults}] 1
+expect "single-field pair is refused" [catch {idt::set_hashes $single_rows0 $single_rows1}] 1
+expect "loaded matrices meet the rank rule" [idt::hash_faults {*}$idt::rows] {}
+
+# Buckets of way 1 that 256 requester IDs of 8 PASIDs reach
+proc way1_buckets {} {
+    set buckets {}
+    for {set count 0} {$count < 2048} {incr count} {
+        dict set buckets [idt::hash_direct 1 [expr {(($count >> 3) << 20) | ($count & 7)}]] 1
+    }
+    dict size $buckets
+}
+expect "way 1 buckets of 256x8, loaded matrices" [way1_buckets] 512
+set new_rows $idt::rows
+idt::set_hashes $single_rows0 $single_rows1 0
+expect "way 1 buckets of 256x8, single-field pair" [way1_buckets] 256
+idt::set_hashes {*}$new_rows
+
 # Hash vectors
 set channel [open [file join [file dirname [info script]] .. tests cases hash_vectors.hex] r]
 set mismatches 0
