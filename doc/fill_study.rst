@@ -41,13 +41,13 @@ PASIDs: the functions of a bus with a few PASIDs each, function 0 of every
 device, a few buses, or one field in steps under a fixed other. With a
 linear hash an aligned set of this kind is a subspace of the keys, and full
 rank of a whole matrix says nothing about how it spreads, so the rank rule
-names the sets. We take requester IDs in steps of 1, 2, 4, 8, 16, 32 or 256 (functions,
-devices, virtual functions and buses) and PASIDs in steps of 1, 2, 4 or 8.
-An aligned run of 2^a requester IDs in steps of 2^r covers requester-ID bits
-r+a-1:r, and likewise for PASIDs. For every pair of such runs with 11 bits
-in all, so 2,048 keys, the size of a slice, each matrix must have rank 9 on
-those 11 columns. Each bucket of each way then takes exactly four keys of
-the set. Among them are these:
+names the sets. We take requester IDs in steps of 1, 2, 4, 8, 16, 32 or 256
+(functions, devices, virtual functions and buses) and PASIDs in steps of 1,
+2, 4 or 8. An aligned run of 2^a requester IDs in steps of 2^r covers
+requester-ID bits r+a-1:r, and likewise for PASIDs. For every pair of such
+runs with 11 bits in all, so 2,048 keys, the size of a slice, each matrix
+must have rank 9 on those 11 columns. Each bucket of each way then takes
+exactly four keys of the set. Among them are these:
 
 =========================================  =================  ==========
 Key set                                    Requester-ID bits  PASID bits
@@ -68,17 +68,17 @@ in one field maps one to one onto the buckets of each way. In all that is
 about 7 ms whenever the model loads the matrices. The model stops with an
 error if any of them fails.
 
-The second check is our own. Two keys that share both their buckets can
-only ever use those four slots, and with a linear hash the keys that do so
-form whole cosets. We therefore stack ``h0`` over ``h1`` and require rank 18
-on PASID bits 17:0, rank 16 on the requester-ID bits and rank 11 on each of
-the 282 sets. Two keys that differ only in those bits then never share both
-buckets. Each set of the rank rule then forms a graph with the 1,024
-buckets as nodes and its keys as edges, four at each node and no two on
-the same pair of nodes. Because every node has even degree, such a graph
-can always be filled with two keys in every bucket. Every column is also nonzero in both matrices, and no
-row has more than 22 ones, so each bucket bit stays one XOR tree of at most
-22 inputs in the hash stage.
+The second check is our own. Two keys that share both their buckets can only
+ever use those four slots, and with a linear hash the keys that do so form
+whole cosets. We therefore stack ``h0`` over ``h1`` and require rank 18 on
+PASID bits 17:0, rank 16 on the requester-ID bits and rank 11 on each of the
+282 sets. Two keys that differ only in those bits then never share both
+buckets. Each set of the rank rule then forms a graph with the 1,024 buckets
+as nodes and its keys as edges, four at each node and no two on the same
+pair of nodes. Because every node has even degree, such a graph can always
+be filled with two keys in every bucket. Every column is also nonzero in
+both matrices, and no row has more than 22 ones, so each bucket bit stays
+one XOR tree of at most 22 inputs in the hash stage.
 
 Random pairs almost never pass every set, so ``model/choose_hash.tcl``
 draws one pair from a fixed seed (0x1D7) and then repairs it. It flips one
@@ -358,21 +358,20 @@ more.
 ``fill_expected.txt`` has one line per file and stash depth, at a stash of
 30 for every file and also at 16 for the ``mixed`` files. The columns are
 file name, stash depth, kick limit, line of the first refusal, live entries
-there, and for the refill files the live entries after the deletes, the
-line of the second refusal and the live entries there. The ``-write_cases`` option of
-``model/fill_study.tcl`` rewrites the fill files and ``model/choose_hash.tcl``
-the hash vectors.
+there, and for the refill files the live entries after the deletes, the line
+of the second refusal and the live entries there. The ``-write_cases``
+option of ``model/fill_study.tcl`` rewrites the fill files and
+``model/choose_hash.tcl`` the hash vectors.
 
 What the study does not cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model runs one command at a time with no lookups. Timing of lookups
 against update operations, resets and the ring are covered by the protocol
-models and the benches. The model does not cover inserts spread over
-several slices through the shared LFSR, parity faults other than injection
-on insert, nor key sets beyond those above (for example, requester IDs in
-steps of 64 or 128, PASIDs in steps of 16 or more, or several of the sets
-above sharing one slice). Random-key figures
-come from at most 100 seeds per setting and are a sample, not a bound. Operation counts
-are given, not cycles, because the cycles per update operation belong to
-the RTL.
+models and the benches. The model does not cover inserts spread over several
+slices through the shared LFSR, parity faults other than injection on
+insert, nor key sets beyond those above (for example, requester IDs in steps
+of 64 or 128, PASIDs in steps of 16 or more, or several of the sets above
+sharing one slice). Random-key figures come from at most 100 seeds per
+setting and are a sample, not a bound. Operation counts are given, not
+cycles, because the cycles per update operation belong to the RTL.

@@ -33,13 +33,21 @@ macros of the right bank in each way, four of eight. A write touches one
 macro, one word, with no read-modify-write.
 
 The buckets come from two fixed H3 hashes of the 36-bit key. H3 is linear,
-so full rank of a whole matrix does not spread structured keys. We require
-the nine columns of PASID bits 8:0 to be full rank, and the nine columns of
-requester-ID bits 8:0 too, in both matrices: any aligned run of 512 PASIDs
-under one requester ID, or of 512 requester IDs under one PASID, then covers
-all 512 buckets of each way, and an unaligned run covers them in two halves. The matrices, the victim LFSR and the
-default kick limit are chosen by the reference model (``model/``), and the
-fill study below shows 85% fill without a refused insert.
+so full rank of a whole matrix does not spread structured keys. A switch
+meets keys whose low bits of both fields vary together, such as the
+functions of a bus with a few PASIDs each, so the rank rule takes every set
+of 2,048 keys made of an aligned run of requester IDs (in steps of 1, 2, 4,
+8, 16, 32 or 256) and an aligned run of PASIDs (in steps of 1, 2, 4 or 8).
+On the 11 key bits that vary in such a set, each matrix must have rank 9,
+and the two stacked rank 11. Each bucket of each way then takes exactly 4 of
+the set's keys, and no two keys share both buckets. The rule includes the
+runs of one field (512 PASIDs under one requester ID, or 512 requester IDs
+under one PASID). The matrices, the victim LFSR and the default kick limit
+are chosen by the reference model (``model/``). The 85% fill holds for
+random keys and for every set that the rule covers (for example 256
+requester IDs with 8 PASIDs each), which the fill study below fills to at
+least 1,952 entries at stash depths 16 and 30. Strides of 64 and 128
+requester IDs, and PASIDs in steps of 16 or more, are outside the rule.
 
 The stash is a small flop table of entries in flight or parked. Its depth is
 the parameter ``STASH_DEPTH``, which the architecture allows from 16 to 30.
