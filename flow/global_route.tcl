@@ -25,6 +25,11 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $out_dir/5_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read, so it is read again on the global routes' parasitics.
+read_constraints constraints/$design/func.sdc
+free_scan_enable
 report_clock_figures $out_dir/5_grt_clock_before_repair.txt
 
 # Repair on global-route parasitics. The second round takes up the paths that the first
