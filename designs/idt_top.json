@@ -72,7 +72,9 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+32"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+32",
+      "+test=owed_results +ring_ns=5.0",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,6 +11,10 @@ package idt_top_model;
   localparam logic [15:0] LFSR_TAPS = 16'hB400;
   localparam logic [7:0] KICK_LIMIT_DEFAULT = 8'd128;
 
+  // Sequence numbers run modulo 256, so the ring node owes at most 255 results and answers
+  // CMD_GO busy at that count
+  localparam int OWED_MAX = 255;
+
   // Result codes
   localparam logic [3:0] INSERTED = 4'd1;
   localparam logic [3:0] UPDATED = 4'd2;

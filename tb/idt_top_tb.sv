@@ -705,6 +705,7 @@ module idt_top_tb;
   logic [7:0] next_tag = 0;
   int flits_passed = 0;
   int answers_checked = 0;
+  int owed_count = 0;
 
   function automatic logic [63:0] filler_flit();
     logic [63:0] flit;
@@ -754,6 +755,19 @@ module idt_top_tb;
              answer[31:0] != 32'h0)
       fail($sformatf("answer %016h to request %016h carries data", answer, flit));
     answers_checked++;
+
+    // Results owed, counted in the order the node answers
+    if (flit[59:56] == OP_WRITE && flit[47:40] == REG_CMD_GO && answer[59:56] == OP_WRITE_DONE) begin
+      if (owed_count >= OWED_MAX)
+        fail($sformatf("CMD_GO queued as sequence %0d with %0d results owed, not answered busy",
+                       answer[7:0], owed_count));
+      owed_count++;
+    end
+    if (flit[59:56] == OP_READ && flit[47:40] == REG_RESULT && answer[59:56] == OP_READ_DATA && answer[31])
+      owed_count--;
+    if (flit[59:56] == OP_READ && flit[47:40] == REG_STATUS && answer[59:56] == OP_READ_DATA && answer[0] && answer[2])
+      fail($sformatf("STATUS reads %08h, command FIFO full with the core in reset", answer[31:0]));
+
     if (flit[59:56] == OP_WRITE && flit[47:40] == REG_CMD_GO) begin
       last_go_answer = answer;
       if (answer[59:56] == OP_WRITE_DONE && go_watch) begin
@@ -802,6 +816,7 @@ module idt_top_tb;
           ring_state = RING_DOWN;
           ring_dropped = 1;
           ring_queue.delete();
+          owed_count = 0;
           ring_stop_delay = ring_edge - ring_fall_edge;
         end
       end
@@ -935,6 +950,8 @@ module idt_top_tb;
   localparam int REQUEST_COMMAND = 2;
   localparam int REQUEST_STREAM = 3;
   localparam int REQUEST_GO_LOOP = 4;
+  localparam int REQUEST_GO_ONCE = 5;
+  localparam int REQUEST_STATUS_WATCH = 6;
 
   int request_kind = 0;
   bit request_pending = 0;
@@ -1378,6 +1395,69 @@ module idt_top_tb;
     end
   endtask
 
+  // One command and its CMD_GO answer, which is left in reply_flit
+  task automatic manager_go_once();
+    logic [7:0] tag;
+    void'(push_flit(OP_WRITE, REG_CMD_KEY, key_word_of(request_command)));
+    void'(push_flit(OP_WRITE, REG_CMD_ARG, argument_of(request_command)));
+    tag = send_flit(OP_WRITE, REG_CMD_GO, go_word_of(request_command));
+    announce(request_command, tag);
+    wait_answer(tag, reply_flit);
+    settle(tag);
+    if (reply_flit[59:56] == OP_WRITE_DONE)
+      register_command(request_command, reply_flit[7:0]);
+  endtask
+
+  // STATUS read in every ring cycle until it shows the core in reset and then out of it again.
+  // With nothing queued and every result read, only bits 1 and 0 may be set. An answer is taken
+  // 1.5 ring cycles after the node sampled STATUS for it, and the times given are the node's.
+  int status_reads = 0;
+  int status_reads_in_reset = 0;
+
+  task automatic manager_status_watch();
+    logic [7:0] read_tag [$];
+    logic [63:0] answer;
+    logic [31:0] data;
+    bit seen_reset;
+    bit done;
+    int waited;
+
+    status_reads = 0;
+    status_reads_in_reset = 0;
+    seen_reset = 0;
+    done = 0;
+    waited = 0;
+    while (!done || read_tag.size() > 0) begin
+      if (!done)
+        read_tag.push_back(send_flit(OP_READ, REG_STATUS, 32'h0));
+      @(negedge clk_ring);
+      waited++;
+      while (read_tag.size() > 0 && answer_seen[read_tag[0]]) begin
+        real since_fall;
+        answer = take_answer(read_tag.pop_front());
+        data = answer[31:0];
+        since_fall = $realtime - 1.5 * ring_period - core_fall_edge_ns;
+        status_reads++;
+        if (data[2])
+          fail($sformatf("STATUS reads %08h %0.1f ns after rst_core_n fell, command FIFO full with nothing queued",
+                         data, since_fall));
+        else if (data[23:16] != next_seq || data[12:8] != 5'd0 || data[3])
+          fail($sformatf("STATUS reads %08h %0.1f ns after rst_core_n fell, expected next sequence %0d and no result",
+                         data, since_fall, next_seq));
+        if (data[0]) begin
+          seen_reset = 1;
+          status_reads_in_reset++;
+        end else if (seen_reset)
+          done = 1;
+      end
+      if (!done && waited > 2000) begin
+        fail($sformatf("STATUS[0] %s within 2000 ring cycles of STATUS reads",
+                       seen_reset ? "never read 0 again" : "never showed the core reset"));
+        done = 1;
+      end
+    end
+  endtask
+
   task automatic manager();
     logic [63:0] answer;
     logic [7:0] tag;
@@ -1396,6 +1476,10 @@ module idt_top_tb;
           end
           REQUEST_GO_LOOP:
             manager_go_loop();
+          REQUEST_GO_ONCE:
+            manager_go_once();
+          REQUEST_STATUS_WATCH:
+            manager_status_watch();
           default: fail("bench: unknown manager request");
         endcase
         manager_busy = 0;
@@ -1678,7 +1762,7 @@ module idt_top_tb;
       endcase
     else if (stash_depth == 30)
       case (name)
-        "fill_random_s1": begin line = 1889; entries = 1888; end
+        "fill_random_s1": begin line = 1880; entries = 1879; end
         "fill_rid_ff80": begin line = 2079; entries = 2078; end
         "fill_refill_pasid": begin line = 2079; entries = 2078; after_delete = 1078; end
         default: ;
@@ -2807,6 +2891,147 @@ module idt_top_tb;
     sweep_slice(0);
   endtask
 
+  // Owed results: rounds of remap writes up to a busy answer, each ended by a core reset, with
+  // RESULT left unread until the end
+
+  task automatic go_once(input command_t command, output logic [63:0] answer);
+    request_command = command;
+    manager_call(REQUEST_GO_ONCE);
+    answer = reply_flit;
+  endtask
+
+  function automatic command_t any_remap();
+    return make_remap($urandom % 8, 6'($urandom), remap_value());
+  endfunction
+
+  task automatic read_results(inout int results, inout int failed);
+    logic [31:0] word;
+    do begin
+      reg_read(REG_RESULT, word);
+      if (word[31]) begin
+        if (outstanding.size() > 0 && outstanding[0].stale && word[11:8] != FAILED)
+          fail($sformatf("sequence %0d, queued before a core reset with RESULT unread, gave %s, not FAILED",
+                         word[7:0], code_name(word[11:8])));
+        failed += int'(word[11:8] == FAILED);
+        handle_result(word);
+        results++;
+      end
+    end while (word[31] && results < 2 * OWED_MAX + 8);
+    if (outstanding.size() > 0) begin
+      fail($sformatf("RESULT empty with %0d queued commands still owed a result, first sequence %0d",
+                     outstanding.size(), outstanding[0].seq));
+      outstanding.delete();
+    end
+  endtask
+
+  task automatic test_owed_results();
+    logic [63:0] answer;
+    logic [31:0] data;
+    int round_count;
+    int owed_before;
+    int accepted;
+    int results;
+    int failed;
+    bit busy;
+
+    set_traffic(100, 0);
+    filler_percent = 10;
+    poll_enable = 0;
+    accepted = 0;
+
+    // The FIFOs hold 16 commands and 16 results, so a busy answer for a full command FIFO
+    // needs at least 32 commands since the last core reset
+    for (int round = 0; round < 8; round++) begin
+      round_count = 0;
+      busy = 0;
+      while (!busy && round_count <= 40) begin
+        owed_before = owed_count;
+        go_once(any_remap(), answer);
+        busy = answer[59:56] == OP_BUSY;
+        if (answer[59:56] == OP_WRITE_DONE)
+          round_count++;
+        else if (!busy) begin
+          fail($sformatf("CMD_GO of a remap write answered with opcode %0d", answer[59:56]));
+          break;
+        end
+        if (busy && owed_before < OWED_MAX && round_count < 32)
+          fail($sformatf("CMD_GO answered busy with %0d results owed, %0d commands after a core reset",
+                         owed_before, round_count));
+        if (busy && round_count < 32)
+          expect_register(REG_STATUS, 32'h0000_0004, 32'h0, "STATUS[2] at a busy answer for owed results");
+      end
+      if (!busy)
+        fail($sformatf("%0d commands queued in round %0d with no busy answer", round_count, round));
+      accepted += round_count;
+      expect_register(REG_STATUS, 32'h00FF_0000, {8'h0, next_seq, 16'h0}, "STATUS next sequence after a busy answer");
+      $display("owed_results: round %0d queued %0d commands, %0d results owed", round, round_count, owed_count);
+
+      pulse_core_reset(4, 0.37);
+      wait_core_ready(2000);
+      wait_status_core_out();
+    end
+    expect_register(REG_STATUS, 32'h00FF_1F08, {8'h0, next_seq, 3'h0, 5'(owed_count > 31 ? 31 : owed_count), 8'h08},
+                    "STATUS with every queued command owed a result");
+
+    // One result read frees one sequence number
+    reg_read(REG_RESULT, data);
+    results = 0;
+    failed = 0;
+    if (data[31]) begin
+      failed += int'(data[11:8] == FAILED);
+      handle_result(data);
+      results++;
+    end else
+      fail("RESULT empty after the core resets");
+    go_once(any_remap(), answer);
+    if (answer[59:56] != OP_WRITE_DONE)
+      fail($sformatf("CMD_GO answered with opcode %0d after a result was read, %0d results owed",
+                     answer[59:56], owed_count));
+    go_once(any_remap(), answer);
+    if (owed_count >= OWED_MAX && answer[59:56] != OP_BUSY)
+      fail($sformatf("CMD_GO answered with opcode %0d with %0d results owed", answer[59:56], owed_count));
+
+    read_results(results, failed);
+    $display("owed_results: %0d commands queued in 8 rounds, %0d results read after them, %0d FAILED",
+             accepted, results, failed);
+    go_once(any_remap(), answer);
+    if (answer[59:56] != OP_WRITE_DONE)
+      fail($sformatf("CMD_GO answered with opcode %0d with every result read", answer[59:56]));
+    poll_enable = 1;
+    wait_results(20000);
+    check_no_results("after the owed results were read");
+  endtask
+
+  // STATUS through the reset handshake, with both FIFO pointers at 16 before it
+
+  task automatic test_status_reset();
+    int counts [4] = '{16, 48, 16, 48};
+    command_t list [$];
+
+    set_traffic(100, 0);
+    filler_percent = 0;
+    for (int run = 0; run < 4; run++) begin
+      for (int count = 0; count < counts[run]; count++)
+        list.push_back(make_remap(count % 8, 6'(count / 8), remap_value()));
+      poll_enable = 1;
+      stream_commands(list);
+      list.delete();
+      wait_results(20000);
+      quiesce_polling();
+      expect_register(REG_STATUS, 32'h00FF_1F0D, {8'h0, next_seq, 16'h0}, "STATUS with every result read");
+
+      // The reset falls at another point of the ring cycle in every run
+      fork
+        manager_call(REQUEST_STATUS_WATCH);
+        pulse_core_reset(4, 5.0 * ring_period + 0.37 + run * 0.29 * ring_period);
+      join
+      wait_core_ready(2000);
+      $display("status_reset: %0d commands, STATUS read %0d times, %0d of them with the core in reset",
+               counts[run], status_reads, status_reads_in_reset);
+      reg_write(REG_STATUS, 32'h2);
+    end
+  endtask
+
   // Run
 
   initial begin
@@ -2906,6 +3131,8 @@ module idt_top_tb;
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
+      "owed_results": test_owed_results();
+      "status_reset": test_status_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_results(40000);
