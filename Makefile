@@ -25,6 +25,51 @@ bench-idt_top: BENCH_CORES = $(TOP_BENCH_CORES)
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(or $(BENCH_CORES),$(SIGNOFF_CORES)) --out build/signoff/$*.bench
 
+# The top bench's fill_sets run at stash depths 16 and 30, outside the sign-off bench, which
+# cannot override parameters. The depth-16 build takes copies of the top and the slice with
+# STASH_DEPTH changed, and the depth-30 build the RTL as it stands.
+FILL_SETS_DIR ?= build/fill_sets
+.PHONY: fill-sets fill-sets-16 fill-sets-30
+fill-sets: fill-sets-16 fill-sets-30
+
+fill_sets_rtl = echo 'package require json; set f [open designs/idt_top.json]; puts [join [dict get [json::json2dict [read $$f]] files] \n]' | tclsh
+
+# Bench build and run at depth $(1), with the RTL list from the design file passed through $(2).
+# The clock gate cell takes the kit's model, and its latch primitive comes from the INVBUF file.
+# Most of the build (about 8 minutes) is the C++ compile of the bench's own coroutines. -O1, as
+# the sign-off bench uses, takes about seven minutes more than -O0 but runs six times faster.
+define fill_sets_run
+	rtl=$$($(fill_sets_rtl) | $(2)) && \
+	verilator --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	    -Irtl --top-module idt_top_tb --Mdir $(FILL_SETS_DIR)/$(1)/obj -o idt_top_tb \
+	    $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	    sim/fakeram_256x64.v $$rtl tb/idt_top_model.sv tb/idt_top_tb.sv > $(FILL_SETS_DIR)/$(1)/build.log 2>&1 && \
+	$(MAKE) -C $(FILL_SETS_DIR)/$(1)/obj -f Vidt_top_tb.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(FILL_SETS_DIR)/$(1)/build.log 2>&1 || \
+	    { tail -20 $(FILL_SETS_DIR)/$(1)/build.log; exit 1; }
+	$(FILL_SETS_DIR)/$(1)/obj/idt_top_tb +test=fill_sets +stash_depth=$(1) +ring_ns=5.0 > $(FILL_SETS_DIR)/$(1)/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^(test |ERROR|BENCH )|first refusal' $(FILL_SETS_DIR)/$(1)/run.log | sed 's/^/fill-sets-$(1): /'; \
+	[ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(FILL_SETS_DIR)/$(1)/run.log && ! grep -q 'BENCH FAIL' $(FILL_SETS_DIR)/$(1)/run.log
+endef
+
+# The copies must really differ from rtl/, so the target stops if either substitution finds nothing
+fill-sets-16:
+	rm -rf $(FILL_SETS_DIR)/16
+	mkdir -p $(FILL_SETS_DIR)/16/rtl
+	sed 's/^\( *localparam STASH_DEPTH = \)30;/\116;/' rtl/idt_top.v > $(FILL_SETS_DIR)/16/rtl/idt_top.v
+	sed 's/^\( *parameter STASH_DEPTH = \)30$$/\116/' rtl/idt_slice.v > $(FILL_SETS_DIR)/16/rtl/idt_slice.v
+	grep -q '^ *localparam STASH_DEPTH = 16;' $(FILL_SETS_DIR)/16/rtl/idt_top.v && \
+	grep -q '^ *parameter STASH_DEPTH = 16$$' $(FILL_SETS_DIR)/16/rtl/idt_slice.v || \
+	    { echo "fill-sets-16: no STASH_DEPTH = 30 to change in rtl/idt_top.v or rtl/idt_slice.v"; exit 1; }
+	$(call fill_sets_run,16,sed -e 's#^rtl/idt_top\.v$$#$(FILL_SETS_DIR)/16/rtl/idt_top.v#' -e 's#^rtl/idt_slice\.v$$#$(FILL_SETS_DIR)/16/rtl/idt_slice.v#')
+
+fill-sets-30:
+	rm -rf $(FILL_SETS_DIR)/30
+	mkdir -p $(FILL_SETS_DIR)/30
+	$(call fill_sets_run,30,cat)
+
 # Constraints and taps before routing
 early: early-idt_slice early-idt_top
 
@@ -39,7 +84,7 @@ early-idt_top: build/idt_top/1_synth.v
 CI_JOBS ?= 3
 ci:
 	@start=$$(date +%s); \
-	nice -n 10 $(MAKE) -k -j $(CI_JOBS) bench-idt_slice ci-flow early reset-x scan-shift-idt_slice test-checks & others=$$!; \
+	nice -n 10 $(MAKE) -k -j $(CI_JOBS) bench-idt_slice ci-flow early reset-x scan-shift-idt_slice test-checks fill-sets & others=$$!; \
 	$(MAKE) -k bench-idt_top; top=$$?; \
 	echo "ci: bench-idt_top ended after $$(( $$(date +%s) - start )) s, exit $$top"; \
 	wait $$others; others=$$?; \

@@ -1753,11 +1753,17 @@ module idt_top_tb;
     line = -1;
     entries = -1;
     after_delete = -1;
-    if (stash_depth == 24)
+
+    // fill_expected.txt has no line at 16 for the older files, so these two come from replaying
+    // each file through model/idt_model.tcl. The refill file has none, because at 16 the slice
+    // refuses five of the keys that the file later deletes.
+    if (stash_depth == 16)
       case (name)
-        "fill_random_s1": begin line = 1874; entries = 1873; end
-        "fill_rid_ff80": begin line = 2073; entries = 2072; end
-        "fill_refill_pasid": begin line = 2073; entries = 2072; after_delete = 1072; end
+        "fill_random_s1": begin line = 1858; entries = 1857; end
+        "fill_rid_ff80": begin line = 2065; entries = 2064; end
+        "fill_r256p8_1200_00401": begin line = 2065; entries = 2064; end
+        "fill_r128p16_0000_00001": begin line = 2065; entries = 2064; end
+        "fill_d64p32_0000_00000": begin line = 2065; entries = 2064; end
         default: ;
       endcase
     else if (stash_depth == 30)
@@ -1765,6 +1771,9 @@ module idt_top_tb;
         "fill_random_s1": begin line = 1880; entries = 1879; end
         "fill_rid_ff80": begin line = 2079; entries = 2078; end
         "fill_refill_pasid": begin line = 2079; entries = 2078; after_delete = 1078; end
+        "fill_r256p8_1200_00401": begin line = 2079; entries = 2078; end
+        "fill_r128p16_0000_00001": begin line = 2079; entries = 2078; end
+        "fill_d64p32_0000_00000": begin line = 2079; entries = 2078; end
         default: ;
       endcase
   endfunction
@@ -1946,6 +1955,22 @@ module idt_top_tb;
   task automatic test_refill();
     set_traffic(0, 0);
     run_fill(1, "fill_refill_pasid");
+  endtask
+
+  // Requester-ID runs with a few PASIDs each, and function 0 of 64 devices, on slices 3 to 5
+  task automatic test_fill_sets();
+    string names [3] = '{"fill_r256p8_1200_00401", "fill_r128p16_0000_00001", "fill_d64p32_0000_00000"};
+    int line;
+    int entries;
+    int after_delete;
+    set_traffic(0, 0);
+    foreach (names[index]) begin
+      case_record(names[index], line, entries, after_delete);
+      if (line < 0)
+        fail($sformatf("%s: no record at a stash depth of %0d", names[index], stash_depth));
+      else
+        run_fill(3 + index, names[index]);
+    end
   endtask
 
   // Relocation: the keys a kick moves are looked up on every cycle while it runs
@@ -3045,6 +3070,8 @@ module idt_top_tb;
     void'($value$plusargs("ring_ns=%f", ring_period));
     if (test_name == "fill" || test_name == "refill")
       timeout_us = 1500.0;
+    if (test_name == "fill_sets")
+      timeout_us = 2500.0;
     void'($value$plusargs("timeout_us=%f", timeout_us));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stash_depth=%d", stash_depth));
@@ -3124,6 +3151,7 @@ module idt_top_tb;
       "workload": test_workload();
       "fill": test_fill();
       "refill": test_refill();
+      "fill_sets": test_fill_sets();
       "relocation": test_relocation();
       "stash": test_stash();
       "parity": test_parity();

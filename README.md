@@ -156,6 +156,7 @@ signed off.
 | `make setup` | the run-time ASAP7 platform under `build/platform`, without the withdrawn 256x128 macro |
 | `make place-idt_slice`, `make place-idt_top` | synthesis, floorplan and placement of one level |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` at both levels |
+| `make fill-sets` | the top bench's `fill_sets` run on Verilator builds at stash depths 16 and 30, the first from copies of the top and the slice in `build/fill_sets/` (about 11 minutes, part of `make ci`) |
 | `make model` | the rumur protocol models and the fill study (outside CI, about 13 minutes) |
 | `make reset-x`, `make scan-shift-idt_slice`, `make scan-shift-idt_top` | the four-state reset check and the scan shift simulation (the top's through all 18 chains, about 13 minutes) |
 | `make views-idt_slice` | the slice to GDS, its flow views in `build/idt_slice/final/` and its hand-off views in `build/idt_slice/handoff/` |
