@@ -93,7 +93,8 @@ proc repair_hold_on_port_branches {margin buffer_master setup_margin {max_buffer
 # Settings that only one level changes. The slice repairs slew and capacitance at its
 # earlier stages' margins and keeps the buffers that repair put in before.
 foreach {name value} [list eco_reroute all eco_slew_margin $slew_margin \
-                          eco_cap_margin $cap_margin eco_buffer_removal 0 eco_slow_clock_gates {}] {
+                          eco_cap_margin $cap_margin eco_buffer_removal 0 eco_slow_clock_gates {} \
+                          eco_shift_hold_ports {}] {
     if {![info exists $name]} {
         set $name $value
     }
@@ -152,6 +153,14 @@ if {$hold_buffer ne ""} {
         unset_dont_use $hold_cells
     }
     repair_hold_on_port_branches $eco_hold_margin $hold_buffer $eco_setup_margin
+    # Ports that the shift mode times from a minimum input delay of 0, below the functional
+    # SDC's, are repaired again at that minimum, and the SDC is then read again.
+    if {[llength $eco_shift_hold_ports]} {
+        set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports $eco_shift_hold_ports]
+        repair_hold_on_port_branches $eco_hold_margin $hold_buffer $eco_setup_margin
+        read_constraints constraints/$design/func.sdc
+        free_scan_enable
+    }
     if {[llength $hold_cells]} {
         set_dont_use $hold_cells
     }

@@ -9,3 +9,7 @@
 # setup repair can lift by swapping Vt (the ingress is already SLVT); hold on in_hdr into
 # L0 went from +5.0 to -0.6 ps at FF, which the port branch repair takes.
 set eco_slow_clock_gates {u_gate_l0.u_cell}
+
+# The shift mode gives every input a minimum delay of 0, where the functional SDC gives
+# scan_in 20 ps for the top's shortest wire, so the scan inputs' hold is repaired at 0 too.
+set eco_shift_hold_ports {scan_in*}
