@@ -228,3 +228,38 @@ On a clone of efe15dd, the same command pinned to three cores
 (``taskset -c 12-14``, at ``nice 10``) beside the top's detailed route on
 twelve threads passed in 1,475 s; both halves ended at 1,475 s. The landing
 of the session before reported CI passing in 485 s on its own machine.
+
+Issue repairs on the top bench (8d0ee66 to dbfb508)
+----------------------------------------------------
+
+The top bench gained three runs for the repaired defects. ``owed_results``
+and ``status_reset`` are in the sign-off bench, whose twelve runs are then
+all in use; ``fill_sets`` runs outside it (``make fill-sets``), because the
+bench cannot override ``STASH_DEPTH`` and has no run to spare.
+
+=============================  ==================================  ============================
+Run                            RTL before the repair               RTL after it
+=============================  ==================================  ============================
+``owed_results``               6c6573b: a command queued as         8d0ee66: 256 results read,
+                               sequence 255 with 255 owed; 256      255 of them FAILED, in
+                               results lost; BENCH FAIL             sequence order; BENCH PASS
+``status_reset``               6c6573b: STATUS 0x00100007           8d0ee66: STATUS[2] 0 on
+                               44.6 ns after ``rst_core_n``         every read; BENCH PASS
+                               fell; BENCH FAIL
+``fill_sets``, stash 30        matrices of 8d0ee66: first refusal  3f76522: 2,078 entries on
+                               at 1,444, 1,593 and 1,566 entries    all three sets; BENCH PASS
+``fill_sets``, stash 16        1,404, 1,566 and 1,552 entries       2,064 entries on all three
+=============================  ==================================  ============================
+
+On the final bench the sign-off run (``--only bench,coverage,mutants``)
+passed with lines at 99.70% and branches at 99.72% (``idt_engine.v`` line
+525 uncovered), and 29 of 30 and 19 of 20 mutants caught, the survivors
+being 20 and 106 on ``upd_ready`` as before. The bench's runs took 62 to
+90 s together on a loaded machine, against the 40 s that the tool's note
+asks for; that was already so before these runs.
+
+``HOME`` empty, ``bash .ci/run`` on a clean clone of dbfb508 passed in
+1,947 s beside the slice's ECO reroute on twelve threads, with the top's
+bench ending after 929 s and ``make fill-sets`` last. Its two Verilator
+builds at ``-O1`` take about 8 minutes each, most of the added time. CI on
+idle cores with ``fill-sets`` was not measured.

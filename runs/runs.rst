@@ -157,6 +157,17 @@ top-cts-22                72e0463  idt_top    clock tree   -60.6     -587       
 top-grt-22                72e0463  idt_top    global rte   +1.0      0            +14.9  0         --    27,385 cells, 56.7%
 top-cts-23                e9340bf  idt_top    clock tree   -60.6     -587         +15.0  --        --    26,136 cells, 641 hold buffers; no slice-pin margin
 top-grt-23                e9340bf  idt_top    global rte   +0.8      0            +15.0  0         --    26,409 cells, 56.7%
+slice-place-10            3f76522  idt_slice  placement    +3.1      0            --     --        --    16,941 cells; new hash matrices, ring node mends
+slice-cts-10              3f76522  idt_slice  clock tree   -24.7     -37          -7.5   --        --    20,429 cells, 51.5%
+slice-grt-10              3f76522  idt_slice  global       -49.0     -1,304       --     0         --    reference register picked without wires; stopped
+slice-grt-10b             14764f3  idt_slice  global       -30.5     -273         -4.1   0         --    20,636 cells; SDC read on the global routes
+slice-route-10            14764f3  idt_slice  detailed     --        --           --     --        0     49 min 52 s on 12 threads, peak 14.2 GB
+slice-eco-10              14764f3  idt_slice  ECO          +4.0      0            +5.1   --        0     extracted: -30.0 / -6.6 ps before; 50 min reroute
+signoff-idt_slice-10      15038d9  idt_slice  sign-off     +4.0      0            +5.1   --        0     FAIL shift hold -11.1 ps (scan_in[0]), ir VSS 0.556%
+signoff-idt_slice-10b     15038d9  idt_slice  sign-off     +4.0      0            +5.1   --        0     shift SDC's scan_in minimum 20 ps, not committed: FAIL sdc, ir
+top-place-24              15038d9  idt_top    placement    -26.6     -177         --     --        --    24,529 cells, 56.5%; on the slice of slice-eco-10
+top-cts-24                15038d9  idt_top    clock tree   -41.9     -925         +12.6  --        --    26,803 cells, 1,229 hold buffers
+top-grt-24                15038d9  idt_top    global rte   +8.9      0            +15.1  0         --    27,022 cells, 56.7%; SDC read on the routes
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

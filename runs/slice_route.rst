@@ -591,3 +591,68 @@ jobs beside the top's placement): SIGNOFF PASS, 28 checks passed. Setup
 +7.4 ps at SS, hold +0.14 ps at FF, port skew 18.5 ps at SS, clock slew
 49.8 ps at TT, static drop 0.334% on VDD and 0.36% on VSS against 0.5%,
 53.05 mW at the workload, drc and lvs clean.
+
+Slice on the mended RTL (``-10`` rows)
+--------------------------------------
+
+The slice was built again from synthesis on the hash matrices of 3f76522
+(the wider rank rule) with the flow unchanged. Its global route stage read
+-49.0 ps on 52 ingress endpoints (``slice-grt-10``). The capture registers
+were not late; the reference was. The stage read the SDC on the clock tree's
+database before any wire existed, and there ``at_mean_arrival`` picked
+``l2_bucket0_reg[0]`` behind ``u_gate_l2_way0``, at 424.4 ps at SS. Picked
+on the global routes, the reference is clocked at 375.0 ps, and the same
+database then met (+0.4 ps on ``in_ready_reg``) before any repair:
+
+::
+
+  700.0 1124.4 v input external delay          (reference at 424.4 ps)
+  -49.0   slack (VIOLATED)                     in_valid to in_ready_reg/D
+  wns max 0.00  (SDC read after estimate_parasitics -global_routing)
+
+So the stage now reads the SDC again after ``global_route`` (14764f3), as
+the clock tree stage and the ECO already do on their own parasitics. The
+stage was stopped in its detailed route and run again from global route.
+Its repair still ended at -30.5 ps (``slice-grt-10b``): the hold repair put
+delay cells at ``l0_key``'s endpoints, which ``in_valid`` shares, and took
+the setup that the first round had won (+0.6 ps before it). The ECO's
+repair on the port branches is what serves these paths, as before.
+
+================================  =================  =================
+Figure                            ``slice-grt-10``   ``slice-eco-10``
+================================  =================  =================
+setup at SS                       -49.0 ps (52)      +4.0 ps (0)
+hold at FF                        --                 +5.1 ps (0)
+router markers                    --                 0
+================================  =================  =================
+
+The ECO slowed ``u_gate_l0`` (128 registers from 334.5 to 354.0 ps at SS),
+put 28 hold buffers on input port branches (none refused) and changed 127
+nets; its whole reroute took 50 min 23 s (peak 15.0 GB), and the route
+before it 49 min 52 s.
+
+Sign-off of that build (``signoff-idt_slice-10``, 15038d9) passed 26
+checks and failed two. Setup +4.0 ps at SS, hold +5.1 ps at FF in the
+functional mode, port skew 19.9 ps, 52.73 mW.
+
+- ``slack``: hold in the shift mode from ``scan_in[0]`` to
+  ``u_remap.word[39].value_reg[0]/SI``, -3.95 ps at SS and -11.1 ps at TT.
+  The shift SDC gives every input a minimum of 0, while the functional one
+  gives ``scan_in`` 20 ps for the top's shortest wire (27 ps at FF), and
+  the flow repairs hold on the functional SDC only. Giving the shift SDC
+  the same 20 ps (``signoff-idt_slice-10b``) cleared ``slack`` but failed
+  ``sdc``: the specification wants the shift mode's inputs to allow a
+  minimum of 0 (``input_delay/shift: scan_in[0], scan_in[1]: [0.02, 4.5]
+  ns``). That change was taken back. From dbfb508 the ECO repairs the scan
+  inputs' branches a second time at a minimum of 0 (``eco_shift_hold_ports``
+  in ``flow/idt_slice/eco.tcl``).
+- ``ir``: 0.556% on VSS against 0.5% (3.89 mV at ``cts_cell_3352``,
+  112.2, 50.2 um); VDD 0.346%. The drop peaks along the top row of the
+  channel between the two rows of macros (y 45 to 50 um, x 100 to 155 um),
+  the row next to the upper macros' halo, where 2.6 to 3.9 mV stand against
+  under 1 mV elsewhere in the logic. The clock tree's buffers for the macro
+  block stand in that channel (``cts_cell_3339`` to ``3352``, ``BUFx12``).
+  ``signoff-idt_slice-9`` read 0.360% on the same floorplan with another
+  tree, so the grid there has little margin against where the tree puts its
+  buffers. This needs a change to the floorplan or the tree, and a new
+  build of the slice; it is open.
