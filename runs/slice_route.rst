@@ -645,7 +645,11 @@ functional mode, port skew 19.9 ps, 52.73 mW.
   minimum of 0 (``input_delay/shift: scan_in[0], scan_in[1]: [0.02, 4.5]
   ns``). That change was taken back. From dbfb508 the ECO repairs the scan
   inputs' branches a second time at a minimum of 0 (``eco_shift_hold_ports``
-  in ``flow/idt_slice/eco.tcl``).
+  in ``flow/idt_slice/eco.tcl``). Run again from the routed database
+  (``slice-eco-11``), it put 2 more buffers on the ``scan_in`` branches
+  and its extraction read setup +0.9 ps and hold +5.2 ps. Its sign-off
+  (``signoff-idt_slice-11``) passes hold in both modes at every corner
+  (shift +8.5 ps at TT, +5.2 ps at FF); setup is +0.9 ps at SS.
 - ``ir``: 0.556% on VSS against 0.5% (3.89 mV at ``cts_cell_3352``,
   112.2, 50.2 um); VDD 0.346%. The drop peaks along the top row of the
   channel between the two rows of macros (y 45 to 50 um, x 100 to 155 um),
@@ -654,5 +658,7 @@ functional mode, port skew 19.9 ps, 52.73 mW.
   block stand in that channel (``cts_cell_3339`` to ``3352``, ``BUFx12``).
   ``signoff-idt_slice-9`` read 0.360% on the same floorplan with another
   tree, so the grid there has little margin against where the tree puts its
-  buffers. This needs a change to the floorplan or the tree, and a new
-  build of the slice; it is open.
+  buffers. ``signoff-idt_slice-11`` reads the same (0.557%). This needs a
+  change to the floorplan or the tree, and a new build of the slice; it
+  stands in ``signoff/pending``, and ``signoff-idt_slice-11`` ends SIGNOFF
+  OPEN with 27 checks passed.
