@@ -31,6 +31,32 @@ proc write_file {file text} {
     close $channel
 }
 
+# A copy of the netlist that holds an instance, in which that instance becomes a hold delay
+# cell; returns the setting that names the copy and its path, or nothing if no such instance
+proc slow_instance {name master folder} {
+    if {[regexp {^(u_slice\d+)/(.+)$} $name -> slice instance]} {
+        set netlist [setting SLICE_NETLIST build/idt_slice/final/idt_slice.v]
+        set variable SLICE_NETLIST
+    } else {
+        set instance $name
+        set netlist [setting TOP_NETLIST build/idt_top/final/idt_top.v]
+        set variable TOP_NETLIST
+    }
+    set text [read_file $netlist]
+    foreach written [list $instance "\\$instance"] {
+        set position [string first "$master $written (" $text]
+        if {$position >= 0} {
+            set damaged_file $folder/[file tail $netlist]
+            file mkdir $folder
+            write_file $damaged_file [string replace $text $position \
+                [expr {$position + [string length $master] - 1}] HB4xp67_ASAP7_75t_R]
+            return [list $variable $damaged_file]
+        }
+    }
+    puts "FAIL: $netlist has no instance $instance of $master"
+    return {}
+}
+
 set failures 0
 
 # Undamaged views
@@ -67,33 +93,12 @@ if {$buffer eq ""} {
     puts "FAIL: the worst setup paths hold no buffer to slow down"
     incr failures
 } else {
-    if {[regexp {^(u_slice\d+)/(.+)$} $buffer -> slice instance]} {
-        set netlist [setting SLICE_NETLIST build/idt_slice/final/idt_slice.v]
-        set variable SLICE_NETLIST
-    } else {
-        set instance $buffer
-        set netlist [setting TOP_NETLIST build/idt_top/final/idt_top.v]
-        set variable TOP_NETLIST
-    }
-    set text [read_file $netlist]
-    set damaged ""
-    foreach written [list $instance "\\$instance"] {
-        set pattern "$master $written ("
-        set position [string first $pattern $text]
-        if {$position >= 0} {
-            set damaged [string replace $text $position [expr {$position + [string length $master] - 1}] HB4xp67_ASAP7_75t_R]
-            break
-        }
-    }
-    if {$damaged eq ""} {
-        puts "FAIL: $netlist has no instance $instance of $master"
+    set damage [slow_instance $buffer $master $work_dir/slow]
+    if {![llength $damage]} {
         incr failures
     } else {
-        set damaged_file $work_dir/slow/[file tail $netlist]
-        file mkdir [file dirname $damaged_file]
-        write_file $damaged_file $damaged
         set run_dir $work_dir/slow/run
-        lassign [run_check func SS $run_dir [list $variable $damaged_file]] failed damaged_output
+        lassign [run_check func SS $run_dir $damage] failed damaged_output
         set clean_slack ""
         set damaged_slack ""
         regexp {setup worst slack (\S+) ps} $output(SS) -> clean_slack
@@ -138,33 +143,12 @@ if {$clock_buffer eq ""} {
     puts "FAIL: the worst hold path at SS has no capture clock buffer of its own to slow down"
     incr failures
 } else {
-    if {[regexp {^(u_slice\d+)/(.+)$} $clock_buffer -> slice instance]} {
-        set netlist [setting SLICE_NETLIST build/idt_slice/final/idt_slice.v]
-        set variable SLICE_NETLIST
-    } else {
-        set instance $clock_buffer
-        set netlist [setting TOP_NETLIST build/idt_top/final/idt_top.v]
-        set variable TOP_NETLIST
-    }
-    set text [read_file $netlist]
-    set damaged ""
-    foreach written [list $instance "\\$instance"] {
-        set pattern "$clock_master $written ("
-        set position [string first $pattern $text]
-        if {$position >= 0} {
-            set damaged [string replace $text $position [expr {$position + [string length $clock_master] - 1}] HB4xp67_ASAP7_75t_R]
-            break
-        }
-    }
-    if {$damaged eq ""} {
-        puts "FAIL: $netlist has no instance $instance of $clock_master"
+    set damage [slow_instance $clock_buffer $clock_master $work_dir/late_clock]
+    if {![llength $damage]} {
         incr failures
     } else {
-        set damaged_file $work_dir/late_clock/[file tail $netlist]
-        file mkdir [file dirname $damaged_file]
-        write_file $damaged_file $damaged
         set run_dir $work_dir/late_clock/run
-        lassign [run_check func SS $run_dir [list $variable $damaged_file]] failed damaged_output
+        lassign [run_check func SS $run_dir $damage] failed damaged_output
         set clean_slack ""
         set damaged_slack ""
         regexp {hold worst slack (\S+) ps} $output(SS) -> clean_slack

@@ -10,7 +10,7 @@ reset and scan roots. It is built in ASAP7 for 1.0 GHz at the slow corner.
 
 ![routed top](runs/idt_top_route.png)
 
-The routed top of `top-final-20` (run from 9c3fc02, the top rebuilt with a resistance-aware global route on the signed-off slice).
+The routed top of `top-final-20` (run from 9c3fc02, on the RTL before the mends and the slice of that time).
 The routed slice of `signoff-idt_slice-11` is in `runs/idt_slice_route.png`.
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`,
