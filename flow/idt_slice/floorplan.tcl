@@ -87,7 +87,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-define_pdn_grid -name macros -macro -cells fakeram_256x64 -halo [lrepeat 4 $macro_halo]
+# The macro grid's halo stops 0.1 um inside the placement halo, because pdngen leaves the
+# via stacks off a rail that the halo overlaps, even by the 5 nm of the VSS rail on top of
+# the channel between the macro rows.
+define_pdn_grid -name macros -macro -cells fakeram_256x64 -halo [lrepeat 4 [expr {$macro_halo - 0.1}]]
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
