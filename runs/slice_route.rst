@@ -658,7 +658,21 @@ functional mode, port skew 19.9 ps, 52.73 mW.
   block stand in that channel (``cts_cell_3339`` to ``3352``, ``BUFx12``).
   ``signoff-idt_slice-9`` read 0.360% on the same floorplan with another
   tree, so the grid there has little margin against where the tree puts its
-  buffers. ``signoff-idt_slice-11`` reads the same (0.557%). This needs a
-  change to the floorplan or the tree, and a new build of the slice; it
-  stands in ``signoff/pending``, and ``signoff-idt_slice-11`` ends SIGNOFF
-  OPEN with 27 checks passed.
+  buffers. ``signoff-idt_slice-11`` reads the same (0.557%), and ends
+  SIGNOFF OPEN with 27 checks passed and the drop in ``signoff/pending``.
+
+The grid in the channel is complete at M5 and M6 (straps every 1.8 um, and
+the M6 pair over the top row with VSS pins every 10.75 um). Below them it
+is not: counted between x 100 and 160 um, every rail of the channel has 33
+M2-M3 via stacks but the VSS rail on top of the top row (y 50.22 um), which
+has 4. That rail, 18 nm wide, reaches 5 nm into the upper macros' 2.0 um
+halo, which the macro grid takes as its own halo, and pdngen leaves the via
+stacks off a rail that a macro grid's halo overlaps. The flow's own drop
+analysis (``analyze_power_grid`` on ``6_final.odb`` with sign-off's
+instance powers and 3 mW more on each macro, a scratch session) put its
+worst point in the same row, 9.58 mV at ``cts_cell_3347``; with that row's
+four tree buffers moved 10 rows down it read 6.52 mV, the next worst point
+again a tree buffer in that row. Rebuilt by pdngen on the same floorplan
+with the macro grid's halo at 1.9 um, the rail gets 33 via stacks and no
+other rail of the channel changes. From 27d3b2a the slice's floorplan does
+that, and the slice is built again from its floorplan.

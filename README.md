@@ -34,12 +34,14 @@ The slice was built again on this RTL (the `-10` and `-11` rows of
 `runs/runs.rst`, `runs/slice_route.rst`). Its sign-off
 (`signoff-idt_slice-11`, dbfb508) ends SIGNOFF OPEN: 27 checks pass, and
 the static drop on VSS, 0.557% against the slice's 0.5% share, stands in
-`signoff/pending`. The drop peaks in the channel between the two rows of
-macros, where the clock tree puts its buffers for the macro block (the
-earlier build of the same floorplan read 0.360%). Setup is +0.9 ps at SS,
-hold +5.2 ps at FF, and the workload takes 52.73 mW. The repair needs a
-change to the floorplan or the tree and a new build of the slice, and then
-of the top.
+`signoff/pending`. The drop peaks on the top row of the channel between
+the two rows of macros, whose VSS rail had 4 of its 33 via stacks because
+the macro grid's halo overlapped it by 5 nm; this build's tree put its
+buffers for the macro block in that row (the earlier build of the same
+floorplan read 0.360%). From 27d3b2a the macro grid's halo stops short of
+the rail; the slice is being built again from its floorplan, and the top
+after it. Setup is +0.9 ps at SS, hold +5.2 ps at FF, and the workload
+takes 52.73 mW.
 
 The top was built on that slice from synthesis to global route
 (`top-grt-24`, 15038d9): setup +8.9 ps at SS, hold +15.1 ps at FF, no
