@@ -170,6 +170,7 @@ signoff-idt_slice-11      dbfb508  idt_slice  sign-off     +0.9      0          
 slice-place-12            27d3b2a  idt_slice  placement    +3.1      0            --     --        --    16,941 cells; channel rail with all its via stacks
 slice-cts-12              27d3b2a  idt_slice  clock tree   -24.7     -37          -7.5   --        --    20,429 cells, as slice-cts-10
 slice-grt-12              27d3b2a  idt_slice  global       -30.4     -272         -4.1   0         --    20,635 cells, 51.6%
+slice-route-12            27d3b2a  idt_slice  detailed     --        --           --     --        --    stopped at 2,209 markers after 2 passes (32 min) for the session's end
 top-place-24              15038d9  idt_top    placement    -26.6     -177         --     --        --    24,529 cells, 56.5%; on the slice of slice-eco-10
 top-cts-24                15038d9  idt_top    clock tree   -41.9     -925         +12.6  --        --    26,803 cells, 1,229 hold buffers
 top-grt-24                15038d9  idt_top    global rte   +8.9      0            +15.1  0         --    27,022 cells, 56.7%; SDC read on the routes
