@@ -99,6 +99,11 @@ foreach {name value} [list eco_reroute all eco_slew_margin $slew_margin \
         set $name $value
     }
 }
+# Setup repair aims at eco_setup_target; the hold repairs keep eco_setup_margin of setup slack
+# on the paths that they delay.
+if {![info exists eco_setup_target]} {
+    set eco_setup_target $eco_setup_margin
+}
 
 # Twelve threads, as in detailed routing, since the slice's ECO routes the whole block again
 set_thread_count 12
@@ -146,7 +151,7 @@ set removal [expr {$eco_buffer_removal ? {} : {-skip_buffer_removal}}]
 # No pin swaps: a swapped pin keeps the extracted wire of its old net in this session. On the
 # slice of fe321e8 a swap at in_valid's AND3 gained 13.7 ps here and 2.2 ps once extracted
 # (slice-eco-7b).
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap {*}$removal
+repair_timing -setup -setup_margin $eco_setup_target -repair_tns 100 -skip_pin_swap {*}$removal
 # Input ports first, so that no delay lands on an endpoint that a late input shares
 if {$hold_buffer ne ""} {
     if {[llength $hold_cells]} {

@@ -13,3 +13,11 @@ set eco_slow_clock_gates {u_gate_l0.u_cell}
 # The shift mode gives every input a minimum delay of 0, where the functional SDC gives
 # scan_in 20 ps for the top's shortest wire, so the scan inputs' hold is repaired at 0 too.
 set eco_shift_hold_ports {scan_in*}
+
+# The slice's ECO routes the whole block again from its guides, which moves the extracted
+# slack of the paths that setup repair has just met: on the slice of 27d3b2a (slice-eco-12)
+# repair ended at +6.0 ps on its estimates and the rerouted block read -2.0 ps at SS
+# (l0_key_reg[34] to l1_stash_payload_reg[17], a fan-out of 31 on a long wire). Setup repair
+# therefore aims 15 ps above zero; the hold repairs keep their 5 ps floor, so that no port
+# branch loses its hold buffer to the wider aim.
+set eco_setup_target 15
