@@ -10,8 +10,14 @@ default_settings
 
 set_thread_count 6
 read_platform {SS FF} $block_lefs $block_libs
-# A block with an ECO stage finishes from its result
-read_db $out_dir/[expr {$eco_stage ? "6_eco" : "5_route"}].odb
+# A block finishes from its last repair stage: the ECO where it has one, or the stage that
+# make names in FINISH_FROM (the top's fix stage, flow/fix.tcl)
+if {[info exists ::env(FINISH_FROM)]} {
+    set finish_from $::env(FINISH_FROM)
+} else {
+    set finish_from [expr {$eco_stage ? "6_eco" : "5_route"}]
+}
+read_db $out_dir/$finish_from.odb
 # A level's own finishing steps, where it has any
 if {[file exists flow/$design/finish.tcl]} {
     source flow/$design/finish.tcl
@@ -75,8 +81,8 @@ exec klayout -zz -rd design_name=$design -rd in_def=$out_dir/6_final.def \
 report_figures $out_dir/6_final_figures.txt
 report_clock_figures $out_dir/6_final_clock.txt
 report_route_paths $out_dir/6_final_paths.txt
-# The router's last report: the ECO's where the block has one
-report_router_violations $out_dir/[expr {$eco_stage ? "6_eco" : "5_route"}]_drc.rpt $out_dir/6_final_drc.txt
+# The router's last report, that of the stage finished from
+report_router_violations $out_dir/${finish_from}_drc.rpt $out_dir/6_final_drc.txt
 
 # Picture without the supply straps
 set ::env(QT_QPA_PLATFORM) offscreen

@@ -1,7 +1,8 @@
-# Finishing of the top from its fix stage (flow/fix.tcl): flow/finish.tcl with the fix stage's
-# database and router report in place of the ECO's. flow/finish.tcl is part of the signed-off
-# slice's stage inputs, whose GDS the top's stages hash, so it takes the fix stage as a
-# setting only at the next rebuild of both levels; until then this script runs it.
+# Finishing of the top from its fix stage (flow/fix.tcl) for commits 50d6493 to 9c7b800, where
+# it finished top-final-21 (7e4ddf0): flow/finish.tcl of those commits with the fix stage's
+# database and router report in place of the ECO's. It is not part of the build: from the
+# commit after 9c7b800, flow/finish.tcl takes the stage to finish from as FINISH_FROM, and this
+# script stops on that version, since it no longer names the ECO's database twice.
 set channel [open flow/finish.tcl]
 set script [read $channel]
 close $channel
