@@ -171,6 +171,10 @@ slice-place-12            27d3b2a  idt_slice  placement    +3.1      0          
 slice-cts-12              27d3b2a  idt_slice  clock tree   -24.7     -37          -7.5   --        --    20,429 cells, as slice-cts-10
 slice-grt-12              27d3b2a  idt_slice  global       -30.4     -272         -4.1   0         --    20,635 cells, 51.6%
 slice-route-12            27d3b2a  idt_slice  detailed     --        --           --     --        --    stopped at 2,209 markers after 2 passes (32 min) for the session's end
+slice-route-12b           27d3b2a  idt_slice  detailed     --        --           --     --        0     1 h 0 min 51 s on 12 threads, peak 13.9 GB
+slice-eco-12              27d3b2a  idt_slice  ECO          -2.0      -2           +4.1   --        0     extracted: -31.6 / -4.4 ps before; repair's own +6.0; 57 min reroute
+slice-final-12-ir         27d3b2a  idt_slice  sign-off ir  --        --           --     --        --    signoff --only ir (tree of b77404a): VSS 0.314%, VDD 0.346%; only the pending row fails
+slice-eco-13              9c7b800  idt_slice  ECO          +5.4      0            +4.6   --        0     from slice-route-12b; repair aims at +15 (own +8.9); 34 resized; 53 min reroute
 top-place-24              15038d9  idt_top    placement    -26.6     -177         --     --        --    24,529 cells, 56.5%; on the slice of slice-eco-10
 top-cts-24                15038d9  idt_top    clock tree   -41.9     -925         +12.6  --        --    26,803 cells, 1,229 hold buffers
 top-grt-24                15038d9  idt_top    global rte   +8.9      0            +15.1  0         --    27,022 cells, 56.7%; SDC read on the routes

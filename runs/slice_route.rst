@@ -676,3 +676,38 @@ again a tree buffer in that row. Rebuilt by pdngen on the same floorplan
 with the macro grid's halo at 1.9 um, the rail gets 33 via stacks and no
 other rail of the channel changes. From 27d3b2a the slice's floorplan does
 that, and the slice is built again from its floorplan.
+
+The slice on the mended grid (``-12`` rows)
+-------------------------------------------
+
+Built from its floorplan on 27d3b2a, the slice repeated the ``-10`` build to
+global route (-30.4 ps, 20,635 cells). Its detailed route took 1 h 0 min 51 s
+on twelve threads (peak 13.9 GB) to no marker. The ECO's extraction read
+-31.6 ps of setup at SS on 15 endpoints and -4.4 ps of hold at FF; its repair
+ended at +6.0 ps on its own estimates, it changed 120 nets, and the block
+routed again from its guides (56 min 55 s) read -2.0 ps at SS on one endpoint
+(``l0_key_reg[34]`` to ``l1_stash_payload_reg[17]``: the key bit's buffer
+drives 31 loads, and the wire to the stash compare's XOR takes most of its
+172 ps) and hold +4.1 ps at FF.
+
+The static drop on this grid was read by sign-off's ``ir`` group alone on the
+finished database (``slice-final-12-ir``): VSS 0.314% (2.2 mV at
+``cts_cell_569``, 40.9 x 3.2 um, in the logic's bottom row), VDD 0.346%,
+against the slice's 0.5%. The VSS peak in the channel (0.557% on the ``-11``
+grid) is gone, and the group failed only on the pending row, which was taken
+out (5c9ec83).
+
+Since the ECO routes the whole block again, the slack that its repair has
+just met moves with the new routes: +6.0 ps on the repair's estimates came
+out -2.0 ps. From 9c7b800 the slice's setup repair aims at +15 ps
+(``eco_setup_target``), while the hold repairs keep their 5 ps floor of
+setup slack, so that no port branch loses a hold buffer to the wider aim.
+
+Run again from the same routed database (``slice-eco-13``, 9c7b800), the ECO
+made the same extraction (-31.6 ps, -4.4 ps), resized 34 cells (33 of them to
+a faster threshold voltage) against 21, ended its setup repair at +8.9 ps on
+its estimates with three endpoints short of the +15 ps aim, put 32 hold
+buffers on input port branches (none refused) and one more by the resizer,
+changed 163 nets, and routed the block again in 52 min 41 s (peak 15.0 GB)
+to no marker. On its extraction: setup +5.4 ps at SS (the same endpoint, now
+met), hold +4.6 ps at FF, no slew or capacitance violation.
