@@ -175,6 +175,7 @@ slice-route-12b           27d3b2a  idt_slice  detailed     --        --         
 slice-eco-12              27d3b2a  idt_slice  ECO          -2.0      -2           +4.1   --        0     extracted: -31.6 / -4.4 ps before; repair's own +6.0; 57 min reroute
 slice-final-12-ir         27d3b2a  idt_slice  sign-off ir  --        --           --     --        --    signoff --only ir (tree of b77404a): VSS 0.314%, VDD 0.346%; only the pending row fails
 slice-eco-13              9c7b800  idt_slice  ECO          +5.4      0            +4.6   --        0     from slice-route-12b; repair aims at +15 (own +8.9); 34 resized; 53 min reroute
+signoff-idt_slice-13      5c9ec83  idt_slice  sign-off     +5.4      0            +5.2   --        0     SIGNOFF PASS, 28 checks; ir VSS 0.314%, VDD 0.346%; 52.73 mW; port skew 21.9 ps
 top-place-24              15038d9  idt_top    placement    -26.6     -177         --     --        --    24,529 cells, 56.5%; on the slice of slice-eco-10
 top-cts-24                15038d9  idt_top    clock tree   -41.9     -925         +12.6  --        --    26,803 cells, 1,229 hold buffers
 top-grt-24                15038d9  idt_top    global rte   +8.9      0            +15.1  0         --    27,022 cells, 56.7%; SDC read on the routes

@@ -711,3 +711,24 @@ buffers on input port branches (none refused) and one more by the resizer,
 changed 163 nets, and routed the block again in 52 min 41 s (peak 15.0 GB)
 to no marker. On its extraction: setup +5.4 ps at SS (the same endpoint, now
 met), hold +4.6 ps at FF, no slew or capacitance violation.
+
+Its sign-off (``signoff-idt_slice-13``, ``make signoff-idt_slice`` on 5c9ec83,
+six jobs, 12 min) ends SIGNOFF PASS with 28 checks passed and frozen,
+antenna, rebuilt, levels and faults not applicable:
+
+=====================  ===================================================
+Item                   Result
+=====================  ===================================================
+setup at SS            +5.4 ps (``l0_key_reg[34]`` to
+                       ``l1_stash_payload_reg[17]``)
+hold at FF             +5.2 ps (``in_hdr[86]`` to ``l0_key_reg[26]``)
+hold, shift mode       +14.4 ps at SS, +9.3 ps at TT, +5.2 ps at FF
+port skew              21.9 ps at SS (limit 50)
+clock slew             39.5 ps at TT (limit 60)
+slew, capacitance      0.261 ns at SS (limit 0.32), 9.2 fF
+static drop            VDD 0.346%, VSS 0.314% (limit 0.5%)
+power                  52.73 mW at TT on the workload
+DRC                    passes on 40 of the die's 200 windows (the tool's
+                       sample); 18,102 markers in 13 rules that stock
+                       blocks break too are not judged
+=====================  ===================================================
