@@ -11,14 +11,14 @@ reset and scan roots. It is built in ASAP7 for 1.0 GHz at the slow corner.
 ![routed top](runs/idt_top_route.png)
 
 The routed top of `top-final-20` (run from 9c3fc02, on the RTL before the mends and the slice of that time).
-The routed slice of `signoff-idt_slice-11` is in `runs/idt_slice_route.png`.
+The routed slice of `signoff-idt_slice-13` is in `runs/idt_slice_route.png`.
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `design_review.rst`, the fill study and the protocol models).
 
 ## Status
 
-Neither level is signed off on the current RTL.
+The slice is signed off on the current RTL; the top is not yet.
 
 The RTL in `rtl/` was frozen at ae3040c. Three mends followed, each with a
 test that fails without it: `CMD_GO` is answered busy while 255 results are
@@ -30,18 +30,12 @@ change to the RTL likewise cites a report, a review finding or a failing
 test. CI runs the coverage check with the benches and mutants at both
 levels.
 
-The slice was built again on this RTL (the `-10` and `-11` rows of
-`runs/runs.rst`, `runs/slice_route.rst`). Its sign-off
-(`signoff-idt_slice-11`, dbfb508) ends SIGNOFF OPEN: 27 checks pass, and
-the static drop on VSS, 0.557% against the slice's 0.5% share, stands in
-`signoff/pending`. The drop peaks on the top row of the channel between
-the two rows of macros, whose VSS rail had 4 of its 33 via stacks because
-the macro grid's halo overlapped it by 5 nm; this build's tree put its
-buffers for the macro block in that row (the earlier build of the same
-floorplan read 0.360%). From 27d3b2a the macro grid's halo stops short of
-the rail; the slice is being built again from its floorplan, and the top
-after it. Setup is +0.9 ps at SS, hold +5.2 ps at FF, and the workload
-takes 52.73 mW.
+The slice was built on this RTL from its floorplan with the channel rail's
+full via stacks (27d3b2a) and its ECO's setup aim at +15 ps (9c7b800): the
+`-12` and `-13` rows of `runs/runs.rst`, `runs/slice_route.rst`. Its
+sign-off (`signoff-idt_slice-13`, 5c9ec83) ends SIGNOFF PASS with 28 checks:
+setup +5.4 ps at SS, hold +5.2 ps at FF, static drop 0.346% on VDD and
+0.314% on VSS (0.557% on VSS before the rail's mend), 52.73 mW.
 
 The top was built on that slice from synthesis to global route
 (`top-grt-24`, 15038d9): setup +8.9 ps at SS, hold +15.1 ps at FF, no
@@ -68,7 +62,7 @@ run does not fit one working session on this machine.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lookups per clock, no updates | >= 1.0 | 1.0 at both levels | slice bench `workload` in signoff-idt_slice-11, dbfb508; top bench `workload`, ca9d4bd |
+| Lookups per clock, no updates | >= 1.0 | 1.0 at both levels | slice bench `workload` in signoff-idt_slice-13, 5c9ec83; top bench `workload`, ca9d4bd |
 | Lookups per clock while updating | >= 0.96875 | 0.96875 at both levels | as above |
 | Lookup latency | <= 7 cycles | 6 | as above |
 | Fill at the first refused insert | >= 85% | 91.75% (random keys, stash 30) | top bench `fill`, ca9d4bd |
@@ -81,18 +75,18 @@ run does not fit one working session on this machine.
 | Slice utilization | 52% | 51.71% finished (fill left out) | own check `checks/targets/targets.tcl` on the final slice of 2e18d29 |
 | Die area | slice <= 18,100 um2, top bounding box <= 265,200 um2 | slice 18,058 um2 (190.08 x 95 um); top 264,635 um2 (404.514 x 654.21 um) | floorplans of 2e18d29 and 84ac47b |
 | Channels between slices | <= 12 um | 12 um (floorplan setting) | top-place-10, a0d0ce1 |
-| Slice setup at SS, routed and extracted | >= 0 | +0.9 ps, TNS 0 | signoff-idt_slice-11, dbfb508 |
-| Slice hold at FF, routed | >= 0 | +5.2 ps in both modes (shift +8.5 ps at TT) | signoff-idt_slice-11, dbfb508 |
-| Slice clock skew | port skew <= 50 ps | 20.6 ps at SS: passes | signoff-idt_slice-11, dbfb508 |
+| Slice setup at SS, routed and extracted | >= 0 | +5.4 ps, TNS 0 | signoff-idt_slice-13, 5c9ec83 |
+| Slice hold at FF, routed | >= 0 | +5.2 ps in both modes (shift +9.3 ps at TT) | signoff-idt_slice-13, 5c9ec83 |
+| Slice clock skew | port skew <= 50 ps | 21.9 ps at SS: passes | signoff-idt_slice-13, 5c9ec83 |
 | Top setup after the clock tree | >= 0 at sign-off | -41.9 ps, TNS -925 ps, hold +12.6 ps at FF (placement estimates) | top-cts-24, 15038d9 |
 | Top setup after global route and repair | >= 0 at sign-off | +8.9 ps, TNS 0, hold +15.1 ps at FF, overflow 0 | top-grt-24, 15038d9 |
 | Top setup and hold, routed and extracted | >= 0 | not yet on this RTL; before the mends setup -5.1 ps at SS (3 endpoints, TNS -6.2 ps), hold +11.8 ps at FF; -7.7 ps and +11.9 ps on top-final-20 | signoff-idt_top-5 (`--only`, no DRC) on top-final-21, 7e4ddf0; signoff-idt_top-4 on top-final-20, 9c3fc02 |
 | Flat timing across both levels | >= 0, setup and hold at SS and FF | not yet on this RTL, and hold at SS not yet measured (judged from 65ccee6); before the mends setup -5.1 ps at SS (11 endpoints), hold +3.4 ps at FF, shift mode passes; -15.0 ps on top-final-20 | own check `make flat-timing` (own-21) on top-final-21, 7e4ddf0; own-20 on top-final-20, 9c3fc02 |
-| Static IR drop | 0.5% slice, 2.5% top, 3% across both | slice 0.346% VDD, 0.557% VSS (fails, pending); top 1.294% VDD, 1.515% VSS before the mends | signoff-idt_slice-11, dbfb508; signoff-idt_top-4, 9c3fc02 |
-| Power on the workload | recorded | slice 52.73 mW at TT; top 442.7 mW (424.4 mW in the slices) before the mends | signoff-idt_slice-11, dbfb508; signoff-idt_top-4, 9c3fc02 |
-| Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.70% and 99.72% (`idt_engine.v` 525) | signoff-idt_slice-11, dbfb508; top `--only bench,coverage,mutants` on the bench of ca9d4bd |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | signoff-idt_slice-11, dbfb508; top as above; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
-| DRC, LVS | clean | slice passes (signoff-idt_slice-11, DRC on 40 of 200 windows); top before the mends, top-final-20: DRC passes on the 542 windows that the tool samples of 2,706, LVS fails on 4 shorts to the rails on M3, the router's check on 14 markers; top-final-21: LVS finds the rails joined through two clock nets, 41 markers | signoff-idt_slice-11, dbfb508; signoff-idt_top-4 and signoff-idt_top-4-drc, 9c3fc02; signoff-idt_top-5, 7e4ddf0 |
+| Static IR drop | 0.5% slice, 2.5% top, 3% across both | slice 0.346% VDD, 0.314% VSS; top 1.294% VDD, 1.515% VSS before the mends | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-4, 9c3fc02 |
+| Power on the workload | recorded | slice 52.73 mW at TT; top 442.7 mW (424.4 mW in the slices) before the mends | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-4, 9c3fc02 |
+| Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.70% and 99.72% (`idt_engine.v` 525) | signoff-idt_slice-13, 5c9ec83; top `--only bench,coverage,mutants` on the bench of ca9d4bd |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | signoff-idt_slice-13, 5c9ec83; top as above; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
+| DRC, LVS | clean | slice passes (signoff-idt_slice-13, DRC on 40 of 200 windows); top before the mends, top-final-20: DRC passes on the 542 windows that the tool samples of 2,706, LVS fails on 4 shorts to the rails on M3, the router's check on 14 markers; top-final-21: LVS finds the rails joined through two clock nets, 41 markers | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-4 and signoff-idt_top-4-drc, 9c3fc02; signoff-idt_top-5, 7e4ddf0 |
 
 Placed sizes: 17,217 cells a slice (stash 30) and 19,725 at the top, of
 which 3,734 are repeaters planned in the channels, against the 24,000 and
