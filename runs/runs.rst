@@ -179,6 +179,9 @@ signoff-idt_slice-13      5c9ec83  idt_slice  sign-off     +5.4      0          
 top-place-24              15038d9  idt_top    placement    -26.6     -177         --     --        --    24,529 cells, 56.5%; on the slice of slice-eco-10
 top-cts-24                15038d9  idt_top    clock tree   -41.9     -925         +12.6  --        --    26,803 cells, 1,229 hold buffers
 top-grt-24                15038d9  idt_top    global rte   +8.9      0            +15.1  0         --    27,022 cells, 56.7%; SDC read on the routes
+top-place-25              5c9ec83  idt_top    placement    -19.3     -94          --     --        --    24,560 cells, 56.5%; on the slice of signoff-idt_slice-13
+top-cts-25                5c9ec83  idt_top    clock tree   -22.6     -127         +13.2  --        --    26,635 cells, 1,018 hold buffers
+top-grt-25                5c9ec83  idt_top    global rte   +3.0      0            +15.4  0         --    26,862 cells, 56.7%; drop estimate 1.07% VDD, 1.00% VSS
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed
