@@ -123,5 +123,13 @@ classes and that each SDC gives the project's constraints, and
 `make test-views` shows both checks failing on damaged copies.
 `doc/integration.rst` describes the views and the block for the switch.
 
+Outside the build. `flow/finish_fixed.tcl` finished the top from its fix
+stage for commits 50d6493 to 9c7b800 (`top-final-21` at 7e4ddf0); from
+5c9ec83, `flow/finish.tcl` takes the stage to finish from as `FINISH_FROM`,
+and the script runs only at those commits. `runs/egress_lanes.patch`, lanes
+for the egress of slices 6 and 7 in the top's floorplan, was tried at global
+route on 57eef20 (`top-grt-20lane`) and applies there and at the current
+commit; no routed top has used it. Neither is part of `make` or CI.
+
 Every stage saves a database under `build/NAME/` and reruns only when the
 content of its inputs changes. `build/` is not committed.
