@@ -37,11 +37,11 @@ sign-off (`signoff-idt_slice-13`, 5c9ec83) ends SIGNOFF PASS with 28 checks:
 setup +5.4 ps at SS, hold +5.2 ps at FF, static drop 0.346% on VDD and
 0.314% on VSS (0.557% on VSS before the rail's mend), 52.73 mW.
 
-The top was built on that slice from synthesis to global route
-(`top-grt-24`, 15038d9): setup +8.9 ps at SS, hold +15.1 ps at FF, no
-overflow, 27,022 cells. It is not routed, because the slice's repair will
-change its inputs. From 65ccee6 the own flat check judges hold at SS as
-well as at FF; it has not yet run on a top of this RTL.
+The top was built on that slice from its floorplan to global route
+(`top-grt-25`, 5c9ec83): setup +3.0 ps at SS, hold +15.4 ps at FF, no
+overflow, 26,862 cells; its detailed route, ECO and sign-off follow. From
+65ccee6 the own flat check judges hold at SS as well as at FF; it has not
+yet run on a top of this RTL.
 
 The top's last finished builds are of the RTL before the mends:
 `top-final-21` (7e4ddf0) read setup -5.1 ps at SS on 3 endpoints, hold
@@ -69,7 +69,7 @@ run does not fit one working session on this machine.
 | Fill of requester-ID runs with a few PASIDs | >= 85% | first refusal at 2,078 entries at stash 30 and 2,064 at 16, on 256 requester IDs of 8 PASIDs, 128 of 16 and function 0 of 64 devices with 32 | `make fill-sets` in CI on a clone of dbfb508 |
 | Refill after 1,000 deletes | >= 85% | reached 1,741 with no refusal | top bench `refill`, ca9d4bd |
 | Slice setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | +3.1 ps, TNS 0 | slice-place-10, 3f76522 |
-| Top setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | -26.6 ps, TNS -177 ps | top-place-24, 15038d9 |
+| Top setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | -19.3 ps, TNS -94 ps | top-place-25, 5c9ec83 |
 | SLVT share | <= 32% | 8.7% slice, 6.8% top, 8.5% of all 194,109 cells | own check `make targets` on the build of 49ccc9d |
 | Scan shift through every chain | passes | all 18 chains pass on both finished tops before the mends | own check `make scan-shift-idt_top` (own-20 on top-final-20, 9c3fc02; own-21 on top-final-21, 7e4ddf0) |
 | Slice utilization | 52% | 51.71% finished (fill left out) | own check `checks/targets/targets.tcl` on the final slice of 2e18d29 |
@@ -78,8 +78,8 @@ run does not fit one working session on this machine.
 | Slice setup at SS, routed and extracted | >= 0 | +5.4 ps, TNS 0 | signoff-idt_slice-13, 5c9ec83 |
 | Slice hold at FF, routed | >= 0 | +5.2 ps in both modes (shift +9.3 ps at TT) | signoff-idt_slice-13, 5c9ec83 |
 | Slice clock skew | port skew <= 50 ps | 21.9 ps at SS: passes | signoff-idt_slice-13, 5c9ec83 |
-| Top setup after the clock tree | >= 0 at sign-off | -41.9 ps, TNS -925 ps, hold +12.6 ps at FF (placement estimates) | top-cts-24, 15038d9 |
-| Top setup after global route and repair | >= 0 at sign-off | +8.9 ps, TNS 0, hold +15.1 ps at FF, overflow 0 | top-grt-24, 15038d9 |
+| Top setup after the clock tree | >= 0 at sign-off | -22.6 ps, TNS -127 ps, hold +13.2 ps at FF (placement estimates) | top-cts-25, 5c9ec83 |
+| Top setup after global route and repair | >= 0 at sign-off | +3.0 ps, TNS 0, hold +15.4 ps at FF, overflow 0 | top-grt-25, 5c9ec83 |
 | Top setup and hold, routed and extracted | >= 0 | not yet on this RTL; before the mends setup -5.1 ps at SS (3 endpoints, TNS -6.2 ps), hold +11.8 ps at FF; -7.7 ps and +11.9 ps on top-final-20 | signoff-idt_top-5 (`--only`, no DRC) on top-final-21, 7e4ddf0; signoff-idt_top-4 on top-final-20, 9c3fc02 |
 | Flat timing across both levels | >= 0, setup and hold at SS and FF | not yet on this RTL, and hold at SS not yet measured (judged from 65ccee6); before the mends setup -5.1 ps at SS (11 endpoints), hold +3.4 ps at FF, shift mode passes; -15.0 ps on top-final-20 | own check `make flat-timing` (own-21) on top-final-21, 7e4ddf0; own-20 on top-final-20, 9c3fc02 |
 | Static IR drop | 0.5% slice, 2.5% top, 3% across both | slice 0.346% VDD, 0.314% VSS; top 1.294% VDD, 1.515% VSS before the mends | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-4, 9c3fc02 |
