@@ -39,7 +39,9 @@ setup +5.4 ps at SS, hold +5.2 ps at FF, static drop 0.346% on VDD and
 
 The top was built on that slice from its floorplan to global route
 (`top-grt-25`, 5c9ec83): setup +3.0 ps at SS, hold +15.4 ps at FF, no
-overflow, 26,862 cells; its detailed route, ECO and sign-off follow. From
+overflow, 26,862 cells. Its detailed route reached 38 markers in 7 passes
+and was stopped in its eighth for the session's end (`top-route-25`); the
+route, ECO and sign-off follow. From
 65ccee6 the own flat check judges hold at SS as well as at FF; it has not
 yet run on a top of this RTL.
 
