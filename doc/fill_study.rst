@@ -295,10 +295,11 @@ follows. The RTL must do the same.
 
 - A free stash slot is one whose valid bit is 0. A stash entry that fails
   parity is occupied.
-- A table slot that fails parity counts as free. When the engine writes
-  over such a slot it sets the sticky error register. The register keeps
-  the first location until it is cleared. Because step 3 takes a failing
-  slot before any kick, a victim that fails parity cannot occur.
+- A table slot that fails parity counts as free. When the engine takes
+  such a slot as free and writes over it, it sets the sticky error
+  register. The register keeps the first location until it is cleared.
+  Because step 3 takes a failing slot before any kick, a victim that fails
+  parity cannot occur.
 - If a probe finds the key in more than one location, an insert rewrites
   the first in the order way 0 slot 0, way 0 slot 1, way 1 slot 0, way 1
   slot 1, stash slot 0 upward, and clears the others. A delete clears
