@@ -18,6 +18,13 @@ set eco_route_retries 4
 set eco_route_passes 12
 set eco_marker_rounds 0
 
+# Setup repair estimates the changed nets from their global routes, and their detailed routes
+# then cost setup slack: the fix stage of top-final-21 met the command FIFO's read decode at
+# +7.0 ps on its estimates and the routed top read -5.1 ps (-12.1 ps), and top-eco-20b went from
+# -4.3 ps after repair to -7.7 ps. Setup repair therefore aims 15 ps above zero, as on the
+# slice; the hold repairs keep their 5 ps floor (eco_setup_margin in flow/idt_top/setup.tcl).
+set eco_setup_target 15
+
 # Spacing for the long legs of the paths that still fail
 # On the routed top a repeater leg over a slice runs about 107 um on M7, mostly on the next
 # track to a neighbour, and extraction puts that coupling at the leg's far end: on the -19
