@@ -183,6 +183,7 @@ top-place-25              5c9ec83  idt_top    placement    -19.3     -94        
 top-cts-25                5c9ec83  idt_top    clock tree   -22.6     -127         +13.2  --        --    26,635 cells, 1,018 hold buffers
 top-grt-25                5c9ec83  idt_top    global rte   +3.0      0            +15.4  0         --    26,862 cells, 56.7%; drop estimate 1.07% VDD, 1.00% VSS
 top-route-25              5c9ec83  idt_top    detailed     --        --           --     --        --    stopped in pass 8 (11 markers at 80%; 38 after passes 6 and 7) at 1 h 49 min for the session's end; peak 22.1 GB
+top-route-25b             d3782c4  idt_top    detailed     --        --           --     --        0     stage inputs of 5c9ec83, from top-grt-25; 2 h 3 min, 34 passes, 0 markers; peak 25.1 GB
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed
