@@ -17,6 +17,11 @@
 #
 # Inputs: build/DESIGN/6_eco.odb, 6_eco_after.spef and 6_eco_drc.rpt. Output: 6_fix.odb with
 # 6_fix_after.spef, 6_fix_paths.txt, 6_fix_figures.txt and 6_fix_drc.rpt.
+#
+# It is not part of the build: make ran it (make fix-idt_top) for commits 50d6493 to 7dd87fc,
+# where the top finished from its result; the top now finishes from its ECO. Run by hand, it
+# is DESIGN=idt_top openroad -exit -no_init flow/fix.tcl, and the top then finishes with
+# FINISH_FROM=6_fix set for flow/finish.tcl.
 set design $::env(DESIGN)
 set out_dir build/$design
 source flow/lib/platform.tcl

@@ -179,28 +179,7 @@ build/%/6_eco.odb: build/%/6_eco.sha
 	@paste -d ' ' build/$*/6_eco_before.txt build/$*/6_eco_figures.txt
 
 build/idt_slice/6_final.sha: build/idt_slice/6_eco.odb
-
-# Fix stage of the top (flow/fix.tcl): a second repair on the ECO's extraction, and a route of
-# the nets that it changed and of those that the ECO's route left markers on. The top finishes
-# from its result (flow/finish.tcl with FINISH_FROM=6_fix).
-.PHONY: fix-idt_top
-.NOTINTERMEDIATE: build/idt_top/6_fix.sha
-fix-idt_top: build/idt_top/6_fix.odb
-build/idt_top/6_fix.sha: build/idt_top/6_eco.odb FLOW_FORCE
-	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/fix.tcl $(FLOW_LIB) $(wildcard flow/idt_top/*.tcl) constraints/idt_top/func.sdc $(STAGE_VIEWS_idt_top)
-
-build/idt_top/6_fix.odb: build/idt_top/6_fix.sha
-	DESIGN=idt_top openroad -exit -no_init flow/fix.tcl > build/idt_top/6_fix.log 2>&1 || { tail -4 build/idt_top/6_fix.log; exit 1; }
-	$(db_sum)
-	@paste -d ' ' build/idt_top/6_fix_before.txt build/idt_top/6_fix_figures.txt
-
-build/idt_top/6_final.sha: build/idt_top/6_fix.odb FLOW_FORCE
-	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/finish.tcl $(FLOW_LIB) $(wildcard flow/idt_top/*.tcl) constraints/idt_top/func.sdc $(STAGE_VIEWS_idt_top)
-
-build/idt_top/6_final.odb: build/idt_top/6_final.sha
-	FINISH_FROM=6_fix DESIGN=idt_top openroad -exit -no_init flow/finish.tcl > build/idt_top/6_final.log 2>&1 || { tail -4 build/idt_top/6_final.log; exit 1; }
-	$(db_sum)
-	@cat build/idt_top/6_final_figures.txt build/idt_top/6_final_drc.txt
+build/idt_top/6_final.sha: build/idt_top/6_eco.odb
 
 # Fill, netlist, parasitics, GDS and final reports
 build/%/6_final.sha: build/%/5_route.odb FLOW_FORCE
