@@ -184,6 +184,10 @@ top-cts-25                5c9ec83  idt_top    clock tree   -22.6     -127       
 top-grt-25                5c9ec83  idt_top    global rte   +3.0      0            +15.4  0         --    26,862 cells, 56.7%; drop estimate 1.07% VDD, 1.00% VSS
 top-route-25              5c9ec83  idt_top    detailed     --        --           --     --        --    stopped in pass 8 (11 markers at 80%; 38 after passes 6 and 7) at 1 h 49 min for the session's end; peak 22.1 GB
 top-route-25b             d3782c4  idt_top    detailed     --        --           --     --        0     stage inputs of 5c9ec83, from top-grt-25; 2 h 3 min, 34 passes, 0 markers; peak 25.1 GB
+top-eco-25                2e02457  idt_top    ECO          -32.0     -59.2        +9.8   --        0     from top-route-25b, -116.0 before; aim +15: 338 resized, 124 hold buffers, 738 nets; 2 h 19 min
+top-final-25              2f0214f  idt_top    finishing    -36.3     -93.0        --     --        0     finished from top-eco-25; the 9 endpoints under 0 are all slice 7's egress
+signoff-idt_top-6         2f0214f  idt_top    sign-off     -36.7     -95.9        +12.4  --        0     --only, no DRC or function checks, 42 min: fails only output_setup/func/SS; LVS, rules pass
+own-25                    2f0214f  idt_top    own checks   -16.5     --           +2.0   --        --    flat setup misses at SS (3 endpoints); hold +10.5 at SS; scan, targets, reset pass
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

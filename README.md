@@ -10,7 +10,7 @@ reset and scan roots. It is built in ASAP7 for 1.0 GHz at the slow corner.
 
 ![routed top](runs/idt_top_route.png)
 
-The routed top of `top-final-20` (run from 9c3fc02, on the RTL before the mends and the slice of that time).
+The routed top of `top-final-25` (2f0214f, on the signed-off slice of `signoff-idt_slice-13`).
 The routed slice of `signoff-idt_slice-13` is in `runs/idt_slice_route.png`.
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`,
@@ -18,7 +18,8 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`,
 
 ## Status
 
-The slice is signed off on the current RTL; the top is not yet.
+The slice is signed off on the current RTL; the top is not yet: it misses
+setup at SS on slice 7's egress.
 
 The RTL in `rtl/` was frozen at ae3040c. Three mends followed, each with a
 test that fails without it: `CMD_GO` is answered busy while 255 results are
@@ -37,29 +38,28 @@ sign-off (`signoff-idt_slice-13`, 5c9ec83) ends SIGNOFF PASS with 28 checks:
 setup +5.4 ps at SS, hold +5.2 ps at FF, static drop 0.346% on VDD and
 0.314% on VSS (0.557% on VSS before the rail's mend), 52.73 mW.
 
-The top was built on that slice from its floorplan to global route
-(`top-grt-25`, 5c9ec83): setup +3.0 ps at SS, hold +15.4 ps at FF, no
-overflow, 26,862 cells. Its detailed route reached 38 markers in 7 passes
-and was stopped in its eighth for the session's end (`top-route-25`); the
-route, ECO and sign-off follow. From
-65ccee6 the own flat check judges hold at SS as well as at FF; it has not
-yet run on a top of this RTL.
-
-The top's last finished builds are of the RTL before the mends:
-`top-final-21` (7e4ddf0) read setup -5.1 ps at SS on 3 endpoints, hold
-+11.8 ps at FF, slew over 0.32 ns on 2 pins, 41 router markers and the
-rails joined through two clock nets (`signoff-idt_top-5`), and
-`top-final-20` (9c3fc02) -7.7 ps with 14 markers (`signoff-idt_top-4`).
-Their causes and the flow changes that answer them are in
-`runs/top_route.rst`; `signoff/pending` holds their rows, keyed to the
-failing items. Neither database was kept when the machine was replaced.
+The top was built on that slice from its floorplan (5c9ec83): global route
++3.0 ps at SS with no overflow (`top-grt-25`), detailed route with 0 markers
+in 2 h 3 min (`top-route-25b`), and an ECO whose setup repair aims at
++15 ps (2e02457, `top-eco-25`), from which it finishes (2f0214f,
+`top-final-25`). Its sign-off without the DRC and the function checks
+(`signoff-idt_top-6`, `--only`, 2f0214f) fails setup at SS by 36.7 ps on 9
+of slice 7's egress ports, where the ECO resized the repeaters and routed
+their nets again without the wider spacing; every other check that ran
+passes, LVS, slew, the router's rules and hold at SS and FF among them. The own flat check
+(`own-25`) misses setup at SS by 16.5 ps on the same ports and meets hold
+at SS (+10.5 ps) and at FF (+2.0 ps) in both modes. The cause and the
+change that answers it are in `runs/top_route.rst`; `signoff/pending`
+holds the rows, keyed to the failing items. The top's DRC and its function
+checks have not run on this layout.
 
 Release 1.0 needs one whole `make signoff` from an empty `build/`. The
 slice takes about 2 h 15 min from synthesis to its views on this machine
 (detailed route and the ECO's reroute about 50 min each) and 12 min to
-sign off; the top took 22 to 26 min from floorplan to global route, 1 h
-41 min and 3 h 48 min for its detailed route on two builds, 2 h 20 min for
-its ECO (`top-eco-20b`) and 53 min for its sign-off without the DRC. A whole
+sign off; the top took 22 to 26 min from floorplan to global route, 2 h 3 min for
+its detailed route (`top-route-25b`; 3 h 48 min on `top-route-20`), 2 h
+19 min for its ECO (`top-eco-25`) and 42 min for its sign-off without the
+DRC and the function checks. A whole
 run does not fit one working session on this machine.
 
 | Target | Limit | Measured | Run, commit |
@@ -72,8 +72,8 @@ run does not fit one working session on this machine.
 | Refill after 1,000 deletes | >= 85% | reached 1,741 with no refusal | top bench `refill`, ca9d4bd |
 | Slice setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | +3.1 ps, TNS 0 | slice-place-10, 3f76522 |
 | Top setup at SS with OCV, placed | >= -50 ps now, >= 0 at sign-off | -19.3 ps, TNS -94 ps | top-place-25, 5c9ec83 |
-| SLVT share | <= 32% | 8.7% slice, 6.8% top, 8.5% of all 194,109 cells | own check `make targets` on the build of 49ccc9d |
-| Scan shift through every chain | passes | all 18 chains pass on both finished tops before the mends | own check `make scan-shift-idt_top` (own-20 on top-final-20, 9c3fc02; own-21 on top-final-21, 7e4ddf0) |
+| SLVT share | <= 32% | 8.4% slice, 7.9% top, 8.4% of all 192,391 cells | own check `make targets` (own-25) on top-final-25, 2f0214f |
+| Scan shift through every chain | passes | all 18 chains pass on top-final-25 | own check `make scan-shift-idt_top` (own-25, 2f0214f) |
 | Slice utilization | 52% | 51.71% finished (fill left out) | own check `checks/targets/targets.tcl` on the final slice of 2e18d29 |
 | Die area | slice <= 18,100 um2, top bounding box <= 265,200 um2 | slice 18,058 um2 (190.08 x 95 um); top 264,635 um2 (404.514 x 654.21 um) | floorplans of 2e18d29 and 84ac47b |
 | Channels between slices | <= 12 um | 12 um (floorplan setting) | top-place-10, a0d0ce1 |
@@ -82,13 +82,13 @@ run does not fit one working session on this machine.
 | Slice clock skew | port skew <= 50 ps | 21.9 ps at SS: passes | signoff-idt_slice-13, 5c9ec83 |
 | Top setup after the clock tree | >= 0 at sign-off | -22.6 ps, TNS -127 ps, hold +13.2 ps at FF (placement estimates) | top-cts-25, 5c9ec83 |
 | Top setup after global route and repair | >= 0 at sign-off | +3.0 ps, TNS 0, hold +15.4 ps at FF, overflow 0 | top-grt-25, 5c9ec83 |
-| Top setup and hold, routed and extracted | >= 0 | not yet on this RTL; before the mends setup -5.1 ps at SS (3 endpoints, TNS -6.2 ps), hold +11.8 ps at FF; -7.7 ps and +11.9 ps on top-final-20 | signoff-idt_top-5 (`--only`, no DRC) on top-final-21, 7e4ddf0; signoff-idt_top-4 on top-final-20, 9c3fc02 |
-| Flat timing across both levels | >= 0, setup and hold at SS and FF | not yet on this RTL, and hold at SS not yet measured (judged from 65ccee6); before the mends setup -5.1 ps at SS (11 endpoints), hold +3.4 ps at FF, shift mode passes; -15.0 ps on top-final-20 | own check `make flat-timing` (own-21) on top-final-21, 7e4ddf0; own-20 on top-final-20, 9c3fc02 |
-| Static IR drop | 0.5% slice, 2.5% top, 3% across both | slice 0.346% VDD, 0.314% VSS; top 1.294% VDD, 1.515% VSS before the mends | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-4, 9c3fc02 |
-| Power on the workload | recorded | slice 52.73 mW at TT; top 442.7 mW (424.4 mW in the slices) before the mends | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-4, 9c3fc02 |
+| Top setup and hold, routed and extracted | >= 0 | setup +8.5 ps at SS between registers, and -36.7 ps at SS on 9 of 1,139 output endpoints, all slice 7's egress (-95.9 ps in all; +22.1 ps at TT); hold +12.4 ps at FF and +32.2 ps at SS; shift mode passes | signoff-idt_top-6 (`--only`, no DRC or function checks) on top-final-25, 2f0214f |
+| Flat timing across both levels | >= 0, setup and hold at SS and FF | setup -16.5 ps at SS on 3 endpoints, slice 7's egress (`eg7_hdr[91]`, `eg7_hdr[92]`); hold +10.5 ps at SS and +2.0 ps at FF in both modes; the shift mode's setup passes at both corners | own check `make flat-timing` (own-25) on top-final-25, 2f0214f |
+| Static IR drop | 0.5% slice, 2.5% top, 3% across both | slice 0.346% VDD, 0.314% VSS; top 1.41% VDD, 1.63% VSS | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-6, 2f0214f |
+| Power on the workload | recorded | slice 52.73 mW at TT; top 439.5 mW at TT | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-6, 2f0214f |
 | Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.70% and 99.72% (`idt_engine.v` 525) | signoff-idt_slice-13, 5c9ec83; top `--only bench,coverage,mutants` on the bench of ca9d4bd |
 | Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | signoff-idt_slice-13, 5c9ec83; top as above; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
-| DRC, LVS | clean | slice passes (signoff-idt_slice-13, DRC on 40 of 200 windows); top before the mends, top-final-20: DRC passes on the 542 windows that the tool samples of 2,706, LVS fails on 4 shorts to the rails on M3, the router's check on 14 markers; top-final-21: LVS finds the rails joined through two clock nets, 41 markers | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-4 and signoff-idt_top-4-drc, 9c3fc02; signoff-idt_top-5, 7e4ddf0 |
+| DRC, LVS | clean | slice passes (DRC on 40 of 200 windows); top-final-25: LVS and the router's rules pass (0 opens, 0 shorts, 0 violations), the DRC has not run on it | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-6, 2f0214f |
 
 Placed sizes: 17,217 cells a slice (stash 30) and 19,725 at the top, of
 which 3,734 are repeaters planned in the channels, against the 24,000 and
@@ -125,13 +125,17 @@ classes and that each SDC gives the project's constraints, and
 `make test-views` shows both checks failing on damaged copies.
 `doc/integration.rst` describes the views and the block for the switch.
 
-Outside the build. `flow/finish_fixed.tcl` finished the top from its fix
-stage for commits 50d6493 to 9c7b800 (`top-final-21` at 7e4ddf0); from
-5c9ec83, `flow/finish.tcl` takes the stage to finish from as `FINISH_FROM`,
-and the script runs only at those commits. `runs/egress_lanes.patch`, lanes
-for the egress of slices 6 and 7 in the top's floorplan, was tried at global
-route on 57eef20 (`top-grt-20lane`) and applies there and at the current
-commit; no routed top has used it. Neither is part of `make` or CI.
+Outside the build. `flow/fix.tcl`, the top's fix stage (a second repair
+after its ECO and a route of the changed and marked nets), ran in the top's
+chain for commits 50d6493 to 7dd87fc; from 2f0214f the top finishes from its
+ECO, and the script's header says how to run it by hand. `flow/finish_fixed.tcl`
+finished the top from that stage for commits 50d6493 to 9c7b800
+(`top-final-21` at 7e4ddf0); from 5c9ec83, `flow/finish.tcl` takes the stage
+to finish from as `FINISH_FROM`, and the script runs only at those commits.
+`runs/egress_lanes.patch`, lanes for the egress of slices 6 and 7 in the
+top's floorplan, was tried at global route on 57eef20 (`top-grt-20lane`) and
+applies there and at the current commit; no routed top has used it. None of
+the three is part of `make` or CI.
 
 Every stage saves a database under `build/NAME/` and reruns only when the
 content of its inputs changes. `build/` is not committed.
