@@ -39,28 +39,28 @@ setup +5.4 ps at SS, hold +5.2 ps at FF, static drop 0.346% on VDD and
 0.314% on VSS (0.557% on VSS before the rail's mend), 52.73 mW.
 
 The top was built on that slice from its floorplan (5c9ec83): global route
-+3.0 ps at SS with no overflow (`top-grt-25`), detailed route with 0 markers
-in 2 h 3 min (`top-route-25b`), and an ECO whose setup repair aims at
-+15 ps (2e02457, `top-eco-25`), from which it finishes (2f0214f,
++3.0 ps at SS with no overflow (`top-grt-25`), detailed route with 0
+markers in 2 h 3 min (`top-route-25b`), and an ECO whose setup repair aims
+at +15 ps (2e02457, `top-eco-25`), from which it finishes (2f0214f,
 `top-final-25`). Its sign-off without the DRC and the function checks
 (`signoff-idt_top-6`, `--only`, 2f0214f) fails setup at SS by 36.7 ps on 9
 of slice 7's egress ports, where the ECO resized the repeaters and routed
 their nets again without the wider spacing; every other check that ran
-passes, LVS, slew, the router's rules and hold at SS and FF among them. The own flat check
-(`own-25`) misses setup at SS by 16.5 ps on the same ports and meets hold
-at SS (+10.5 ps) and at FF (+2.0 ps) in both modes. The cause and the
-change that answers it are in `runs/top_route.rst`; `signoff/pending`
-holds the rows, keyed to the failing items. The top's DRC and its function
-checks have not run on this layout.
+passes, LVS, slew, the router's rules and hold at SS and FF among them.
+The own flat check (`own-25`) misses setup at SS by 16.5 ps on the same
+ports and meets hold at SS (+10.5 ps) and at FF (+2.0 ps) in both modes.
+The cause and the change that answers it are in `runs/top_route.rst`;
+`signoff/pending` holds the rows, keyed to the failing items. The top's
+DRC and its function checks have not run on this layout.
 
 Release 1.0 needs one whole `make signoff` from an empty `build/`. The
 slice takes about 2 h 15 min from synthesis to its views on this machine
 (detailed route and the ECO's reroute about 50 min each) and 12 min to
-sign off; the top took 22 to 26 min from floorplan to global route, 2 h 3 min for
-its detailed route (`top-route-25b`; 3 h 48 min on `top-route-20`), 2 h
-19 min for its ECO (`top-eco-25`) and 42 min for its sign-off without the
-DRC and the function checks. A whole
-run does not fit one working session on this machine.
+sign off; the top took 22 to 26 min from floorplan to global route, 2 h 3
+min for its detailed route (`top-route-25b`; 3 h 48 min on
+`top-route-20`), 2 h 19 min for its ECO (`top-eco-25`) and 42 min for its
+sign-off without the DRC and the function checks. A whole run does not fit
+one working session on this machine.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
