@@ -49,7 +49,9 @@ their nets again without the wider spacing; every other check that ran
 passes, LVS, slew, the router's rules and hold at SS and FF among them.
 The own flat check (`own-25`) misses setup at SS by 16.5 ps on the same
 ports and meets hold at SS (+10.5 ps) and at FF (+2.0 ps) in both modes.
-The cause and the change that answers it are in `runs/top_route.rst`;
+The cause is in `runs/top_route.rst`; from c2c9055 the ECO also spaces
+the long legs of paths that were close before its repairs, and the top has
+not yet been built with it.
 `signoff/pending` holds the rows, keyed to the failing items. The top's
 DRC and its function checks have not run on this layout.
 
