@@ -188,6 +188,8 @@ top-eco-25                2e02457  idt_top    ECO          -32.0     -59.2      
 top-final-25              2f0214f  idt_top    finishing    -36.3     -93.0        --     --        0     finished from top-eco-25; the 9 endpoints under 0 are all slice 7's egress
 signoff-idt_top-6         2f0214f  idt_top    sign-off     -36.7     -95.9        +12.4  --        0     --only, no DRC or function checks, 42 min: fails only output_setup/func/SS; LVS, rules pass
 own-25                    2f0214f  idt_top    own checks   -16.5     --           +2.0   --        --    flat setup misses at SS (3 endpoints); hold +10.5 at SS; scan, targets, reset pass
+top-eco-26                c2c9055  idt_top    ECO          --        --           --     --        200   from top-route-25b, repairs as top-eco-25, 206 spaced nets; stopped in pass 8 after 3 h 2 min of routing
+signoff-idt_top-7         7606834  idt_top    sign-off     -36.7     -95.9        +12.4  --        0     whole run on top-final-25, 14 jobs, 51 min: SIGNOFF OPEN, 28 pass; output_setup/func/SS pending
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

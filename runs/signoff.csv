@@ -17,20 +17,20 @@ idt_slice,synth_cells,16757
 idt_slice,timed_endpoints,19126
 idt_slice,wire_length_um,202527
 idt_top,bench_cycles,25290
-idt_top,bench_fill_pct,92.19
+idt_top,bench_fill_pct,91.75
 idt_top,bench_lookup_latency_cycles,6
 idt_top,bench_lookups_per_clock,1
 idt_top,bench_lookups_per_clock_updating,0.96875
-idt_top,cell_area_um2,4396.99
+idt_top,cell_area_um2,4499.33
 idt_top,core_area_um2,263495
 idt_top,die_area_um2,264637
 idt_top,excepted_endpoints,576
 idt_top,exceptions,14
-idt_top,hold_slack_ns,-0.01214
+idt_top,hold_slack_ns,0.01244
 idt_top,max_delays_ns,1
 idt_top,period_ns,1
-idt_top,power_mw,438.608
-idt_top,setup_slack_ns,-0.0402
-idt_top,synth_cells,14507
+idt_top,power_mw,439.456
+idt_top,setup_slack_ns,-0.036669
+idt_top,synth_cells,14697
 idt_top,timed_endpoints,21992
-idt_top,wire_length_um,1.02682e+06
+idt_top,wire_length_um,1.12694e+06

@@ -18,8 +18,9 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`,
 
 ## Status
 
-The slice is signed off on the current RTL; the top is not yet: it misses
-setup at SS on slice 7's egress.
+The slice is signed off on the current RTL. The top's whole sign-off ends
+SIGNOFF OPEN: it misses output setup at SS on slice 7's egress, and that
+miss stands in `signoff/pending`; every other check passes.
 
 The RTL in `rtl/` was frozen at ae3040c. Three mends followed, each with a
 test that fails without it: `CMD_GO` is answered busy while 255 results are
@@ -42,27 +43,28 @@ The top was built on that slice from its floorplan (5c9ec83): global route
 +3.0 ps at SS with no overflow (`top-grt-25`), detailed route with 0
 markers in 2 h 3 min (`top-route-25b`), and an ECO whose setup repair aims
 at +15 ps (2e02457, `top-eco-25`), from which it finishes (2f0214f,
-`top-final-25`). Its sign-off without the DRC and the function checks
-(`signoff-idt_top-6`, `--only`, 2f0214f) fails setup at SS by 36.7 ps on 9
-of slice 7's egress ports, where the ECO resized the repeaters and routed
-their nets again without the wider spacing; every other check that ran
-passes, LVS, slew, the router's rules and hold at SS and FF among them.
-The own flat check (`own-25`) misses setup at SS by 16.5 ps on the same
-ports and meets hold at SS (+10.5 ps) and at FF (+2.0 ps) in both modes.
-The cause is in `runs/top_route.rst`; from c2c9055 the ECO also spaces
-the long legs of paths that were close before its repairs, and the top has
-not yet been built with it.
-`signoff/pending` holds the rows, keyed to the failing items. The top's
-DRC and its function checks have not run on this layout.
+`top-final-25`). Its whole sign-off (`signoff-idt_top-7`, 7606834) ends
+SIGNOFF OPEN with 28 checks passed: output setup at SS misses by 36.7 ps
+on 9 of slice 7's egress ports, where the ECO resized the repeaters and
+routed their nets again without the wider spacing. The DRC, LVS, the
+router's rules, slew, hold at SS and FF, the benches, coverage, mutants
+and the gate-level simulations pass. The own flat check (`own-25`) misses
+setup at SS by 16.5 ps on the same ports and meets hold at SS (+10.5 ps)
+and at FF (+2.0 ps) in both modes. The cause is in `runs/top_route.rst`.
+An ECO that also spaced the long legs of paths close before its repairs
+(206 nets against 55) did not converge in its route (`top-eco-26`,
+stopped at 200 markers after 3 h of routing), so the ECO spaces the legs
+of the paths left close after its repairs. `signoff/pending` holds the
+rows, keyed to the failing items.
 
 Release 1.0 needs one whole `make signoff` from an empty `build/`. The
 slice takes about 2 h 15 min from synthesis to its views on this machine
 (detailed route and the ECO's reroute about 50 min each) and 12 min to
 sign off; the top took 22 to 26 min from floorplan to global route, 2 h 3
 min for its detailed route (`top-route-25b`; 3 h 48 min on
-`top-route-20`), 2 h 19 min for its ECO (`top-eco-25`) and 42 min for its
-sign-off without the DRC and the function checks. A whole run does not fit
-one working session on this machine.
+`top-route-20`), 2 h 19 min for its ECO (`top-eco-25`), 7 min to finish
+and 51 min for its whole sign-off on 14 jobs (`signoff-idt_top-7`). A
+whole run does not fit one working session on this machine.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -84,13 +86,13 @@ one working session on this machine.
 | Slice clock skew | port skew <= 50 ps | 21.9 ps at SS: passes | signoff-idt_slice-13, 5c9ec83 |
 | Top setup after the clock tree | >= 0 at sign-off | -22.6 ps, TNS -127 ps, hold +13.2 ps at FF (placement estimates) | top-cts-25, 5c9ec83 |
 | Top setup after global route and repair | >= 0 at sign-off | +3.0 ps, TNS 0, hold +15.4 ps at FF, overflow 0 | top-grt-25, 5c9ec83 |
-| Top setup and hold, routed and extracted | >= 0 | setup +8.5 ps at SS between registers, and -36.7 ps at SS on 9 of 1,139 output endpoints, all slice 7's egress (-95.9 ps in all; +22.1 ps at TT); hold +12.4 ps at FF and +32.2 ps at SS; shift mode passes | signoff-idt_top-6 (`--only`, no DRC or function checks) on top-final-25, 2f0214f |
+| Top setup and hold, routed and extracted | >= 0 | setup +8.5 ps at SS between registers, and -36.7 ps at SS on 9 of 1,139 output endpoints, all slice 7's egress (-95.9 ps in all; +22.1 ps at TT); hold +12.4 ps at FF and +32.2 ps at SS; shift mode passes | signoff-idt_top-7 on top-final-25, 7606834 |
 | Flat timing across both levels | >= 0, setup and hold at SS and FF | setup -16.5 ps at SS on 3 endpoints, slice 7's egress (`eg7_hdr[91]`, `eg7_hdr[92]`); hold +10.5 ps at SS and +2.0 ps at FF in both modes; the shift mode's setup passes at both corners | own check `make flat-timing` (own-25) on top-final-25, 2f0214f |
-| Static IR drop | 0.5% slice, 2.5% top, 3% across both | slice 0.346% VDD, 0.314% VSS; top 1.41% VDD, 1.63% VSS | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-6, 2f0214f |
-| Power on the workload | recorded | slice 52.73 mW at TT; top 439.5 mW at TT | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-6, 2f0214f |
-| Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.70% and 99.72% (`idt_engine.v` 525) | signoff-idt_slice-13, 5c9ec83; top `--only bench,coverage,mutants` on the bench of ca9d4bd |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | signoff-idt_slice-13, 5c9ec83; top as above; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
-| DRC, LVS | clean | slice passes (DRC on 40 of 200 windows); top-final-25: LVS and the router's rules pass (0 opens, 0 shorts, 0 violations), the DRC has not run on it | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-6, 2f0214f |
+| Static IR drop | 0.5% slice, 2.5% top, 3% across both | slice 0.346% VDD, 0.314% VSS; top 1.41% VDD, 1.63% VSS; across both 1.755% VDD, 1.942% VSS | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-7, 7606834; own check `make ir-split` on both reports |
+| Power on the workload | recorded | slice 52.73 mW at TT; top 439.5 mW at TT | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-7, 7606834 |
+| Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.70% and 99.72% (`idt_engine.v` 525) | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-7, 7606834 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-7, 7606834; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
+| DRC, LVS | clean | slice passes (DRC on 40 of 200 windows); top-final-25 passes (DRC on 542 of 2,706 windows; LVS; router's rules: 0 opens, 0 shorts, 0 violations) | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-7, 7606834 |
 
 Placed sizes: 17,217 cells a slice (stash 30) and 19,725 at the top, of
 which 3,734 are repeaters planned in the channels, against the 24,000 and
