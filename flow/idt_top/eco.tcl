@@ -25,53 +25,16 @@ set eco_marker_rounds 0
 # slice; the hold repairs keep their 5 ps floor (eco_setup_margin in flow/idt_top/setup.tcl).
 set eco_setup_target 15
 
-# Spacing for the long legs that the ECO routes again on paths that fail or come close
+# Spacing for the long legs of the paths that still fail
 # On the routed top a repeater leg over a slice runs about 107 um on M7, mostly on the next
 # track to a neighbour, and extraction puts that coupling at the leg's far end: on the -19
 # top, halving the coupling of the egress repeater nets took slice 7's worst egress path from
-# -46.3 to +92.5 ps (runs/top_route.rst). Setup repair prices a changed net on its global
-# route, without that coupling, so a leg routed again at minimum spacing can lose the slack
-# that repair counted on. A net longer than eco_spaced_length um on a path under
-# eco_spaced_slack ps of setup slack at SS therefore gets a rule of three times the minimum
-# spacing on M4 to M7 and is routed with its neighbours kept a track away when either
-#  - its path is still under the limit on the repairs' estimates, where it loses its wire if
-#    it had one, or
-#  - its path was under the limit on the extracted wires before the repairs and the repairs
-#    took its wire anyway (a resized, added or moved cell on it).
-# A leg that keeps its wire keeps its extracted coupling, and is left as it is.
+# -46.3 to +92.5 ps (runs/top_route.rst). So after the repairs, every net longer than
+# eco_spaced_length um on a path still under eco_spaced_slack ps of setup slack at SS gets a
+# rule of three times the minimum spacing on M4 to M7, loses its wire, and is routed again
+# with its neighbours kept a track away.
 set eco_spaced_slack 10.0
 set eco_spaced_length 50.0
-
-# Names of the signal nets longer than eco_spaced_length um on paths under eco_spaced_slack
-proc close_path_legs {} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set names {}
-    set paths [find_timing_paths -path_delay max -corner SS -slack_max $::eco_spaced_slack \
-        -group_path_count 100000 -endpoint_path_count 1]
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
-            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            set box [$net getTermBBox]
-            if {([$box dx] + [$box dy]) / double($dbu) > $::eco_spaced_length} {
-                dict set names [$net getName] 1
-            }
-        }
-    }
-    return [list [dict keys $names] [llength $paths]]
-}
-
-# The legs on the extracted wires, taken as the repairs start
-set eco_spaced_before {}
-rename repair_design repair_design_plain
-proc repair_design {args} {
-    lassign [close_path_legs] ::eco_spaced_before path_count
-    utl::info FLW 315 "[llength $::eco_spaced_before] nets over $::eco_spaced_length um on $path_count paths under $::eco_spaced_slack ps on the extracted wires, before the repairs."
-    repair_design_plain {*}$args
-}
-
 proc space_failing_legs {} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -82,21 +45,19 @@ proc space_failing_legs {} {
     }
     create_ndr -name eco_spaced -spacing $spacing
     set rule [$block findNonDefaultRule eco_spaced]
-    lassign [close_path_legs] after path_count
-    # A net that the repairs took out (buffer removal) is no longer in the block
     set nets {}
-    foreach name $after {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-            dict set nets $name $net
-        }
-    }
-    set rerouted 0
-    foreach name $::eco_spaced_before {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] eq "NULL" && ![dict exists $nets $name]} {
-            dict set nets $name $net
-            incr rerouted
+    set paths [find_timing_paths -path_delay max -corner SS -slack_max $::eco_spaced_slack \
+        -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set box [$net getTermBBox]
+            if {([$box dx] + [$box dy]) / double($dbu) > $::eco_spaced_length} {
+                dict set nets [$net getName] $net
+            }
         }
     }
     foreach net [dict values $nets] {
@@ -105,7 +66,7 @@ proc space_failing_legs {} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    utl::info FLW 314 "[dict size $nets] nets take three times the minimum spacing on M4 to M7: [llength $after] over $::eco_spaced_length um on $path_count paths under $::eco_spaced_slack ps after the repairs, and $rerouted more of the [llength $::eco_spaced_before] under it before them that the repairs left without a wire."
+    utl::info FLW 314 "[dict size $nets] nets over $::eco_spaced_length um on [llength $paths] paths under $::eco_spaced_slack ps take three times the minimum spacing on M4 to M7 and are routed again."
 }
 
 # Signal nets named in a router report (lines "srcs: net:NAME inst:NAME ..."), sorted
