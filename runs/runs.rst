@@ -190,6 +190,8 @@ signoff-idt_top-6         2f0214f  idt_top    sign-off     -36.7     -95.9      
 own-25                    2f0214f  idt_top    own checks   -16.5     --           +2.0   --        --    flat setup misses at SS (3 endpoints); hold +10.5 at SS; scan, targets, reset pass
 top-eco-26                c2c9055  idt_top    ECO          --        --           --     --        200   from top-route-25b, repairs as top-eco-25, 206 spaced nets; stopped in pass 8 after 3 h 2 min of routing
 signoff-idt_top-7         7606834  idt_top    sign-off     -36.7     -95.9        +12.4  --        0     whole run on top-final-25, 14 jobs, 51 min: SIGNOFF OPEN, 28 pass; output_setup/func/SS pending
+top-eco-27                6249ff4  idt_top    ECO          -17.9     -31.4        +10.0  --        119   from top-route-25b, repairs as top-eco-25, 151 spaced nets; 13 passes, 3 h 44 min of routing
+top-final-27              6249ff4  idt_top    finishing    -22.3     -35.8        --     --        119   8 of top-final-25's 9 failing egress ports met; eg7_hdr[106] -22.3; not signed off
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

@@ -50,12 +50,13 @@ routed their nets again without the wider spacing. The DRC, LVS, the
 router's rules, slew, hold at SS and FF, the benches, coverage, mutants
 and the gate-level simulations pass. The own flat check (`own-25`) misses
 setup at SS by 16.5 ps on the same ports and meets hold at SS (+10.5 ps)
-and at FF (+2.0 ps) in both modes. The cause is in `runs/top_route.rst`.
-An ECO that also spaced the long legs of paths close before its repairs
-(206 nets against 55) did not converge in its route (`top-eco-26`,
-stopped at 200 markers after 3 h of routing), so the ECO spaces the legs
-of the paths left close after its repairs. `signoff/pending` holds the
-rows, keyed to the failing items.
+and at FF (+2.0 ps) in both modes. An ECO that also gave the wider
+spacing to the long legs that its repairs routed again (`top-eco-27`,
+6249ff4) met 8 of the 9 ports on its finished extraction, but its route
+ended with 119 markers, 89 of them on M7 over the slices, where the
+spaced legs cross, and `eg7_hdr[106]` fell to -22.3 ps; the build keeps
+`top-final-25`. The cause and the runs are in `runs/top_route.rst`.
+`signoff/pending` holds the rows, keyed to the failing items.
 
 Release 1.0 needs one whole `make signoff` from an empty `build/`. The
 slice takes about 2 h 15 min from synthesis to its views on this machine
