@@ -10,12 +10,12 @@ default_settings
 
 set_thread_count 6
 read_platform {SS FF} $block_lefs $block_libs
-# A block finishes from its last repair stage: the ECO where it has one, or the stage that
-# make names in FINISH_FROM (the top's fix stage, flow/fix.tcl)
+# A block finishes from its last repair stage: the trim after its ECO where it has one, or
+# the stage named in FINISH_FROM (the top's fix stage, flow/fix.tcl)
 if {[info exists ::env(FINISH_FROM)]} {
     set finish_from $::env(FINISH_FROM)
 } else {
-    set finish_from [expr {$eco_stage ? "6_eco" : "5_route"}]
+    set finish_from [expr {$eco_stage ? "6_trim" : "5_route"}]
 }
 read_db $out_dir/$finish_from.odb
 # A level's own finishing steps, where it has any

@@ -178,8 +178,24 @@ build/%/6_eco.odb: build/%/6_eco.sha
 	$(db_sum)
 	@paste -d ' ' build/$*/6_eco_before.txt build/$*/6_eco_figures.txt
 
-build/idt_slice/6_final.sha: build/idt_slice/6_eco.odb
-build/idt_top/6_final.sha: build/idt_top/6_eco.odb
+# Trim on the routed level: the misses that the ECO's route leaves, mended by threshold-voltage
+# swaps that keep every wire (flow/trim.tcl). Both levels finish from its result.
+.PHONY: trim-idt_slice trim-idt_top
+.NOTINTERMEDIATE: build/%/6_trim.sha
+trim-idt_slice: build/idt_slice/6_trim.odb
+trim-idt_top: build/idt_top/6_trim.odb
+build/idt_top/6_trim.sha: build/idt_slice/final.ready build/idt_top/idt_slice_routing.lef
+
+build/%/6_trim.sha: build/%/6_eco.odb FLOW_FORCE
+	@$(STAMP) $@ $< $(PLATFORM_DIR)/ready flow/trim.tcl $(FLOW_LIB) $(wildcard flow/$*/*.tcl) constraints/$*/func.sdc $(STAGE_VIEWS_$*)
+
+build/%/6_trim.odb: build/%/6_trim.sha
+	$(call openroad,flow/trim.tcl,build/$*/6_trim.log)
+	$(db_sum)
+	@paste -d ' ' build/$*/6_trim_before.txt build/$*/6_trim_figures.txt
+
+build/idt_slice/6_final.sha: build/idt_slice/6_trim.odb
+build/idt_top/6_final.sha: build/idt_top/6_trim.odb
 
 # Fill, netlist, parasitics, GDS and final reports
 build/%/6_final.sha: build/%/5_route.odb FLOW_FORCE
