@@ -176,6 +176,11 @@ slice-eco-12              27d3b2a  idt_slice  ECO          -2.0      -2         
 slice-final-12-ir         27d3b2a  idt_slice  sign-off ir  --        --           --     --        --    signoff --only ir (tree of b77404a): VSS 0.314%, VDD 0.346%; only the pending row fails
 slice-eco-13              9c7b800  idt_slice  ECO          +5.4      0            +4.6   --        0     from slice-route-12b; repair aims at +15 (own +8.9); 34 resized; 53 min reroute
 signoff-idt_slice-13      5c9ec83  idt_slice  sign-off     +5.4      0            +5.2   --        0     SIGNOFF PASS, 28 checks; ir VSS 0.314%, VDD 0.346%; 52.73 mW; port skew 21.9 ps
+slice-grt-14              3a55ed8  idt_slice  global       -30.4     -272         --     0         --    20,635 cells, 51.6%; from an empty build/, figures of slice-grt-12
+slice-route-14            3a55ed8  idt_slice  detailed     --        --           --     --        0     39 min 16 s on 12 threads, peak 14.0 GB; another route than slice-route-12b
+slice-eco-14              3a55ed8  idt_slice  ECO          -25.7     -26          +3.9   --        0     -29.9 / -3.5 ps before; repair's own +12.8; in_hdr[8] to l0_key_reg[8] after the reroute
+slice-trim-14             3a980db  idt_slice  trim         +8.0      0            +5.5   --        0     3 threshold-voltage swaps on slice-eco-14, no routing
+signoff-idt_slice-14      3a980db  idt_slice  sign-off     +10.6     0            +5.5   --        0     SIGNOFF PASS, 28 checks; ir VSS 0.314%, VDD 0.346%; 52.73 mW; port skew 22.5 ps
 top-place-24              15038d9  idt_top    placement    -26.6     -177         --     --        --    24,529 cells, 56.5%; on the slice of slice-eco-10
 top-cts-24                15038d9  idt_top    clock tree   -41.9     -925         +12.6  --        --    26,803 cells, 1,229 hold buffers
 top-grt-24                15038d9  idt_top    global rte   +8.9      0            +15.1  0         --    27,022 cells, 56.7%; SDC read on the routes

@@ -4,18 +4,18 @@ idt_slice,bench_lookups_per_clock,1
 idt_slice,bench_lookups_per_clock_updating,0.96875
 idt_slice,bench_traffic_end_ns,10726.5
 idt_slice,bench_traffic_start_ns,3529.5
-idt_slice,cell_area_um2,3452.94
+idt_slice,cell_area_um2,3452.88
 idt_slice,core_area_um2,17707.4
 idt_slice,die_area_um2,18057.6
 idt_slice,excepted_endpoints,0
 idt_slice,exceptions,2
-idt_slice,hold_slack_ns,0.005203
+idt_slice,hold_slack_ns,0.005537
 idt_slice,period_ns,1
-idt_slice,power_mw,52.7283
-idt_slice,setup_slack_ns,0.005412
+idt_slice,power_mw,52.7271
+idt_slice,setup_slack_ns,0.010623
 idt_slice,synth_cells,16757
 idt_slice,timed_endpoints,19126
-idt_slice,wire_length_um,202527
+idt_slice,wire_length_um,202456
 idt_top,bench_cycles,25290
 idt_top,bench_fill_pct,91.75
 idt_top,bench_lookup_latency_cycles,6

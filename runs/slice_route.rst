@@ -732,3 +732,80 @@ DRC                    passes on 40 of the die's 200 windows (the tool's
                        sample); 18,102 markers in 13 rules that stock
                        blocks break too are not judged
 =====================  ===================================================
+
+The slice from an empty ``build/`` (``-14`` rows)
+-------------------------------------------------
+
+A build of 3a55ed8 from an empty ``build/`` fails the slice's sign-off on
+one ingress path: setup at SS, ``in_hdr[8]`` to ``l0_key_reg[8]/D``,
+-23.9 ps (issue 38). The slice was built again from an empty ``build/`` on
+a new machine with the stage inputs of 3a55ed8 through the ECO
+(``make build/idt_slice/final.ready``, 00:35 to 02:16).
+
+- Synthesis to global route repeat the ``-12`` build's figures: 16,941
+  cells placed at +3.1 ps, clock tree -24.7 ps, global route -30.4 ps
+  (TNS -271.6 ps) on 20,635 cells, in 10 minutes.
+- Detailed route: 39 min 16 s on twelve threads, peak 14.0 GB, 0 markers.
+  It is another route than ``slice-route-12b``: the ECO's extraction reads
+  -29.9 ps of setup at SS on 16 endpoints and -3.5 ps of hold at FF on 11,
+  against -31.6 and -4.4 ps there.
+- ECO (``slice-eco-14``): ``u_gate_l0`` slowed (128 registers from 332.9
+  to 352.4 ps at SS), 8 slew buffers on 5 nets, 36 cells resized (34 to
+  another threshold voltage), setup repair ended at +12.8 ps on its own
+  estimates, 30 hold buffers on input port branches (none refused) and 2
+  from the resizer, 171 nets changed, whole reroute in 48 min 45 s (peak
+  21.3 GB) to 0 markers. On its extraction afterwards: setup -25.7 ps at SS
+  on one endpoint, hold +3.9 ps at FF, no slew or capacitance violation.
+
+The failing path is the one that the clean build's sign-off names::
+
+   30.4 1080.8 v input117/Y (BUFx2_ASAP7_75t_L)
+  131.8 1212.6 v eco_cell_3/Y (HB4xp67_ASAP7_75t_R)     66.9 ps edge
+   51.1 1263.7 v _26580_/Y (AO21x1_ASAP7_75t_R)
+   20.1 1283.8 v grt_cell_36/Y (BUFx2_ASAP7_75t_SL)
+  -25.7   slack (VIOLATED)                             l0_key_reg[8]/D
+
+``eco_cell_3`` is a hold buffer that the ECO put on the port's branch. The
+check that keeps such a buffer measures setup before the reroute, on the
+repairs' estimates of the new nets; after the reroute it costs 131.8 ps
+at SS, while the path's hold at FF is far from its limit (+40.4 ps even
+with the faster twin below). A build whose route differs can land any
+path of the ingress there, and the ECO has no step after its reroute.
+
+From 3a980db both levels finish from a trim stage (``flow/trim.tcl``,
+``make trim-LEVEL``). It reads the ECO's database and extraction and swaps
+cells for their R, L or SL twins, whose LEF views differ only in the
+FOREIGN name and the implant layers, so no wire moves and the extraction
+stays valid. Setup is trimmed at SS up to the ECO's setup margin (5 ps),
+hold at FF up to its hold margin, slew at SS down to 95% of the Liberty
+limit; a swap stays only if it helps its endpoint or pin and leaves the
+other kind's slack on the paths through the cell's nets at 2 ps or where
+it stood.
+
+On the same database (``slice-trim-14``, in its own session, a few
+seconds): -26.1 ps before; three swaps, one for setup (``eco_cell_3`` to
+``HB4xp67_ASAP7_75t_SL``, 79.2 ps; the path +31.0 ps) and two for hold;
+after: setup +8.0 ps at SS (``in_hdr[16]`` to ``l0_key_reg[16]``), hold
++5.5 ps at FF, no slew or capacitance violation. Run on the routed
+database before the ECO and its extraction (a scratch session, not part
+of the build), the same step took setup from -29.9 to -8.0 ps and hold
+from -3.5 to +4.1 ps with 48 swaps.
+
+Its sign-off (``signoff-idt_slice-14``, 3a980db, eight jobs, 7 min) ends
+SIGNOFF PASS with 28 checks passed and frozen, antenna, rebuilt, levels
+and faults not applicable:
+
+=====================  ===================================================
+Item                   Result
+=====================  ===================================================
+setup at SS            +10.6 ps (``in_hdr[16]`` to ``l0_key_reg[16]``)
+hold at FF             +5.5 ps (``l1_pass_reg[52]`` to
+                       ``l0_pass_reg[52]/SI``), the same in the shift mode
+hold at SS, TT         +14.3 ps, +9.3 ps
+port skew              22.5 ps at SS (limit 50)
+clock slew             38.2 ps at TT (limit 60)
+slew, capacitance      0.261 ns at SS (limit 0.32), 9.0 fF
+static drop            VDD 0.346%, VSS 0.314% (limit 0.5%)
+power                  52.73 mW at TT on the workload
+DRC                    passes (258 rules run)
+=====================  ===================================================

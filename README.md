@@ -10,17 +10,23 @@ reset and scan roots. It is built in ASAP7 for 1.0 GHz at the slow corner.
 
 ![routed top](runs/idt_top_route.png)
 
-The routed top of `top-final-25` (2f0214f, on the signed-off slice of `signoff-idt_slice-13`).
-The routed slice of `signoff-idt_slice-13` is in `runs/idt_slice_route.png`.
+The routed top of `top-final-25` (2f0214f, on the slice of `signoff-idt_slice-13`).
+The routed slice of `signoff-idt_slice-14` is in `runs/idt_slice_route.png`.
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `design_review.rst`, the fill study and the protocol models).
 
 ## Status
 
-The slice is signed off on the current RTL. The top's whole sign-off ends
-SIGNOFF OPEN: it misses output setup at SS on slice 7's egress, and that
-miss stands in `signoff/pending`; every other check passes.
+The slice is signed off on the current RTL and flow, built from an empty
+`build/`. The top has not been built on that slice yet. Its last whole
+sign-off, on the slice before it, ends SIGNOFF OPEN: it misses output setup
+at SS on slice 7's egress, and that miss stands in `signoff/pending`; every
+other check passed there. A build of 3a55ed8 from an empty `build/` also
+fails slew at SS on one pin of the top (`place_cell_1252/A`, 0.3453 ns
+against 0.32 ns in both modes; issue 38), which no row of
+`signoff/pending` covers; no top built here has been judged since the trim
+stage below was added.
 
 The RTL in `rtl/` was frozen at ae3040c. Three mends followed, each with a
 test that fails without it: `CMD_GO` is answered busy while 255 results are
@@ -32,14 +38,20 @@ change to the RTL likewise cites a report, a review finding or a failing
 test. CI runs the coverage check with the benches and mutants at both
 levels.
 
-The slice was built on this RTL from its floorplan with the channel rail's
-full via stacks (27d3b2a) and its ECO's setup aim at +15 ps (9c7b800): the
-`-12` and `-13` rows of `runs/runs.rst`, `runs/slice_route.rst`. Its
-sign-off (`signoff-idt_slice-13`, 5c9ec83) ends SIGNOFF PASS with 28 checks:
-setup +5.4 ps at SS, hold +5.2 ps at FF, static drop 0.346% on VDD and
-0.314% on VSS (0.557% on VSS before the rail's mend), 52.73 mW.
+The slice was built from an empty `build/` (the `-14` rows of
+`runs/runs.rst`, `runs/slice_route.rst`). Its route differs from the
+earlier builds', and its ECO's reroute left one ingress path at -25.7 ps at
+SS (`in_hdr[8]` to `l0_key_reg[8]`, through a hold buffer on the port's
+branch), the path that a clean build of 3a55ed8 fails sign-off on. From
+3a980db both levels finish from a trim stage after the ECO
+(`flow/trim.tcl`): threshold-voltage swaps on the routed database, which
+move no wire. On this slice it made three swaps and read +8.0 ps of setup
+at SS and +5.5 ps of hold at FF. Its sign-off (`signoff-idt_slice-14`,
+3a980db) ends SIGNOFF PASS with 28 checks: setup +10.6 ps at SS, hold
++5.5 ps at FF, static drop 0.346% on VDD and 0.314% on VSS, 52.73 mW.
 
-The top was built on that slice from its floorplan (5c9ec83): global route
+The top was built on the slice of `signoff-idt_slice-13` (5c9ec83, routed
+from the `-12` floorplan with the ECO of 9c7b800) from its floorplan: global route
 +3.0 ps at SS with no overflow (`top-grt-25`), detailed route with 0
 markers in 2 h 3 min (`top-route-25b`), and an ECO whose setup repair aims
 at +15 ps (2e02457, `top-eco-25`), from which it finishes (2f0214f,
@@ -59,17 +71,17 @@ spaced legs cross, and `eg7_hdr[106]` fell to -22.3 ps; the build keeps
 `signoff/pending` holds the rows, keyed to the failing items.
 
 Release 1.0 needs one whole `make signoff` from an empty `build/`. The
-slice takes about 2 h 15 min from synthesis to its views on this machine
-(detailed route and the ECO's reroute about 50 min each) and 12 min to
-sign off; the top took 22 to 26 min from floorplan to global route, 2 h 3
-min for its detailed route (`top-route-25b`; 3 h 48 min on
+slice took about 1 h 45 min from an empty `build/` to its views on this
+machine (detailed route 39 min, the ECO's reroute 49 min, the trim a few
+seconds) and 7 min to sign off on eight jobs; the top took 22 to 26 min
+from floorplan to global route, 2 h 3 min for its detailed route (`top-route-25b`; 3 h 48 min on
 `top-route-20`), 2 h 19 min for its ECO (`top-eco-25`), 7 min to finish
 and 51 min for its whole sign-off on 14 jobs (`signoff-idt_top-7`). A
 whole run does not fit one working session on this machine.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lookups per clock, no updates | >= 1.0 | 1.0 at both levels | slice bench `workload` in signoff-idt_slice-13, 5c9ec83; top bench `workload`, ca9d4bd |
+| Lookups per clock, no updates | >= 1.0 | 1.0 at both levels | slice bench `workload` in signoff-idt_slice-14, 3a980db; top bench `workload`, ca9d4bd |
 | Lookups per clock while updating | >= 0.96875 | 0.96875 at both levels | as above |
 | Lookup latency | <= 7 cycles | 6 | as above |
 | Fill at the first refused insert | >= 85% | 91.75% (random keys, stash 30) | top bench `fill`, ca9d4bd |
@@ -82,18 +94,18 @@ whole run does not fit one working session on this machine.
 | Slice utilization | 52% | 51.71% finished (fill left out) | own check `checks/targets/targets.tcl` on the final slice of 2e18d29 |
 | Die area | slice <= 18,100 um2, top bounding box <= 265,200 um2 | slice 18,058 um2 (190.08 x 95 um); top 264,635 um2 (404.514 x 654.21 um) | floorplans of 2e18d29 and 84ac47b |
 | Channels between slices | <= 12 um | 12 um (floorplan setting) | top-place-10, a0d0ce1 |
-| Slice setup at SS, routed and extracted | >= 0 | +5.4 ps, TNS 0 | signoff-idt_slice-13, 5c9ec83 |
-| Slice hold at FF, routed | >= 0 | +5.2 ps in both modes (shift +9.3 ps at TT) | signoff-idt_slice-13, 5c9ec83 |
-| Slice clock skew | port skew <= 50 ps | 21.9 ps at SS: passes | signoff-idt_slice-13, 5c9ec83 |
+| Slice setup at SS, routed and extracted | >= 0 | +10.6 ps, TNS 0 | signoff-idt_slice-14, 3a980db |
+| Slice hold at FF, routed | >= 0 | +5.5 ps in both modes (+9.3 ps at TT) | signoff-idt_slice-14, 3a980db |
+| Slice clock skew | port skew <= 50 ps | 22.5 ps at SS: passes | signoff-idt_slice-14, 3a980db |
 | Top setup after the clock tree | >= 0 at sign-off | -22.6 ps, TNS -127 ps, hold +13.2 ps at FF (placement estimates) | top-cts-25, 5c9ec83 |
 | Top setup after global route and repair | >= 0 at sign-off | +3.0 ps, TNS 0, hold +15.4 ps at FF, overflow 0 | top-grt-25, 5c9ec83 |
-| Top setup and hold, routed and extracted | >= 0 | setup +8.5 ps at SS between registers, and -36.7 ps at SS on 9 of 1,139 output endpoints, all slice 7's egress (-95.9 ps in all; +22.1 ps at TT); hold +12.4 ps at FF and +32.2 ps at SS; shift mode passes | signoff-idt_top-7 on top-final-25, 7606834 |
-| Flat timing across both levels | >= 0, setup and hold at SS and FF | setup -16.5 ps at SS on 3 endpoints, slice 7's egress (`eg7_hdr[91]`, `eg7_hdr[92]`); hold +10.5 ps at SS and +2.0 ps at FF in both modes; the shift mode's setup passes at both corners | own check `make flat-timing` (own-25) on top-final-25, 2f0214f |
-| Static IR drop | 0.5% slice, 2.5% top, 3% across both | slice 0.346% VDD, 0.314% VSS; top 1.41% VDD, 1.63% VSS; across both 1.755% VDD, 1.942% VSS | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-7, 7606834; own check `make ir-split` on both reports |
-| Power on the workload | recorded | slice 52.73 mW at TT; top 439.5 mW at TT | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-7, 7606834 |
-| Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.70% and 99.72% (`idt_engine.v` 525) | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-7, 7606834 |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-7, 7606834; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
-| DRC, LVS | clean | slice passes (DRC on 40 of 200 windows); top-final-25 passes (DRC on 542 of 2,706 windows; LVS; router's rules: 0 opens, 0 shorts, 0 violations) | signoff-idt_slice-13, 5c9ec83; signoff-idt_top-7, 7606834 |
+| Top setup and hold, routed and extracted | >= 0 | on the slice of signoff-idt_slice-13: setup +8.5 ps at SS between registers, and -36.7 ps at SS on 9 of 1,139 output endpoints, all slice 7's egress (-95.9 ps in all; +22.1 ps at TT); hold +12.4 ps at FF and +32.2 ps at SS; shift mode passes | signoff-idt_top-7 on top-final-25, 7606834 |
+| Flat timing across both levels | >= 0, setup and hold at SS and FF | with the slice of signoff-idt_slice-13: setup -16.5 ps at SS on 3 endpoints, slice 7's egress (`eg7_hdr[91]`, `eg7_hdr[92]`); hold +10.5 ps at SS and +2.0 ps at FF in both modes; the shift mode's setup passes at both corners | own check `make flat-timing` (own-25) on top-final-25, 2f0214f |
+| Static IR drop | 0.5% slice, 2.5% top, 3% across both | slice 0.346% VDD, 0.314% VSS; top 1.41% VDD, 1.63% VSS; across both 1.755% VDD, 1.942% VSS (the slice of signoff-idt_slice-13) | signoff-idt_slice-14, 3a980db; signoff-idt_top-7, 7606834; own check `make ir-split` on the reports of signoff-idt_slice-13 and signoff-idt_top-7 |
+| Power on the workload | recorded | slice 52.73 mW at TT; top 439.5 mW at TT | signoff-idt_slice-14, 3a980db; signoff-idt_top-7, 7606834 |
+| Coverage, lines and branches | >= 90% | slice 100% and 100%; top 99.70% and 99.72% (`idt_engine.v` 525) | signoff-idt_slice-14, 3a980db; signoff-idt_top-7, 7606834 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 19 (survivors 20 and 106 on `upd_ready`, both proved equal to the original at the top's ports: 20 in 823 s, 106 in 3,631 s) | signoff-idt_slice-14, 3a980db; signoff-idt_top-7, 7606834; `make mutant-equiv`, 206d316 (20) and 2fb54b8 (106) |
+| DRC, LVS | clean | slice passes (DRC: 258 rules run; LVS); top-final-25 passes (DRC on 542 of 2,706 windows; LVS; router's rules: 0 opens, 0 shorts, 0 violations) | signoff-idt_slice-14, 3a980db; signoff-idt_top-7, 7606834 |
 
 Placed sizes: 17,217 cells a slice (stash 30) and 19,725 at the top, of
 which 3,734 are repeaters planned in the channels, against the 24,000 and
@@ -143,4 +155,6 @@ applies there and at the current commit; no routed top has used it. None of
 the three is part of `make` or CI.
 
 Every stage saves a database under `build/NAME/` and reruns only when the
-content of its inputs changes. `build/` is not committed.
+content of its inputs changes. After the ECO, `make trim-idt_slice` and
+`make trim-idt_top` run the trim stage (`flow/trim.tcl`), from which each
+level finishes. `build/` is not committed.
