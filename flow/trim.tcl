@@ -50,10 +50,15 @@ proc vt_of {master_name} {
     return ""
 }
 
+# The master's name of an instance of the timing network
+proc master_of {inst} {
+    return [[[sta::sta_to_db_inst $inst] getMaster] getName]
+}
+
 # Twins of an instance's master that are faster (direction 1) or slower (-1) than it, nearest
 # first
 proc vt_twins {inst direction} {
-    set master [[$inst getMaster] getName]
+    set master [master_of $inst]
     set vt [vt_of $master]
     if {$vt eq ""} {
         return {}
@@ -70,7 +75,7 @@ proc vt_twins {inst direction} {
 }
 
 proc swap_master {inst master_name} {
-    replace_cell [get_cells [$inst getName]] $master_name
+    replace_cell $inst $master_name
 }
 
 # Worst slack of one kind, setup at SS or hold at FF, over the paths through the nets of one
@@ -79,10 +84,9 @@ proc swap_master {inst master_name} {
 proc local_worst {kind inst} {
     set corner [expr {$kind eq "max" ? "SS" : "FF"}]
     set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend nets [get_nets [$net getName]]
+    foreach net [get_nets -quiet -of_objects [get_pins -of_objects $inst]] {
+        if {[[sta::sta_to_db_net $net] getSigType] eq "SIGNAL"} {
+            lappend nets $net
         }
     }
     if {![llength $nets]} {
@@ -95,7 +99,16 @@ proc local_worst {kind inst} {
     return [get_property [lindex $paths 0] slack]
 }
 
-# Worst path to one endpoint pin: setup at SS or hold at FF
+# An endpoint by name: a pin, or a port of the level
+proc endpoint_object {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        return $pin
+    }
+    return [get_ports $name]
+}
+
+# Worst path to one endpoint, a pin or a port: setup at SS or hold at FF
 proc endpoint_path {kind pin} {
     set corner [expr {$kind eq "max" ? "SS" : "FF"}]
     return [lindex [find_timing_paths -path_delay $kind -scenes $corner -to $pin -group_path_count 1] 0]
@@ -109,8 +122,8 @@ proc path_cells {path} {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port] || [get_property $pin is_hierarchical]} continue
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set master [$inst getMaster]
+        set inst [get_cells -of_objects $pin]
+        set master [[sta::sta_to_db_inst $inst] getMaster]
         if {[$master isBlock] || [string match SDF* [$master getName]] || [string match ICG* [$master getName]]} continue
         if {[vt_of [$master getName]] eq ""} continue
         if {[lsearch -exact $cells $inst] < 0} {
@@ -120,7 +133,7 @@ proc path_cells {path} {
     return $cells
 }
 
-# Worst slew over the pins that break the slew limit at SS, as a list of {pin slew limit}
+# The pins that break the slew limit at SS, each as {pin slew limit}
 proc slew_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators -scenes SS -digits 4
@@ -159,9 +172,9 @@ proc trim_endpoint {kind pin target} {
         set slew_guard [worst_slew_excess]
         set trials {}
         foreach inst [path_cells $path] {
-            set original [[$inst getMaster] getName]
+            set original [master_of $inst]
             foreach twin [vt_twins $inst $direction] {
-                if {[lsearch -exact $refused [$inst getName]:$twin] >= 0} continue
+                if {[lsearch -exact $refused [get_full_name $inst]:$twin] >= 0} continue
                 swap_master $inst $twin
                 set gain [expr {[get_property [endpoint_path $kind $pin] slack] - $slack}]
                 swap_master $inst $original
@@ -183,7 +196,7 @@ proc trim_endpoint {kind pin target} {
                 break
             }
             swap_master $inst $original
-            lappend refused [$inst getName]:$twin
+            lappend refused [get_full_name $inst]:$twin
         }
         if {!$kept} break
     }
@@ -199,8 +212,8 @@ proc trim_timing {kind target} {
     set swaps 0
     set met 0
     foreach end $ends {
-        incr swaps [trim_endpoint $kind [get_pins $end] $target]
-        if {[get_property [endpoint_path $kind [get_pins $end]] slack] >= $target} {
+        incr swaps [trim_endpoint $kind [endpoint_object $end] $target]
+        if {[get_property [endpoint_path $kind [endpoint_object $end]] slack] >= $target} {
             incr met
         }
     }
@@ -214,13 +227,12 @@ proc trim_slew {} {
     set pins [slew_violators]
     foreach item $pins {
         lassign $item name slew limit
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} continue
+        set pin [endpoint_object $name]
         set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         if {[llength $drivers] != 1} continue
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
-        if {[[$inst getMaster] isBlock]} continue
-        set original [[$inst getMaster] getName]
+        set inst [get_cells -of_objects $drivers]
+        if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+        set original [master_of $inst]
         set hold_guard [expr {min([local_worst min $inst], $::trim_hold_floor)}]
         set setup_guard [expr {min([local_worst max $inst], $::trim_setup_floor)}]
         foreach twin [vt_twins $inst 1] {
