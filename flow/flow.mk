@@ -160,8 +160,8 @@ build/%/5_route.odb: build/%/5_route.sha
 	$(call openroad,flow/detail_route.tcl,build/$*/5_route.log)
 	$(db_sum)
 
-# ECO on the routed level: repair on extracted parasitics, and both levels finish from its
-# result (flow/eco.tcl). The slice is routed again whole from its guides; the top keeps its
+# ECO on the routed level: repair on extracted parasitics (flow/eco.tcl), followed by the
+# trim below. The slice is routed again whole from its guides; the top keeps its
 # untouched wires and routes the changed nets only.
 .PHONY: eco-idt_slice eco-idt_top
 .NOTINTERMEDIATE: build/%/6_eco.sha
