@@ -78,6 +78,18 @@ proc swap_master {inst master_name} {
     replace_cell $inst $master_name
 }
 
+# The path of least slack in a list, or "" for none. A search gives one list for each path
+# group, so its first path need not be the worst: a set_max_delay path has a group of its own.
+proc worst_path {paths} {
+    set worst ""
+    foreach path $paths {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    return $worst
+}
+
 # Worst slack of one kind, setup at SS or hold at FF, over the paths through the nets of one
 # instance: those that it drives and those that drive it, whose other loads see its input
 # pins' capacitance
@@ -92,11 +104,11 @@ proc local_worst {kind inst} {
     if {![llength $nets]} {
         return 1e9
     }
-    set paths [find_timing_paths -path_delay $kind -scenes $corner -through $nets -group_path_count 1]
-    if {![llength $paths]} {
+    set path [worst_path [find_timing_paths -path_delay $kind -scenes $corner -through $nets -group_path_count 1]]
+    if {$path eq ""} {
         return 1e9
     }
-    return [get_property [lindex $paths 0] slack]
+    return [get_property $path slack]
 }
 
 # An endpoint by name: a pin, or a port of the level
@@ -111,7 +123,7 @@ proc endpoint_object {name} {
 # Worst path to one endpoint, a pin or a port: setup at SS or hold at FF
 proc endpoint_path {kind pin} {
     set corner [expr {$kind eq "max" ? "SS" : "FF"}]
-    return [lindex [find_timing_paths -path_delay $kind -scenes $corner -to $pin -group_path_count 1] 0]
+    return [worst_path [find_timing_paths -path_delay $kind -scenes $corner -to $pin -group_path_count 1]]
 }
 
 # Instances that drive the points of a path: standard cells off the clock network, the launch
