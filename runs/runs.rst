@@ -197,6 +197,10 @@ top-eco-26                c2c9055  idt_top    ECO          --        --         
 signoff-idt_top-7         7606834  idt_top    sign-off     -36.7     -95.9        +12.4  --        0     whole run on top-final-25, 14 jobs, 51 min: SIGNOFF OPEN, 28 pass; output_setup/func/SS pending
 top-eco-27                6249ff4  idt_top    ECO          -17.9     -31.4        +10.0  --        119   from top-route-25b, repairs as top-eco-25, 151 spaced nets; 13 passes, 3 h 44 min of routing
 top-final-27              6249ff4  idt_top    finishing    -22.3     -35.8        --     --        119   8 of top-final-25's 9 failing egress ports met; eg7_hdr[106] -22.3; not signed off
+top-place-28              3a980db  idt_top    placement    -15.2     -84          --     --        --    24,645 cells, 56.5%; on the slice of signoff-idt_slice-14, from an empty build/
+top-cts-28                3a980db  idt_top    clock tree   -17.7     -116         --     --        --    26,553 cells
+top-grt-28                3a980db  idt_top    global rte   +1.3      0            --     0         --    26,777 cells, 56.7%; drop estimate 1.01% VDD, 0.95% VSS
+top-route-28              3a980db  idt_top    detailed     --        --           --     --        55    stopped in pass 25 at 4 h 7 min for the session's end; markers 24,643, 8,662, 8,451, 1,783 after passes 0 to 3
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

@@ -19,7 +19,10 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`,
 ## Status
 
 The slice is signed off on the current RTL and flow, built from an empty
-`build/`. The top has not been built on that slice yet. Its last whole
+`build/`. The top has not been built on that slice yet: its rebuild from
+an empty `build/` reached global route with no overflow at +1.3 ps
+(`top-grt-28`), and its detailed route was stopped in pass 25 at 55
+markers for the session's end (`top-route-28`). Its last whole
 sign-off, on the slice before it, ends SIGNOFF OPEN: it misses output setup
 at SS on slice 7's egress, and that miss stands in `signoff/pending`; every
 other check passed there. A build of 3a55ed8 from an empty `build/` also
