@@ -738,7 +738,7 @@ The slice from an empty ``build/`` (``-14`` rows)
 
 A build of 3a55ed8 from an empty ``build/`` fails the slice's sign-off on
 one ingress path: setup at SS, ``in_hdr[8]`` to ``l0_key_reg[8]/D``,
--23.9 ps (issue 38). The slice was built again from an empty ``build/`` on
+-23.9 ps. The slice was built again from an empty ``build/`` on
 a new machine with the stage inputs of 3a55ed8 through the ECO
 (``make build/idt_slice/final.ready``, 00:35 to 02:16).
 

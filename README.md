@@ -18,18 +18,22 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`,
 
 ## Status
 
-The slice is signed off on the current RTL and flow, built from an empty
-`build/`. The top has not been built on that slice yet: its rebuild from
-an empty `build/` reached global route with no overflow at +1.3 ps
-(`top-grt-28`), and its detailed route was stopped in pass 25 at 55
-markers for the session's end (`top-route-28`). Its last whole
-sign-off, on the slice before it, ends SIGNOFF OPEN: it misses output setup
-at SS on slice 7's egress, and that miss stands in `signoff/pending`; every
-other check passed there. A build of 3a55ed8 from an empty `build/` also
-fails slew at SS on one pin of the top (`place_cell_1252/A`, 0.3453 ns
-against 0.32 ns in both modes; issue 38), which no row of
-`signoff/pending` covers; no top built here has been judged since the trim
-stage below was added.
+The slice signs off from an empty `build/` on the current RTL and flow
+(`signoff-idt_slice-14`, 3a980db: SIGNOFF PASS, 28 checks). The top does
+not sign off. On the current slice and flow it has been built to global
+route (`top-grt-28`: +1.3 ps at SS, TNS 0, no overflow) and has no routed
+database yet, so no check has been judged on it. Its last whole sign-off,
+`signoff-idt_top-7` (7606834) on the slice of `signoff-idt_slice-13`,
+ends SIGNOFF OPEN on one item:
+
+- output setup at SS, -36.7 ps on 9 of slice 7's egress ports
+  (`eg7_hdr[91]` and others), row `idt_top:slack:output_setup/func/SS`
+  of `signoff/pending`; the own flat check reads the same ports at
+  -16.5 ps (`own-25`, row `flat-timing`).
+
+Slew at SS on the top (limit 0.32 ns) passed in `signoff-idt_top-7` and
+has not been judged on a top that finishes from the trim stage; no row of
+`signoff/pending` covers it.
 
 The RTL in `rtl/` was frozen at ae3040c. Three mends followed, each with a
 test that fails without it: `CMD_GO` is answered busy while 255 results are
@@ -42,36 +46,32 @@ test. CI runs the coverage check with the benches and mutants at both
 levels.
 
 The slice was built from an empty `build/` (the `-14` rows of
-`runs/runs.rst`, `runs/slice_route.rst`). Its route differs from the
-earlier builds', and its ECO's reroute left one ingress path at -25.7 ps at
-SS (`in_hdr[8]` to `l0_key_reg[8]`, through a hold buffer on the port's
-branch), the path that a clean build of 3a55ed8 fails sign-off on. From
-3a980db both levels finish from a trim stage after the ECO
-(`flow/trim.tcl`): threshold-voltage swaps on the routed database, which
-move no wire. On this slice it made three swaps and read +8.0 ps of setup
-at SS and +5.5 ps of hold at FF. Its sign-off (`signoff-idt_slice-14`,
+`runs/runs.rst`, `runs/slice_route.rst`). Both levels finish from a trim
+stage after the ECO (`flow/trim.tcl`): threshold-voltage swaps on the
+routed database, which move no wire, to setup at SS, hold at FF and slew
+at SS. On this slice the ECO's own extraction read -25.7 ps of setup at SS
+on one ingress path (`in_hdr[8]` to `l0_key_reg[8]`, through a hold
+buffer on the port's branch); the trim made three swaps and read +8.0 ps
+of setup at SS and +5.5 ps of hold at FF. Its sign-off (`signoff-idt_slice-14`,
 3a980db) ends SIGNOFF PASS with 28 checks: setup +10.6 ps at SS, hold
 +5.5 ps at FF, static drop 0.346% on VDD and 0.314% on VSS, 52.73 mW.
 
-The top was built on the slice of `signoff-idt_slice-13` (5c9ec83, routed
-from the `-12` floorplan with the ECO of 9c7b800) from its floorplan: global route
-+3.0 ps at SS with no overflow (`top-grt-25`), detailed route with 0
-markers in 2 h 3 min (`top-route-25b`), and an ECO whose setup repair aims
-at +15 ps (2e02457, `top-eco-25`), from which it finishes (2f0214f,
-`top-final-25`). Its whole sign-off (`signoff-idt_top-7`, 7606834) ends
-SIGNOFF OPEN with 28 checks passed: output setup at SS misses by 36.7 ps
-on 9 of slice 7's egress ports, where the ECO resized the repeaters and
-routed their nets again without the wider spacing. The DRC, LVS, the
-router's rules, slew, hold at SS and FF, the benches, coverage, mutants
-and the gate-level simulations pass. The own flat check (`own-25`) misses
-setup at SS by 16.5 ps on the same ports and meets hold at SS (+10.5 ps)
-and at FF (+2.0 ps) in both modes. An ECO that also gave the wider
-spacing to the long legs that its repairs routed again (`top-eco-27`,
-6249ff4) met 8 of the 9 ports on its finished extraction, but its route
-ended with 119 markers, 89 of them on M7 over the slices, where the
-spaced legs cross, and `eg7_hdr[106]` fell to -22.3 ps; the build keeps
-`top-final-25`. The cause and the runs are in `runs/top_route.rst`.
-`signoff/pending` holds the rows, keyed to the failing items.
+The top of `signoff-idt_top-7` was built on the slice of
+`signoff-idt_slice-13` (5c9ec83) from its floorplan: global route +3.0 ps
+at SS with no overflow (`top-grt-25`), detailed route with 0 markers
+(`top-route-25b`), and an ECO whose setup repair aims at +15 ps (2e02457,
+`top-eco-25`), from which it finishes (2f0214f, `top-final-25`). In that
+sign-off the DRC, LVS, the router's rules, slew, hold at SS and FF, the
+benches, coverage, mutants and the gate-level simulations pass; the
+egress ports miss because the ECO resized their repeaters and routed
+their nets again without the wider spacing. The own flat check (`own-25`)
+meets hold at SS (+10.5 ps) and at FF (+2.0 ps) in both modes. An ECO
+that also gave the wider spacing to the long legs that its repairs routed
+again (`top-eco-27`, 6249ff4) met 8 of the 9 ports on its finished
+extraction, but its route ended with 119 markers, 89 of them on M7 over
+the slices, where the spaced legs cross, and `eg7_hdr[106]` fell to
+-22.3 ps; the flow keeps the ECO of 2e02457. The runs are in
+`runs/top_route.rst`.
 
 Release 1.0 needs one whole `make signoff` from an empty `build/`. The
 slice took about 1 h 45 min from an empty `build/` to its views on this
