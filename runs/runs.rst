@@ -201,6 +201,7 @@ top-place-28              3a980db  idt_top    placement    -15.2     -84        
 top-cts-28                3a980db  idt_top    clock tree   -17.7     -116         --     --        --    26,553 cells
 top-grt-28                3a980db  idt_top    global rte   +1.3      0            --     0         --    26,777 cells, 56.7%; drop estimate 1.01% VDD, 0.95% VSS
 top-route-28              3a980db  idt_top    detailed     --        --           --     --        55    stopped in pass 25 at 4 h 7 min for the session's end; markers 24,643, 8,662, 8,451, 1,783 after passes 0 to 3
+top-route-28b             3a980db  idt_top    detailed     --        --           --     --        0     from top-grt-28: 0 markers after pass 46, 4 h 59 min on twelve threads, peak 30.8 GB; the ECO's extraction before its repairs: -141.5 ps at SS on 304 endpoints, hold +7.8 ps at FF
 ========================  =======  =========  ===========  ========  ===========  =====  ========  ====  ==================================
 
 The ``top-place-early-1`` row is the new power grid and port buffers placed

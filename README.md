@@ -20,9 +20,10 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`,
 
 The slice signs off from an empty `build/` on the current RTL and flow
 (`signoff-idt_slice-14`, 3a980db: SIGNOFF PASS, 28 checks). The top does
-not sign off. On the current slice and flow it has been built to global
-route (`top-grt-28`: +1.3 ps at SS, TNS 0, no overflow) and has no routed
-database yet, so no check has been judged on it. Its last whole sign-off,
+not sign off. On the current slice and flow it has been routed with no
+router marker and no antenna violation (`top-route-28b`, on `top-grt-28`:
++1.3 ps at SS, no overflow); its ECO, trim and finish have not run, so no
+sign-off check has been judged on it. Its last whole sign-off,
 `signoff-idt_top-7` (7606834) on the slice of `signoff-idt_slice-13`,
 ends SIGNOFF OPEN on one item:
 
@@ -77,8 +78,8 @@ Release 1.0 needs one whole `make signoff` from an empty `build/`. The
 slice took about 1 h 45 min from an empty `build/` to its views on this
 machine (detailed route 39 min, the ECO's reroute 49 min, the trim a few
 seconds) and 7 min to sign off on eight jobs; the top took 22 to 26 min
-from floorplan to global route, 2 h 3 min for its detailed route (`top-route-25b`; 3 h 48 min on
-`top-route-20`), 2 h 19 min for its ECO (`top-eco-25`), 7 min to finish
+from floorplan to global route, 2 h 3 min to 4 h 59 min for its detailed
+route (`top-route-25b`, `top-route-28b`), 2 h 19 min for its ECO (`top-eco-25`), 7 min to finish
 and 51 min for its whole sign-off on 14 jobs (`signoff-idt_top-7`). A
 whole run does not fit one working session on this machine.
 
